@@ -1,0 +1,263 @@
+golmud_cfo specification
+========================
+
+golmud_cfo acquires the carrier frequency offset of each upstream burst of one OLT port and removes it before the FEC decoder. It sits on the DSP spine between the adaptive equalizer and the FEC decoder, one instance per upstream port. It takes 8 dual-polarization symbols per clk_dsp cycle, writes them to a burst buffer, and estimates the offset of each burst in two steps:
+
+- a coarse estimate from the preamble, on the live stream, by an autocorrelator at the preamble's repeat lag;
+- a fine estimate and the pilot position from the pilots, after the coarse correction, by a bank of timing hypotheses.
+
+The burst is read back from the buffer at a fixed delay, derotated by an NCO, and its payload leaves through a gearbox at 32 symbols per clk_q cycle. Throughput is 8 symbols per clk_dsp cycle for every value of the sizing parameter ``HYPOTHESES`` (4 to 20, 16 planned).
+
+The design is flat: one level, top module ``golmud_cfo``, on ASAP7 at 1.475 GHz, with 16 ``fakeram_256x64`` buffer macros and two ``fakeram7_256x32`` macros. Ports, registers and the formats seen at the ports are in the interface specification. This document covers the function, the pipeline, the floorplan, clocking, resets, scan and power.
+
+Terms
+-----
+
+- A *beat* is the 8 symbols (256 bits) of one clk_dsp cycle. Symbol k of a beat is lane k.
+- The *beat time* T counts beats from the strobe on ``i_eq_sync``. The beat sampled at the first clk_h edge after the strobe has T = 0. The symbol index of lane k of beat T is n = 8T + k. All positions below are symbol indices in this input frame, and they keep their meaning after the buffer, so the read side works on the same indices D symbols later. Indices are 23 bits wide and compared modulo 2^23.
+- The *timestamp* counts clk_h cycles from the same strobe. Beats 2t and 2t + 1 belong to timestamp t, so a symbol n has timestamp floor(n / 16). The MAC keeps the same count.
+- Frequency words are 24 bits, in units of 2^-24 cycle per symbol. Angles are 16 bits, in units of 2^-16 turn.
+
+Burst format
+------------
+
+An upstream burst has four fields. Symbol times are at 11.8 GBd.
+
+========  ==========================================  =============================================================
+field     length                                      content
+========  ==========================================  =============================================================
+preamble  repeats of an L-symbol sequence              L = 8, 16, 32 or 64 (register ``lag``), 16 by default
+pilots    Np QPSK symbols per polarization            Np = 128, 256 or 512, from the descriptor, sequence from the pilot memory
+gap       192 symbols (24 beats)                      not forwarded
+payload   32 x ``length`` symbols                     forwarded to the FEC
+========  ==========================================  =============================================================
+
+The autocorrelator's unambiguous range is 11.8 GHz / (2L), which is ±369 MHz at L = 16. The fine estimate's range is ±11.8 GHz / Np (±46 MHz at Np = 256), so the coarse error must stay inside it. The error budget below shows this over the stated SNR range.
+
+A preamble must hold at least 1.5 x HYPOTHESES + 15 symbols and at least L + 32 symbols. The first bound keeps the coarse word's effect beat (see the derotator) after the previous burst's payload, and the second gives the plateau its 16-symbol qualifying run. The shortest burst at 16 hypotheses and L = 8 is 40 + 128 + 192 + 32 = 392 symbols.
+
+The stream between bursts is idle and may hold noise or zeros. The equalizer marks idle beats with ``i_eq_valid`` low. The block treats an invalid beat as 8 zero symbols everywhere, so buffer time always equals clock time.
+
+Units and pipeline
+------------------
+
+==================  =================  ==========  ============================================================
+unit                module             clock       function
+==================  =================  ==========  ============================================================
+input stage         ``cfo_input``      clk_dsp     input register, zeroing of invalid beats, 4-bit copy, word gathering
+autocorrelator      ``cfo_autocorr``   clk_dsp     lag products, sliding sums, plateau runs, coarse vector
+burst buffer        ``cfo_buffer``     clk_dsp     16 macros, write and read slots, read bus register
+derotator           ``cfo_derotator``  clk_dsp     NCO, tables, 16 complex multipliers, rounding, word loader
+cross-correlator    ``cfo_xcorr``      clk_dsp     pilot memory, hypothesis bank, early peak decision, fine vector
+estimator           ``cfo_estimator``  clk_h       descriptors, pairing, CORDIC, words, ONU table, reports
+gearbox             ``cfo_gearbox``    clk_dsp,    payload alignment and packing into 768-bit words
+                                       clk_q
+register ring node  ``cfo_ring``       clk_ring    ring frames, register and memory windows, handshakes
+clocks and resets   ``cfo_clocks``,    all         clock muxes, divider, clock gates, beat time, reset trees
+                    ``cfo_resets``
+==================  =================  ==========  ============================================================
+
+Kit cells and macros stand only in the wrappers ``cfo_sram_256x64``, ``cfo_sram_256x32``, ``cfo_clock_gate``, ``cfo_clock_mux``, ``cfo_sync`` (two-flop synchronizer) and ``cfo_reset_sync``.
+
+Input stage
+~~~~~~~~~~~
+
+The input register takes ``i_eq_data`` every clk_dsp cycle. A beat with ``i_eq_valid`` low is replaced by zeros. The registered beat feeds three users:
+
+- the autocorrelator, as a copy truncated to 4-bit I and Q (``r4 = r8 >>> 4``, arithmetic shift, so -8 to 7);
+- the buffer, through a gathering register that joins beats 2w and 2w + 1 (beat times) into 512-bit word w, beat 2w in the low half;
+- nothing else. In particular the beat time, not ``i_eq_valid``, advances the buffer pointers.
+
+Autocorrelator
+~~~~~~~~~~~~~~
+
+For each symbol n the autocorrelator forms, with a and b the I and Q of r4[n] and c and d those of r4[n - L], summed over both polarizations:
+
+- the lag product p[n] = sum over X, Y of (a c + b d) + j (b c - a d), 10-bit signed parts;
+- the power e[n] = sum over X, Y of (a^2 + b^2), 9 bits unsigned.
+
+Sliding sums over 16 symbols follow, P[n] = p[n-15] + ... + p[n] and E[n] = e[n-15] + ... + e[n]. The magnitude estimate is mag(P) = max + (min >> 2) + (min >> 3) of \|Re P\| and \|Im P\|, within -6% and +7% of the true magnitude. Symbol n meets the plateau condition when
+
+    8 x mag(P[n]) >= T x E[n]   and   E[n] >= Rmin
+
+with the threshold T (register ``threshold``, 1 to 7, 5 by default) and the power floor Rmin (register ``min_power``, 64 by default). A run is a maximal sequence of consecutive symbols that meet the condition. When a run of at least 16 symbols ends at n_e (the first symbol that fails), the autocorrelator emits a plateau event with:
+
+- the pilot start estimate s_w = n_e - (16 - 2T), which would be exact if the products after the preamble summed to zero; with random pilots it lands a few symbols either side (at T = 5, from 4 early to 7 late without noise), which the hypothesis bank covers;
+- the coarse vector A, the sum of p[m] over the run, in 24-bit signed parts (wrapping; preambles of up to 4,096 symbols cannot wrap it);
+- the lag code of the burst.
+
+History before the first beat after a reset reads as zero samples. Recursive registers (the lag delay line, the running sums, the run accumulator) have a synchronous reset. Events go to the estimator through a register that changes only at clk_h edges. Each event is counted in ``plateau_count``.
+
+Burst buffer
+~~~~~~~~~~~~
+
+The buffer holds 512 words of 512 bits (8,192 symbols, 694 ns) in two banks of eight ``fakeram_256x64``. Word w lies in bank w[0] at address w[8:1]. Macro group g (g = 0 to 3) holds lanes 2g and 2g + 1 of both beats of a word, in four macros (two banks, two beats). The macros are single-ported, so writes use even cycles and reads odd cycles of the beat time, and a write and a read never meet on a macro.
+
+- Write: in the cycle after beat 2w + 1 leaves the input register (an even beat time), word w is written, every second cycle without exception.
+- Read: the read pointer is D symbols behind the write pointer. Register ``delay`` gives D in words of 16 symbols, 32 to 256 (512 to 4,096 symbols, 1,024 by default); other values are clamped into that range. The read word goes to a read register, its two beats leave one after the other, and a read bus register carries each beat across the middle band to the derotator.
+
+The read side labels every beat with its input beat time, so D never enters any arithmetic below. D must exceed the latency of a coarse word (about 60 clk_dsp cycles, 480 symbols, from the end of a plateau to the coarse queue), which the lower bound of 512 symbols covers. The largest D (4,096 symbols) sets the depth of the coarse-word queue. The macro inputs get hold cells, since the macro clock pins are placed at most about 20 ps early in the clock tree.
+
+Derotator
+~~~~~~~~~
+
+The NCO keeps a 24-bit phase Φ and a 24-bit word F. For every beat b on the read side, in beat order:
+
+- if a coarse word loads at b, Φ(b) = 0 and F(b) = the coarse word;
+- else if a combined word loads at b, Φ(b) = Φ(b - 1) + 8 F(b - 1) and F(b) = the combined word;
+- else Φ(b) = Φ(b - 1) + 8 F(b - 1) and F(b) = F(b - 1).
+
+After a reset Φ and F are zero. Symbol k of beat b has phase φ = Φ(b) + k F(b), modulo 2^24. The accumulator adds 8F with its word load in one clk_dsp cycle. The products kF for k = 0 to 7 are registered when a word is queued for loading, so the eight per-symbol additions lie outside the loop.
+
+The table index is the top 10 bits of φ, i = φ[23:14]. Its two top bits select the quadrant, and a 256-entry table gives C[j] = round(255 cos(2π j / 1024)) and S[j] = round(255 sin(2π j / 1024)) for j = i[7:0]. Quadrant 0 gives (cos, sin) = (C, S), quadrant 1 (-S, C), quadrant 2 (-C, -S), quadrant 3 (S, -C). Each of the 16 complex multipliers (8 lanes, two polarizations) forms the exact 17-bit product
+
+    y_re = x_re cos + x_im sin,   y_im = x_im cos - x_re sin
+
+with x the 8-bit input sample. Two outputs leave the multipliers:
+
+- to the cross-correlator, plain truncation y >>> 10, 7-bit signed, with no rounding stage in the loop;
+- to the gearbox, a rounding stage giving sat((y + 512) >>> 10) saturated to -31 to 31, 6-bit soft I and Q.
+
+The derotator pipeline is: NCO phase (runs one beat ahead), table, multiply, multiply and add. The loader holds two sources of words:
+
+- The coarse-word queue, 16 entries in burst order. Each entry carries the coarse word, s_w, Np, the pilot slot, the payload length, the ONU and the burst tag from the estimator. Its effect beat is e_c = max(floor((s_w - HYPOTHESES - 8) / 8), b_end + 1), where b_end is the beat of the previous burst's last payload symbol (no bound after a reset). This is HYPOTHESES/2 + 8 symbols before the earliest hypothesis, and never inside the previous payload.
+- The combined-word register, one entry. Its effect beat e_f = floor(u / 8) is the beat of the burst's first payload symbol u, known from the cross-correlator's decision. The word itself comes from the estimator. A combined word that arrives after its effect beat has passed is dropped and sets ``combined_late``. The burst's payload then leaves with the coarse word alone.
+
+When both are due, the one with the earlier effect beat loads, and by the bounds above they are never due in the same beat. The coarse-word queue is as deep as the estimator's table of bursts in flight, so it cannot overflow. Note that after a reset of clk_h alone the entries still queued are marked orphan, and their fine vectors are not sent, since the estimator has forgotten their tags.
+
+Cross-correlator
+~~~~~~~~~~~~~~~~
+
+When a coarse word loads, the cross-correlator starts on its burst. Hypothesis h (h = 0 to HYPOTHESES - 1) places the first pilot symbol at s_h = s_w - HYPOTHESES/2 + h. For hypothesis h, read symbol n has pilot index k = n - s_h, and for 0 <= k < Np it adds y[n] conj(p[k]) to C1 (k < Np/2) or C2 (k >= Np/2), separately for each polarization. The pilot p[k] is QPSK, (±1 ± j), so a product is a sum of signed samples. The sums C1X, C1Y, C2X and C2Y are 17-bit signed complex values.
+
+The pilot memory holds 256 words of 8 dual-polarization symbols, 4 bits per symbol: for symbol m of a word, bit 4m is the sign of X I, 4m + 1 X Q, 4m + 2 Y I and 4m + 3 Y Q, where 0 means +1 and 1 means -1. A sequence starts at word 16 x slot and takes Np/8 words. The memory is read once a beat while a burst's pilots pass.
+
+The peak is decided early. Let P0 = s_0 be the earliest hypothesis and n_d = 8 floor((P0 + Np - 64) / 8). The metric of hypothesis h is m_h = \|C1X\| + \|C1Y\| + \|C2X\| + \|C2Y\| over the symbols before n_d, with \|C\| = \|Re C\| + \|Im C\|. The chosen hypothesis h* has the largest metric, the lowest h on a tie. Only its sums, once its last pilot symbol s_h* + Np - 1 is in, go on to the fine vector
+
+    V = C2X conj(C1X) + C2Y conj(C1Y)
+
+which is normalized to 18-bit parts: V is shifted right (arithmetic) by the smallest s >= 0 that brings both parts into -2^17 to 2^17 - 1. The polarizations are kept apart up to here, so a phase difference between X and Y cannot cancel the sums.
+
+The decision fixes the payload: its first symbol is u = s_h* + Np + 192, its last u + 32 length - 1. These go to the derotator (combined-word effect beat, end of payload) and to the gearbox. A fine vector goes to the estimator with the burst's tag, unless the burst is orphan. If a coarse word loads while the previous burst is still being correlated, the new burst is marked overrun, sets ``xcorr_overrun``, and its fine vector is sent as zero with the overrun flag.
+
+Estimator
+~~~~~~~~~
+
+The estimator runs on clk_h. It holds:
+
+- a descriptor queue of 8 entries, filled from the MAC link;
+- a report queue of 16 entries, drained to the MAC link;
+- a table of 16 bursts in flight, indexed by a 4-bit tag;
+- an event queue of 4 plateau events;
+- one CORDIC pipeline shared by coarse and fine requests;
+- the ONU table (``fakeram7_256x32``), with the last combined word of each ONU.
+
+A descriptor is accepted only while a report entry can be reserved for it: descriptors queued, bursts in flight and reports waiting together never exceed 16. Each accepted descriptor returns exactly one report, so the estimator never waits for report space. A descriptor with a bad field, or whose window starts at or before the end of the previous accepted descriptor's window, is answered at once with an error report.
+
+Pairing works by time. Each clk_h cycle the estimator looks at the oldest event E (timestamp t_e = floor(s_w / 16)) and the oldest descriptor H, with window [start - tolerance, start + tolerance], all modulo 2^16:
+
+1. with no descriptor, or t_e before the window, E is dropped and counted in ``dropped_plateaus``;
+2. with t_e inside the window, E and H pair, and a coarse request enters the CORDIC;
+3. with t_e after the window, H is retired with a no-burst report and E waits for the next cycle;
+4. with no event, H is retired with a no-burst report once the timestamp passes start + tolerance + ``retire_margin`` (8 clk_h cycles by default), which is later than any event from inside the window can arrive.
+
+Descriptors therefore must come in start order with windows that do not overlap. A taken descriptor (paired or retired) reads its ONU's entry in the ONU table, which goes into its report as the previous word.
+
+The CORDIC computes the angle of an 18-bit vector (x, y). A pre-fold takes x < 0 to (-x, -y) with z = 0x8000, else z = 0. Micro-rotation i then, on 21-bit x and y, does x += y >>> i, y -= x >>> i, z += A_i when y >= 0, and the opposite otherwise, with A_i = round(2^16 atan(2^-i) / 2π). A fine request takes 8 micro-rotations and a coarse one 16. The pipeline has 3 micro-rotations a clk_h stage (pre-fold and rotations 0 to 2, then 3 to 5, then 6 and 7 with the fine exit), and the coarse path continues with rotations 8 to 10, 11 to 13 and 14 and 15 to its own exit. Coarse and fine results never meet at an exit. Only the entry is shared, and when a coarse and a fine request meet there the fine one goes first and the coarse one waits.
+
+The words are:
+
+- coarse: F_c = sext(θ_c) << (8 - log2 L), from the 16-bit angle of A;
+- fine: F_f = sext(θ_f) << (9 - log2 Np), from the angle of V;
+- combined: F_c + F_f, modulo 2^24, where F_c is the coarse word of the same burst, held in the table of bursts in flight.
+
+A coarse word enters the coarse-word queue with the descriptor's fields and the tag. A combined word goes to the combined-word register, is written to the ONU table, and makes a report. A fine vector that carries the overrun flag makes a report with status aborted instead.
+
+Gearbox
+~~~~~~~
+
+The gearbox takes the rounded symbols and packs payload symbols u + 32j to u + 32j + 31 into output word j, symbol i in output lane i. A word is complete four beats after its first symbol at the latest. It waits in a two-entry staging register that changes only at clk_q edges, and the clk_q output register takes it with ``o_fec_valid``. The first word of a burst has ``o_fec_sob``, the last ``o_fec_eob``, and every word carries the burst's ONU. The payload rate equals the clk_q word rate, so the staging register never holds more than two words.
+
+Register ring node
+~~~~~~~~~~~~~~~~~~
+
+The node sits on a daisy-chained ring of 8-bit frames on clk_ring. It forwards every byte one cycle later and takes a frame whose hop count is zero. Reads and writes into clk_dsp and clk_h use four-phase handshakes (request and acknowledge through ``cfo_sync``), which return to idle when either side resets. Each domain's reset state is synchronized into clk_ring, and an access into a domain in reset is refused at once with an error status. Memory accesses wait for a cycle that the datapath does not use:
+
+- the pilot memory is busy while the cross-correlator reads a sequence, at most 64 beats;
+- the ONU table is busy at most one clk_h cycle in two.
+
+An access therefore completes within 16 clk_ring cycles of its request. The frame format and the register map are in the interface specification.
+
+The pilot-to-NCO loop
+---------------------
+
+From the macro read of the word that holds the burst's last pilot symbol (of the chosen hypothesis) to the NCO using the combined word, at most 24 clk_dsp cycles may pass, since the 192-symbol gap is 24 beats. The count includes the extra cycle when that symbol lies in the word's second beat.
+
+===========================================================  =========  ==============
+step                                                         clock      clk_dsp cycles
+===========================================================  =========  ==============
+macro read to read register                                  clk_dsp    1
+second beat of the word, worst case                          clk_dsp    1
+read bus register across the middle band                     clk_dsp    1
+derotator: table, multiply (2)                               clk_dsp    3
+cross-correlator: lane products, cross-lane sum, accumulate  clk_dsp    3
+select the chosen hypothesis, fine vector, normalize         clk_dsp    3
+transfer to clk_h, worst phase                               dsp to h   2
+CORDIC: 3 stages of 3, 3 and 2 micro-rotations, fine word    clk_h      6
+transfer to clk_dsp and load                                 h to dsp   1
+total                                                                   21
+===========================================================  =========  ==============
+
+The peak cannot wait for every hypothesis, since the latest ends up to HYPOTHESES - 1 symbols after the chosen one and a compare tree over 20 metrics takes about 4 cycles. It is decided from the partial sums at n_d, at least 64 symbols before the earliest hypothesis ends, and only the chosen hypothesis's sums go on. An assertion in the RTL measures the loop on every burst from the macro read, and the testbench runs pilot positions in both beats of a word.
+
+Timing between the synchronous clocks
+-------------------------------------
+
+clk_h and clk_q come from clock gates on clk_dsp, so every path between the three clocks is timed at its real ratio. A register that a slower clock reads changes only at that clock's edges (the beat time says which cycle ends with a clk_h or clk_q edge), and a slower clock's output is taken once, in the clk_dsp cycle that ends with its edge. A valid bit in either direction lasts exactly one cycle of the slower clock.
+
+Error budget
+------------
+
+The figures come from the reference model (``model/``), whose run and settings are named with each table in the run records. The model adds white Gaussian noise at the stated symbol SNR to a burst with a random carrier phase on each polarization and a random frequency offset, quantizes to 8 bits at the equalizer's level, and runs the block's arithmetic bit for bit.
+
+- Coarse range: ±11.8 GHz / (2L); ±369 MHz at L = 16.
+- Fine range: ±11.8 GHz / Np. The coarse error must stay inside it.
+- Fine resolution: after 8 micro-rotations the angle error reaches atan(2^-7), which is ±115 kHz at Np = 256 and ±229 kHz at Np = 128.
+- The early decision sees no C2 at Np = 128, since n_d falls at the end of the first half, so its pilot position hit rate is lower there.
+
+The measured tables are in the run record of the model (``runs/model_error_budget.rst``).
+
+Unit connections
+----------------
+
+The units meet at the signals below. A clk_dsp signal that clk_h reads changes only at clk_h edges, and a valid that crosses lasts one clk_h cycle. Positions are 23-bit symbol indices and beat times 20 bits, both in the input frame.
+
+================================  ==========================  =========================================================
+signal                            from, to                    content
+================================  ==========================  =========================================================
+``beat_time[19:0]``               clocks to all clk_dsp       beat time of the beat in the input register
+``h_phase``, ``q_phase``          clocks to clk_dsp units     1 in the clk_dsp cycle that ends with a clk_h (clk_q) edge
+``phase_set``                     clocks to resets            a strobe has set the phase since the last full reset
+``in_beat[255:0]``                input to buffer path        registered beat, zero when invalid
+``in_beat4[127:0]``               input to autocorrelator     the same beat as 4-bit I and Q, lane k in bits 16k+15:16k
+``wr_word[511:0]``, ``wr_valid``  input to buffer             gathered word and its write strobe (even beat times)
+``rd_beat[255:0]``                buffer to derotator         read bus register
+``rd_beat_time[19:0]``            buffer to derotator         input beat time of ``rd_beat``
+``ev_*``                          autocorrelator to estimator ``ev_valid``, ``ev_pos`` (s_w), ``ev_vec_re``, ``ev_vec_im`` (24 bits), ``ev_lag``
+``cw_*``                          estimator to derotator      coarse word: ``cw_valid``, ``cw_word``, ``cw_pos``, ``cw_pilots``, ``cw_slot``, ``cw_length``, ``cw_onu``, ``cw_tag``
+``fw_*``                          estimator to derotator      combined word: ``fw_valid``, ``fw_word``, ``fw_tag``
+``bs_*``                          derotator to xcorr          burst start at a coarse load: ``bs_valid``, ``bs_beat``, ``bs_pos``, ``bs_pilots``, ``bs_slot``, ``bs_length``, ``bs_onu``, ``bs_tag``, ``bs_orphan``
+``xc_sample[223:0]``              derotator to xcorr          y >>> 10 for lane k, fields X I, X Q, Y I, Y Q of 7 bits from bit 28k
+``xc_beat[19:0]``                 derotator to xcorr          beat time of ``xc_sample``
+``dec_*``                         xcorr to derotator, gearbox ``dec_valid``, ``dec_start`` (u), ``dec_length``, ``dec_onu``, ``dec_hypothesis``
+``fv_*``                          xcorr to estimator          fine vector: ``fv_valid``, ``fv_re``, ``fv_im`` (18 bits), ``fv_tag``, ``fv_overrun``, ``fv_hypothesis``
+``soft_sample[191:0]``            derotator to gearbox        rounded symbol for lane k, 6-bit X I, X Q, Y I, Y Q from bit 24k
+``soft_beat[19:0]``               derotator to gearbox        beat time of ``soft_sample``
+``cfg_*``                         ring node to units          ``cfg_lag``, ``cfg_threshold``, ``cfg_min_power``, ``cfg_delay``, ``cfg_retire_margin``
+``pilot_ring_*``                  ring node to xcorr          ``req``, ``write``, ``addr[7:0]``, ``wdata[31:0]``; back ``ack``, ``rdata[31:0]``
+``onu_ring_*``                    ring node to estimator      the same on clk_h
+status pulses                     units to ring node          ``strobe_error``, ``combined_late``, ``xcorr_overrun``, ``plateau_event``, ``dropped_plateau``, ``event_overflow``
+reset leaves                      resets to units             ``reset_dsp_*``, ``reset_h_*``, ``reset_q_*``, ``reset_ring`` (active high, synchronous)
+================================  ==========================  =========================================================
+
+A ring memory request is held until ``ack``, which is one cycle long and carries the read data. The macro read of a buffer word comes two cycles before its first beat is in ``rd_beat`` and three before its second.

@@ -1,0 +1,94 @@
+kind = "block"
+kit = "asap7"
+cells = 170000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram_256x64 = 1.2
+fakeram7_256x32 = 0.6
+
+[[timing.clock]]
+name = "clk_dsp"
+modes = ["func"]
+period_ns = 0.677966
+uncertainty_ns = [0.008, 0.020339]
+
+[[timing.clock]]
+name = "clk_h"
+modes = ["func"]
+period_ns = 1.355932
+uncertainty_ns = [0.008, 0.040678]
+
+[[timing.clock]]
+name = "clk_q"
+modes = ["func"]
+period_ns = 2.711864
+uncertainty_ns = [0.008, 0.081356]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.15]
+
+[[timing.clock]]
+name = "clk_scan"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.port]]
+name = "i_eq_*"
+modes = ["func"]
+input_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = "o_fec_*"
+modes = ["func"]
+output_ns = [0.0, 1.220]
+
+[[timing.port]]
+name = "i_mac_*"
+modes = ["func"]
+input_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = "o_mac_*"
+modes = ["func"]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = "i_ring_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "o_ring_*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_symbols_per_cycle"
+min = 8.0
