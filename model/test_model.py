@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import golmud_cfo_model as model  # noqa: E402
+import burst_generator as generator  # noqa: E402
+
+TURN = 1 << 16
+
+
+def angle_error(result, x, y):
+    exact = math.atan2(y, x) / (2 * math.pi) * TURN
+    return abs((result - exact + TURN / 2) % TURN - TURN / 2)
+
+
+# CORDIC
+def test_cordic():
+    assert model.CORDIC_TABLE[:4] == [8192, 4836, 2555, 1297]
+    rng = np.random.default_rng(7)
+    limit = 1 << 17
+    worst = {8: 0.0, 16: 0.0}
+    for x, y in rng.integers(-limit, limit, size=(2000, 2)):
+        for rotations in worst:
+            error = angle_error(model.cordic(int(x), int(y), rotations), x, y)
+            worst[rotations] = max(worst[rotations], error)
+
+    # residual angle after n rotations plus the table's rounding
+    assert worst[8] <= math.atan(2.0 ** -7) / (2 * math.pi) * TURN + 4, worst
+    assert worst[16] <= 8, worst
+    assert model.cordic(-(1 << 17), 0, 16) in (0x7FFF, 0x8000, 0x8001)
+    assert model.cordic(0, (1 << 17) - 1, 16) in range(0x3FFC, 0x4005)
+
+
+def test_normalize():
+    assert model.normalize18(131071, -131072) == (131071, -131072, 0)
+    assert model.normalize18(131072, 0) == (65536, 0, 1)
+    assert model.normalize18(-(1 << 30), 5) == (-(1 << 17), 0, 13)
+
+
+# WORDS AND TABLES
+def test_words():
+    assert model.coarse_word(0x0100, 1) == 0x0100 << 4
+    assert model.coarse_word(0xFFFF, 0) == 0xFFFFFF - 31
+    assert model.fine_word(0x8000, 2) == 0xFF8000
+    assert model.combined_word(0xFFFFFF, 2) == 1
+    for phase in range(0, 1 << 24, 4099):
+        cos, sin = model.table_lookup(np.array([phase]))
+        angle = 2 * math.pi * (phase >> 14) / 1024
+        assert abs(cos[0] - 255 * math.cos(angle)) <= 0.5 and abs(sin[0] - 255 * math.sin(angle)) <= 0.5
+
+
+def test_nco():
+    phase, word = model.nco([(2, "coarse", 100), (5, "combined", 300), (7, "coarse", 1)], 9)
+    assert list(word) == [0, 0, 100, 100, 100, 300, 300, 1, 1]
+    assert list(phase) == [0, 0, 0, 800, 1600, 2400, 4800, 0, 8]
+
+
+# FORMATS
+def test_formats():
+    value = model.encode_descriptor(0xA5, 0x1234, 3, 12, 2, 4095, 0)
+    assert model.decode_descriptor(value) == model.Descriptor(0xA5, 0x1234, 3, 12, 2, 4095, 0)
+    assert not model.descriptor_fault(model.decode_descriptor(value))
+    assert model.descriptor_fault(model.decode_descriptor(model.encode_descriptor(0, 0, 0, 13, 2, 1)))
+    report = model.encode_report(7, 0, 0xABCDEF, 0x123456, 1, 19)
+    assert model.decode_report(report) == {"onu": 7, "status": 0, "word": 0xABCDEF, "previous": 0x123456,
+                                           "previous_ok": 1, "hypothesis": 3}
+    signs = model.pilot_signs([0x00000001, 0x80000000 | 0x00000040])
+    assert signs.shape == (16, 4) and signs[0].tolist() == [-1, 1, 1, 1] and signs[1].tolist() == [1, 1, 1, 1]
+    assert signs[8].tolist() == [1, 1, 1, 1] and signs[9].tolist() == [1, 1, -1, 1] and signs[15].tolist() == [1, 1, 1, -1]
+    assert model.pilot_sequence_words(list(range(256)), 15, 256)[16] == 0
+    soft = np.arange(-64, 64).reshape(32, 4) % 63 - 31
+    assert (model.unpack_symbols(model.pack_symbols(soft)) == soft).all()
+
+
+# PAIRING
+def test_pairing():
+    descriptor = model.encode_descriptor(1, 100, 2, 0, 1, 1)
+    events = [(90, 16 * 90, None), (101, 16 * 101, None)]
+    actions, dropped = model.pair_events(events, [(10, descriptor)], 8, 200)
+    assert [a[1] for a in actions] == ["drop", "pair"] and dropped == 1
+
+    actions, _ = model.pair_events([(130, 16 * 130, None)], [(10, descriptor)], 8, 200)
+    assert [(a[0], a[1]) for a in actions] == [(111, "retire"), (130, "drop")]
+
+    overlapping = model.encode_descriptor(2, 103, 2, 0, 1, 1)
+    actions, _ = model.pair_events([], [(10, descriptor), (11, overlapping)], 8, 200)
+    assert [(a[0], a[1], a[2]) for a in actions] == [(11, "error", 1), (111, "retire", 0)]
+
+
+# WHOLE BURSTS
+def test_clean_bursts():
+    rng = np.random.default_rng(3)
+    memory = generator.random_pilot_memory(rng)
+    for offset_mhz, pilots_code in [(-330, 0), (-120, 1), (0, 2), (75, 0), (290, 1)]:
+        pilots = 128 << pilots_code
+        stream = generator.Stream(rng)
+        stream.add_idle(93)
+        info = stream.add_burst(memory, repeats=4, pilots=pilots, slot=5, length=2,
+                                offset_hz=offset_mhz * 1e6, snr_db=80.0)
+        stream.add_idle(1700)
+        valid, data = stream.beats()
+        descriptor = model.encode_descriptor(9, info.pilot_start // 16, 2, 5, pilots_code, 2)
+        result = model.run_stream(valid, data, [(0, descriptor)], memory, model.Config(delay_words=32))
+        burst = result.bursts[0]
+        assert burst.xcorr.start == info.pilot_start
+        assert abs(model.word_to_hz(burst.combined) - offset_mhz * 1e6) < 0.5e6, (offset_mhz, pilots)
+        assert len(result.fec_words) == 2 and result.fec_words[0][1:] == (1, 0, 9)
+        report = model.decode_report(result.reports[0])
+        assert report["status"] == model.STATUS_DONE and report["word"] == burst.combined
+
+        # payload comes back as the sent symbols turned by one constant phase
+        soft = np.concatenate([model.unpack_symbols(word) for word, _, _, _ in result.fec_words])
+        for polarization in range(2):
+            received = soft[:, 2 * polarization] + 1j * soft[:, 2 * polarization + 1]
+            turned = received * np.conj(info.payload[polarization])
+            residual = np.angle(turned * np.conj(turned.sum()))
+            assert np.abs(residual).max() < 0.3, (offset_mhz, np.abs(residual).max())
+
+
+if __name__ == "__main__":
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        test()
+        print("pass", test.__name__)
+    print("all %d tests pass" % len(tests))
