@@ -138,7 +138,7 @@ address           name                domain   content
 0x1000            h_config            clk_h    [3:0] retire_margin, reset 8
 0x1004            dropped_plateaus    clk_h    [15:0] unclaimed plateau events, wrapping; read only
 0x1008            h_status            clk_h    sticky, write 1 to clear: [0] event_overflow (event queue full, event lost)
-0x1400 - 0x17FC   ONU table           clk_h    entry (address - 0x1400) / 4: [23:0] word, [24] valid
+0x1400 - 0x17FC   ONU table           clk_h    entry (address - 0x1400) / 4: [23:0] word, [24] valid; reads 0 until written after a clk_h reset
 ================  ==================  =======  ===============================================================
 
 Unmapped addresses are refused. Configuration registers live in their domain and reset with it, so a ring reset clears only the node. A change of ``lag``, ``threshold``, ``min_power`` or ``delay`` while bursts are in flight corrupts those bursts.

@@ -128,9 +128,9 @@ When both are due, the one with the earlier effect beat loads, and by the bounds
 Cross-correlator
 ~~~~~~~~~~~~~~~~
 
-When a coarse word loads, the cross-correlator starts on its burst. Hypothesis h (h = 0 to HYPOTHESES - 1) places the first pilot symbol at s_h = s_w - HYPOTHESES/2 + h. For hypothesis h, read symbol n has pilot index k = n - s_h, and for 0 <= k < Np it adds y[n] conj(p[k]) to C1 (k < Np/2) or C2 (k >= Np/2), separately for each polarization. The pilot p[k] is QPSK, (±1 ± j), so a product is a sum of signed samples. The sums C1X, C1Y, C2X and C2Y are 17-bit signed complex values.
+When a coarse word loads, the cross-correlator starts on its burst. Hypothesis h (h = 0 to HYPOTHESES - 1) places the first pilot symbol at s_h = s_w - floor(HYPOTHESES/2) + h. Only symbols from the coarse load onward (n >= 8 e_c) are correlated, and earlier ones add zero. For hypothesis h, read symbol n has pilot index k = n - s_h, and for 0 <= k < Np it adds y[n] conj(p[k]) to C1 (k < Np/2) or C2 (k >= Np/2), separately for each polarization. The pilot p[k] is QPSK, (±1 ± j), so a product is a sum of signed samples. The sums C1X, C1Y, C2X and C2Y are 17-bit signed complex values.
 
-The pilot memory holds 256 words of 8 dual-polarization symbols, 4 bits per symbol: for symbol m of a word, bit 4m is the sign of X I, 4m + 1 X Q, 4m + 2 Y I and 4m + 3 Y Q, where 0 means +1 and 1 means -1. A sequence starts at word 16 x slot and takes Np/8 words. The memory is read once a beat while a burst's pilots pass.
+The pilot memory holds 256 words of 8 dual-polarization symbols, 4 bits per symbol: for symbol m of a word, bit 4m is the sign of X I, 4m + 1 X Q, 4m + 2 Y I and 4m + 3 Y Q, where 0 means +1 and 1 means -1. A sequence starts at word 16 x slot and takes Np/8 words, with addresses modulo 256 (so Np = 256 at slot 15 continues at word 0). The memory is read once a beat while a burst's pilots pass.
 
 The peak is decided early. Let P0 = s_0 be the earliest hypothesis and n_d = 8 floor((P0 + Np - 64) / 8). The metric of hypothesis h is m_h = \|C1X\| + \|C1Y\| + \|C2X\| + \|C2Y\| over the symbols before n_d, with \|C\| = \|Re C\| + \|Im C\|. The chosen hypothesis h* has the largest metric, the lowest h on a tie. Only its sums, once its last pilot symbol s_h* + Np - 1 is in, go on to the fine vector
 
@@ -161,9 +161,9 @@ Pairing works by time. Each clk_h cycle the estimator looks at the oldest event 
 3. with t_e after the window, H is retired with a no-burst report and E waits for the next cycle;
 4. with no event, H is retired with a no-burst report once the timestamp passes start + tolerance + ``retire_margin`` (8 clk_h cycles by default), which is later than any event from inside the window can arrive.
 
-Descriptors therefore must come in start order with windows that do not overlap. A taken descriptor (paired or retired) reads its ONU's entry in the ONU table, which goes into its report as the previous word.
+Rule 4 retires H when the signed 16-bit difference between the timestamp and start + tolerance + retire_margin is positive. Descriptors therefore must come in start order with windows that do not overlap, checked against the most recent descriptor accepted into the queue (error descriptors do not count). A taken descriptor (paired or retired) reads its ONU's entry in the ONU table, which goes into its report as the previous word. The estimator keeps a valid bit for each ONU in registers, cleared by its reset, and an entry whose bit is clear reads as 0 (word 0, previous_ok 0), so a power-up value of the macro never reaches a report.
 
-The CORDIC computes the angle of an 18-bit vector (x, y). A pre-fold takes x < 0 to (-x, -y) with z = 0x8000, else z = 0. Micro-rotation i then, on 21-bit x and y, does x += y >>> i, y -= x >>> i, z += A_i when y >= 0, and the opposite otherwise, with A_i = round(2^16 atan(2^-i) / 2π). A fine request takes 8 micro-rotations and a coarse one 16. The pipeline has 3 micro-rotations a clk_h stage (pre-fold and rotations 0 to 2, then 3 to 5, then 6 and 7 with the fine exit), and the coarse path continues with rotations 8 to 10, 11 to 13 and 14 and 15 to its own exit. Coarse and fine results never meet at an exit. Only the entry is shared, and when a coarse and a fine request meet there the fine one goes first and the coarse one waits.
+The CORDIC computes the angle of an 18-bit vector (x, y). A pre-fold takes x < 0 to (-x, -y) with z = 0x8000, else z = 0. Micro-rotation i then, on 21-bit x and y and from the values of rotation i - 1 for both, does x += y >>> i, y -= x >>> i, z += A_i when y >= 0, and the opposite otherwise, with A_i = round(2^16 atan(2^-i) / 2π). A fine request takes 8 micro-rotations and a coarse one 16. The pipeline has 3 micro-rotations a clk_h stage (pre-fold and rotations 0 to 2, then 3 to 5, then 6 and 7 with the fine exit), and the coarse path continues with rotations 8 to 10, 11 to 13 and 14 and 15 to its own exit. Coarse and fine results never meet at an exit. Only the entry is shared, and when a coarse and a fine request meet there the fine one goes first and the coarse one waits.
 
 The words are:
 
@@ -223,7 +223,8 @@ The figures come from the reference model (``model/``), whose run and settings a
 - Coarse range: ±11.8 GHz / (2L); ±369 MHz at L = 16.
 - Fine range: ±11.8 GHz / Np. The coarse error must stay inside it.
 - Fine resolution: after 8 micro-rotations the angle error reaches atan(2^-7), which is ±115 kHz at Np = 256 and ±229 kHz at Np = 128.
-- The early decision sees no C2 at Np = 128, since n_d falls at the end of the first half, so its pilot position hit rate is lower there.
+- The early decision sees no C2 at Np = 128, since n_d falls at the end of the first half. The model measured no loss of hit rate against a full-length decision at Np = 128 from 6 to 20 dB.
+- The coarse range is reduced by the 4-bit truncation and the shortest preamble: with 48 preamble symbols at L = 16 the estimate aliases near ±350 MHz, and Np = 512 (fine range ±23 MHz) needs a preamble of at least 64 symbols.
 
 The measured tables are in the run record of the model (``runs/model_error_budget.rst``).
 
