@@ -332,7 +332,7 @@ def earliest_start(s_w, hypotheses):
 
 
 def decision_point(s_w, pilots, hypotheses):
-    return 8 * ((earliest_start(s_w, hypotheses) + pilots - 64) // 8)
+    return earliest_start(s_w, hypotheses) + pilots - 64
 
 
 def xcorr(samples7, s_w, pilots, pilot_words, hypotheses, first_symbol=0, full_decision=False):
