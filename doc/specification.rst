@@ -107,7 +107,7 @@ The NCO keeps a 24-bit phase Φ and a 24-bit word F. For every beat b on the rea
 - else if a combined word loads at b, Φ(b) = Φ(b - 1) + 8 F(b - 1) and F(b) = the combined word;
 - else Φ(b) = Φ(b - 1) + 8 F(b - 1) and F(b) = F(b - 1).
 
-After a reset Φ and F are zero. Symbol k of beat b has phase φ = Φ(b) + k F(b), modulo 2^24. The accumulator adds 8F with its word load in one clk_dsp cycle. The products kF for k = 0 to 7 are registered when a word is queued for loading, so the eight per-symbol additions lie outside the loop.
+After a reset Φ and F are zero. Symbol k of beat b has phase φ = Φ(b) + k F(b), modulo 2^24. The accumulator adds 8F with its word load in one clk_dsp cycle. The products kF for k = 0 to 7 are registered ahead for a coarse word, and formed as a combined word loads, so the eight per-symbol additions lie outside the accumulator loop.
 
 The table index is the top 10 bits of φ, i = φ[23:14]. Its two top bits select the quadrant, and a 256-entry table gives C[j] = round(255 cos(2π j / 1024)) and S[j] = round(255 sin(2π j / 1024)) for j = i[7:0]. Quadrant 0 gives (cos, sin) = (C, S), quadrant 1 (-S, C), quadrant 2 (-C, -S), quadrant 3 (S, -C). Each of the 16 complex multipliers (8 lanes, two polarizations) forms the exact 17-bit product
 
@@ -132,7 +132,7 @@ When a coarse word loads, the cross-correlator starts on its burst. Hypothesis h
 
 The pilot memory holds 256 words of 8 dual-polarization symbols, 4 bits per symbol: for symbol m of a word, bit 4m is the sign of X I, 4m + 1 X Q, 4m + 2 Y I and 4m + 3 Y Q, where 0 means +1 and 1 means -1. A sequence starts at word 16 x slot and takes Np/8 words, with addresses modulo 256 (so Np = 256 at slot 15 continues at word 0). The memory is read once a beat while a burst's pilots pass.
 
-The peak is decided early. Let P0 = s_0 be the earliest hypothesis and n_d = 8 floor((P0 + Np - 64) / 8). The metric of hypothesis h is m_h = \|C1X\| + \|C1Y\| + \|C2X\| + \|C2Y\| over the symbols before n_d, with \|C\| = \|Re C\| + \|Im C\|. The chosen hypothesis h* has the largest metric, the lowest h on a tie. Only its sums, once its last pilot symbol s_h* + Np - 1 is in, go on to the fine vector
+The peak is decided early. Let s_0 be the earliest hypothesis and n_d = s_0 + Np - 64. The metric of hypothesis h is m_h = \|C1X\| + \|C1Y\| + \|C2X\| + \|C2Y\| over the symbols before n_d, with \|C\| = \|Re C\| + \|Im C\|. The chosen hypothesis h* has the largest metric, the lowest h on a tie. Only its sums, once its last pilot symbol s_h* + Np - 1 is in, go on to the fine vector
 
     V = C2X conj(C1X) + C2Y conj(C1Y)
 
@@ -176,7 +176,7 @@ A coarse word enters the coarse-word queue with the descriptor's fields and the 
 Gearbox
 ~~~~~~~
 
-The gearbox takes the rounded symbols and packs payload symbols u + 32j to u + 32j + 31 into output word j, symbol i in output lane i. A word is complete four beats after its first symbol at the latest. It waits in a two-entry staging register that changes only at clk_q edges, and the clk_q output register takes it with ``o_fec_valid``. The first word of a burst has ``o_fec_sob``, the last ``o_fec_eob``, and every word carries the burst's ONU. The payload rate equals the clk_q word rate, so the staging register never holds more than two words.
+The gearbox takes the rounded symbols and packs payload symbols u + 32j to u + 32j + 31 into output word j, symbol i in output lane i. A word is complete four beats after its first symbol at the latest. Each payload is delayed by 0 to 3 beats so that its words complete in the clk_dsp cycle that ends with a clk_q edge. A word then waits in a one-word staging register that changes only at clk_q edges, and the clk_q output register takes it with ``o_fec_valid``. The first word of a burst has ``o_fec_sob``, the last ``o_fec_eob``, and every word carries the burst's ONU. The payload rate equals the clk_q word rate, so one staging word is enough.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~
@@ -208,7 +208,7 @@ transfer to clk_dsp and load                                 h to dsp   1
 total                                                                   21
 ===========================================================  =========  ==============
 
-The peak cannot wait for every hypothesis, since the latest ends up to HYPOTHESES - 1 symbols after the chosen one and a compare tree over 20 metrics takes about 4 cycles. It is decided from the partial sums at n_d, at least 64 symbols before the earliest hypothesis ends, and only the chosen hypothesis's sums go on. An assertion in the RTL measures the loop on every burst from the macro read, and the testbench runs pilot positions in both beats of a word.
+The peak cannot wait for every hypothesis, since the latest ends up to HYPOTHESES - 1 symbols after the chosen one and a compare tree over 20 metrics takes about 4 cycles. It is decided from the partial sums at n_d, 64 symbols before the earliest hypothesis ends, and only the chosen hypothesis's sums go on. An assertion in the RTL measures the loop on every burst from the macro read, and the testbench runs pilot positions in both beats of a word.
 
 Timing between the synchronous clocks
 -------------------------------------
