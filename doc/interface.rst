@@ -98,7 +98,7 @@ bits    field         meaning
 63      reserved      0
 ======  ============  ================================================================
 
-Every accepted descriptor returns exactly one report. Reports leave in the order in which their descriptors completed. Status 3 is given to bursts in flight when clk_dsp is reset alone, and to a burst that came while the cross-correlator was still busy. ``o_mac_desc_ready`` is high only while the descriptor queue has room and a report entry can be reserved, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing.
+Every accepted descriptor returns exactly one report. Reports leave in the order in which their descriptors completed. Status 3 is given to bursts in flight when clk_dsp is reset alone, and to a burst that came while the cross-correlator was still busy. ``o_mac_desc_ready`` is high only while the descriptor queue has room and a report entry can be reserved, and it drops for one clk_h cycle ahead of each completed estimate so that an error report and a done report never meet at the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing.
 
 Register ring
 -------------
@@ -122,7 +122,7 @@ In a frame for this node the node replaces byte 3 with a status, and bits 3:0 ke
 - bit 6 result valid: a fetch found a completed read, whose data are in bytes 4 to 7;
 - bit 7 result error: the last read failed, because its domain entered reset during it.
 
-A write or read takes its domain's handshake in the background and completes within 16 clk_ring cycles. A new write or read while one is in progress is refused. A fetch is answered at once with the last read's result, and bytes 4 to 7 are 0 when no result is valid. Frames for other nodes pass unchanged apart from the hop count. While ``rst_ring_n`` is asserted ``o_ring_frame`` and ``o_ring_data`` are 0.
+A write or read takes its domain's handshake in the background. Its result is in the node within 16 clk_ring cycles, and the node accepts the next write or read within 17. A new write or read while one is in progress is refused. A fetch is answered at once with the last read's result, and bytes 4 to 7 are 0 when no result is valid. Frames for other nodes pass unchanged apart from the hop count. While ``rst_ring_n`` is asserted ``o_ring_frame`` and ``o_ring_data`` are 0.
 
 Register map
 ------------

@@ -161,7 +161,7 @@ Pairing works by time. Each clk_h cycle the estimator looks at the oldest event 
 3. with t_e after the window, H is retired with a no-burst report and E waits for the next cycle;
 4. with no event, H is retired with a no-burst report once the timestamp passes start + tolerance + ``retire_margin`` (8 clk_h cycles by default), which is later than any event from inside the window can arrive.
 
-Rule 4 retires H when the signed 16-bit difference between the timestamp and start + tolerance + retire_margin is positive. Descriptors therefore must come in start order with windows that do not overlap, checked against the most recent descriptor accepted into the queue (error descriptors do not count). A taken descriptor (paired or retired) reads its ONU's entry in the ONU table, which goes into its report as the previous word. The estimator keeps a valid bit for each ONU in registers, cleared by its reset, and an entry whose bit is clear reads as 0 (word 0, previous_ok 0), so a power-up value of the macro never reaches a report.
+Rule 4 retires H when the signed 16-bit difference between the timestamp and start + tolerance + retire_margin is positive. Descriptors therefore must come in start order with windows that do not overlap, checked against the most recent descriptor accepted into the queue (error descriptors do not count). That window is forgotten 2^14 clk_h cycles after it ends, so a link idle for longer than half the timestamp range does not turn the signed comparison into false errors. A taken descriptor (paired or retired) reads its ONU's entry in the ONU table, which goes into its report as the previous word. The estimator keeps a valid bit for each ONU in registers, cleared by its reset, and an entry whose bit is clear reads as 0 (word 0, previous_ok 0), so a power-up value of the macro never reaches a report.
 
 The CORDIC computes the angle of an 18-bit vector (x, y). A pre-fold takes x < 0 to (-x, -y) with z = 0x8000, else z = 0. Micro-rotation i then, on 21-bit x and y and from the values of rotation i - 1 for both, does x += y >>> i, y -= x >>> i, z += A_i when y >= 0, and the opposite otherwise, with A_i = round(2^16 atan(2^-i) / 2π). A fine request takes 8 micro-rotations and a coarse one 16. The pipeline has 3 micro-rotations a clk_h stage (pre-fold and rotations 0 to 2, then 3 to 5, then 6 and 7 with the fine exit), and the coarse path continues with rotations 8 to 10, 11 to 13 and 14 and 15 to its own exit. Coarse and fine results never meet at an exit. Only the entry is shared, and when a coarse and a fine request meet there the fine one goes first and the coarse one waits.
 
@@ -186,7 +186,7 @@ The node sits on a daisy-chained ring of 8-bit frames on clk_ring. It forwards e
 - the pilot memory is busy while the cross-correlator reads a sequence, at most 64 beats;
 - the ONU table is busy at most one clk_h cycle in two.
 
-An access therefore completes within 16 clk_ring cycles of its request. The frame format and the register map are in the interface specification.
+An access therefore has its result in the node within 16 clk_ring cycles of its request, and the node is free for the next access within 17 (9 when the memory is free), counting one extra cycle at each ring-side synchronizer. The frame format and the register map are in the interface specification.
 
 The pilot-to-NCO loop
 ---------------------
@@ -200,15 +200,17 @@ macro read to read register                                  clk_dsp    1
 second beat of the word, worst case                          clk_dsp    1
 read bus register across the middle band                     clk_dsp    1
 derotator: table, multiply (2)                               clk_dsp    3
-cross-correlator: lane products, cross-lane sum, accumulate  clk_dsp    3
-select the chosen hypothesis, fine vector, normalize         clk_dsp    3
-transfer to clk_h, worst phase                               dsp to h   2
+cross-correlator: align, lane sums, accumulate and select   clk_dsp    3
+cross-correlator: products, vector sum, normalize            clk_dsp    3
+realignment when the last symbol needs the next beat         clk_dsp    1
+transfer to clk_h, worst phase                               dsp to h   1
+capture and pre-fold select in clk_h                         clk_h      2
 CORDIC: 3 stages of 3, 3 and 2 micro-rotations, fine word    clk_h      6
 transfer to clk_dsp and load                                 h to dsp   1
-total                                                                   21
+total                                                                   23
 ===========================================================  =========  ==============
 
-The peak cannot wait for every hypothesis, since the latest ends up to HYPOTHESES - 1 symbols after the chosen one and a compare tree over 20 metrics takes about 4 cycles. It is decided from the partial sums at n_d, 64 symbols before the earliest hypothesis ends, and only the chosen hypothesis's sums go on. An assertion in the RTL measures the loop on every burst from the macro read, and the testbench runs pilot positions in both beats of a word.
+The RTL's own count is one clk_h cycle more than the plan's 21, because a clk_dsp register read by clk_h is timed at one clk_dsp period and the estimator therefore captures the fine vector before the pre-fold. The peak cannot wait for every hypothesis, since the latest ends up to HYPOTHESES - 1 symbols after the chosen one and a compare tree over 20 metrics takes about 4 cycles. It is decided from the partial sums at n_d, 64 symbols before the earliest hypothesis ends, and only the chosen hypothesis's sums go on. An assertion in the RTL measures the loop on every burst from the macro read, and the testbench runs pilot positions in both beats of a word.
 
 Timing between the synchronous clocks
 -------------------------------------
