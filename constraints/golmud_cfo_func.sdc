@@ -1,0 +1,86 @@
+# CLOCKS
+create_clock -name clk_dsp -period 677.966 [get_ports clk_dsp]
+
+# The divided clocks leave the two clock gates on every second and every fourth clk_dsp edge.
+# Paths between clk_dsp, clk_h and clk_q are timed at this real ratio, with no exception between them.
+create_generated_clock -name clk_h -source [get_ports clk_dsp] -master_clock clk_dsp \
+    -edges {1 2 5} [get_pins u_clocks/u_gate_h/u_cell/GCLK]
+create_generated_clock -name clk_q -source [get_ports clk_dsp] -master_clock clk_dsp \
+    -edges {1 2 9} [get_pins u_clocks/u_gate_q/u_cell/GCLK]
+
+create_clock -name clk_ring -period 5000 [get_ports clk_ring]
+
+set_clock_uncertainty -setup 20.339 [get_clocks clk_dsp]
+set_clock_uncertainty -setup 40.678 [get_clocks clk_h]
+set_clock_uncertainty -setup 81.356 [get_clocks clk_q]
+set_clock_uncertainty -setup 150 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional mode: the clock muxes pass clk_dsp and clk_ring, and the clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: every scan flop loads its D input.
+set_case_analysis 0 [get_ports scan_en]
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The memories have one typical view for every corner, so their arcs take twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at our registers, as the neighbours' trees match ours.
+source /opt/signoff/sdc.tcl
+
+# EQUALIZER
+set outside [at_mean_arrival clk_dsp]
+set_input_delay {*}$outside -max 270 [get_ports i_eq_*]
+set_input_delay {*}$outside -min 0 [get_ports i_eq_*]
+
+# FEC DECODER
+set outside [at_mean_arrival clk_q]
+set_output_delay {*}$outside -max 1220 [get_ports o_fec_*]
+set_output_delay {*}$outside -min 0 [get_ports o_fec_*]
+
+# MAC LINK
+set outside [at_mean_arrival clk_h]
+set_input_delay {*}$outside -max 680 [get_ports i_mac_*]
+set_input_delay {*}$outside -min 0 [get_ports i_mac_*]
+set_output_delay {*}$outside -max 680 [get_ports o_mac_*]
+set_output_delay {*}$outside -min 0 [get_ports o_mac_*]
+
+# REGISTER RING
+set outside [at_mean_arrival clk_ring]
+set_input_delay {*}$outside -max 2500 [get_ports i_ring_*]
+set_input_delay {*}$outside -min 0 [get_ports i_ring_*]
+set_output_delay {*}$outside -max 2500 [get_ports o_ring_*]
+set_output_delay {*}$outside -min 0 [get_ports o_ring_*]
+
+# SCAN PORTS
+# They carry no function in this mode, clk_scan included, and get half the clk_dsp period each way.
+set outside [at_mean_arrival clk_dsp]
+set_input_delay {*}$outside -max 339 [get_ports {clk_scan test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {clk_scan test_mode scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 339 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# RESETS
+# Each reset is asserted asynchronously and released through its domain's reset synchronizer.
+# The bound gets it to the first synchronizer stage within one clk_dsp period; hold is left to the synchronizer.
+set_max_delay -ignore_clock_latency 677.966 -from [get_ports {rst_dsp_n rst_h_n rst_q_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_dsp_n rst_h_n rst_q_n rst_ring_n}]
+
+# RING CROSSINGS
+# clk_ring is asynchronous to the block's clocks. The ring node talks to clk_dsp and clk_h by four-phase
+# handshakes with two-flop synchronizers, and holds the word stable while a request is up. Every path
+# each way is bounded by one clk_dsp period, well inside the two receiving cycles of the synchronizer.
+set_max_delay -ignore_clock_latency 677.966 -from [get_clocks clk_ring] -to [get_clocks {clk_dsp clk_h}]
+set_max_delay -ignore_clock_latency 677.966 -from [get_clocks {clk_dsp clk_h}] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks {clk_dsp clk_h}]
+set_false_path -hold -from [get_clocks {clk_dsp clk_h}] -to [get_clocks clk_ring]
