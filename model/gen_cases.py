@@ -99,7 +99,8 @@ def r2():
 
 def r8():
     """Shortest preamble at L = 8, bursts back to back."""
-    case = Case("r8", 1003, model.Config(lag_code=0))
+    # At 4 hypotheses no detectable preamble is short enough for the bound to act, so this case runs at 16.
+    case = Case("r8", 1003, model.Config(lag_code=0, hypotheses=16))
     rng = case.rng
 
     # every burst is a whole number of beats long, so each payload ends in lane 0 and the next preamble starts in lane 1
@@ -193,14 +194,14 @@ def fixed_pilots(name, seed, pilots, count):
 
 
 SCENARIOS = {
-    "workload": lambda: workload("workload", 16),
+    "workload": lambda: workload("workload", 4),
     "r2": r2,
     "r8": r8,
     "r4": r4,
     "xy_opposite": xy_opposite,
     "np128": lambda: fixed_pilots("np128", 1006, 128, 12),
     "np512": lambda: fixed_pilots("np512", 1007, 512, 8),
-    "hyp4": lambda: workload("hyp4", 4),
+    "hyp16": lambda: workload("hyp16", 16),
     "hyp20": lambda: workload("hyp20", 20),
 }
 

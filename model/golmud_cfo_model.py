@@ -59,7 +59,7 @@ class Config:
     min_power: int = 64
     delay_words: int = 64
     retire_margin: int = 8
-    hypotheses: int = 16
+    hypotheses: int = 4
 
     @property
     def lag(self):
