@@ -183,6 +183,6 @@ module cfo_autocorr_run (
 
   // CHECKS
 
-  event_spacing: assert property (@(posedge clk_dsp) disable iff (reset_dsp_autocorr) !(event_now && pending));
+  event_spacing: assert property (@(posedge clk_dsp) disable iff (reset_dsp_autocorr !== 1'b0) !(event_now && pending));
 
 endmodule

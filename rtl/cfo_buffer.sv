@@ -251,6 +251,6 @@ module cfo_buffer (
 
   // CHECKS
 
-  slots_apart: assert property (@(posedge clk_dsp) disable iff (reset_dsp_buffer) !(wr_valid && (|read_slot)));
+  slots_apart: assert property (@(posedge clk_dsp) disable iff (reset_dsp_buffer !== 1'b0) !(wr_valid && (|read_slot)));
 
 endmodule

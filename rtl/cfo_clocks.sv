@@ -12,6 +12,7 @@ module cfo_clocks (
   output logic        clk_q,
   output logic        clk_ring,
   output logic [19:0] beat_time,
+  output logic        beat_parity_next,  // beat_time[0] of the next cycle
   output logic        h_phase,
   output logic        q_phase,
   output logic        phase_set,
@@ -92,6 +93,18 @@ module cfo_clocks (
     end
   end
 
+  // The input stage registers its own copies of the parity from this, so that no single
+  // beat_time flop drives the 512 word-gathering enables across the die.
+  always_comb begin
+    if (all_reset) begin
+      beat_parity_next = 1'b0;
+    end else if (strobe_obeyed) begin
+      beat_parity_next = 1'b1;
+    end else begin
+      beat_parity_next = beat_time[0] ^ phase_set;
+    end
+  end
+
   // CLOCK GATES
 
   cfo_clock_gate u_gate_h (
@@ -111,11 +124,15 @@ module cfo_clocks (
   // CHECKS
 
   beat_time_follows_divider : assert property (
-    @(posedge clk_dsp) disable iff (all_reset) phase_set |-> beat_time[1:0] == divider
+    @(posedge clk_dsp) disable iff (all_reset !== 1'b0) phase_set |-> beat_time[1:0] == divider
+  );
+
+  beat_parity_next_matches : assert property (
+    @(posedge clk_dsp) disable iff (all_reset !== 1'b0) beat_time[0] == $past(beat_parity_next)
   );
 
   q_phase_inside_h_phase : assert property (
-    @(posedge clk_dsp) q_phase |-> h_phase
+    @(posedge clk_dsp) disable iff (all_reset !== 1'b0) q_phase |-> h_phase
   );
 
 endmodule

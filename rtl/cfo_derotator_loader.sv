@@ -214,7 +214,8 @@ module cfo_derotator_loader #(
     end
   end
 
-  // The read index has been still for at least two cycles when a word loads.
+  // The read index has been still for at least two cycles when a word loads. A load while the
+  // clk_h leaf is asserted is orphan, because the queue marks its entries only at clk_h edges.
   always_ff @(posedge clk_dsp) begin
     if (coarse_load) begin
       bs_beat <= rd_beat_time + 20'd2;
@@ -224,7 +225,7 @@ module cfo_derotator_loader #(
       bs_length <= entry_length[read_index];
       bs_onu <= entry_onu[read_index];
       bs_tag <= entry_tag[read_index];
-      bs_orphan <= entry_orphan[read_index];
+      bs_orphan <= entry_orphan[read_index] || reset_h;
     end
   end
 
@@ -295,7 +296,9 @@ module cfo_derotator_loader #(
   // LOOP CHECK
 
   // Bookkeeping for the assertions only. A burst is checked when its decision comes after its
-  // own coarse load and it is neither orphan nor loaded over an undecided burst (overrun).
+  // own coarse load and it is neither orphan nor loaded over an undecided burst (overrun). A
+  // clk_h reset orphans the burst in progress and ends every check, since no combined word
+  // follows it.
   logic        check_loaded;
   logic        check_decided;
   logic        check_orphan;
@@ -327,13 +330,15 @@ module cfo_derotator_loader #(
       if (coarse_load) begin
         check_loaded <= 1'b1;
         check_decided <= 1'b0;
-        check_orphan <= entry_orphan[read_index];
+        check_orphan <= entry_orphan[read_index] || reset_h;
         check_overrun <= check_loaded && !check_decided;
         check_tag <= entry_tag[read_index];
+      end else if (reset_h) begin
+        check_orphan <= 1'b1;
       end
       if (decision_new) begin
         check_decided <= 1'b1;
-        if (check_loaded && !check_decided && !check_orphan && !check_overrun) begin
+        if (check_loaded && !check_decided && !check_orphan && !check_overrun && !reset_h) begin
           check_armed <= 1'b1;
           check_awaiting <= 1'b1;
           check_deadline <= last_pilot_beat + (last_pilot_beat[0] ? 20'd21 : 20'd22);
@@ -346,21 +351,25 @@ module cfo_derotator_loader #(
           check_awaiting <= 1'b0;
         end
       end
+      if (reset_h) begin
+        check_armed <= 1'b0;
+        check_awaiting <= 1'b0;
+      end
     end
   end
 
   combined_word_in_time: assert property (
-    @(posedge clk_dsp) disable iff (reset_dsp)
+    @(posedge clk_dsp) disable iff (reset_dsp !== 1'b0)
     check_armed && deadline_reached |-> fine_held
   ) else $error("combined word not held 24 cycles after the macro read of the last pilot");
 
   combined_word_on_effect_beat: assert property (
-    @(posedge clk_dsp) disable iff (reset_dsp)
+    @(posedge clk_dsp) disable iff (reset_dsp !== 1'b0)
     check_awaiting && fine_due |-> fine_load && fine_tag == check_tag
   ) else $error("combined word did not load at its effect beat");
 
   coarse_queue_room: assert property (
-    @(posedge clk_dsp) disable iff (reset_dsp)
+    @(posedge clk_dsp) disable iff (reset_dsp !== 1'b0)
     push |-> count < 5'(DEPTH) || pop
   ) else $error("coarse-word queue overflow");
 

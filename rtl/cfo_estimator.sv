@@ -311,7 +311,11 @@ module cfo_estimator (
   // The ONU table answers one cycle after the take.
   logic [3:0]  take_tag;
   logic [7:0]  take_onu;
-  logic [31:0] table_rdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] table_rdata;         // bits 31:24 are replaced by the valid bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [23:0] table_word;          // entry as read, 0 while its valid bit is clear
+  logic        table_word_valid;
 
   always_ff @(posedge clk_h) begin
     if (reset) begin
@@ -346,8 +350,8 @@ module cfo_estimator (
   always_ff @(posedge clk_h) begin
     if (take_valid && !take_pair) begin
       retire_onu <= take_onu;
-      retire_previous <= table_rdata[23:0];
-      retire_previous_ok <= table_rdata[24];
+      retire_previous <= table_word;
+      retire_previous_ok <= table_word_valid;
     end
   end
 
@@ -377,7 +381,7 @@ module cfo_estimator (
     end
   end
 
-  pair_check: assert property (@(posedge clk_h) disable iff (reset)
+  pair_check: assert property (@(posedge clk_h) disable iff (reset !== 1'b0)
     !(pair_go && coarse_pending));
 
   always_ff @(posedge clk_h) begin
@@ -526,8 +530,8 @@ module cfo_estimator (
         burst_lag[k] <= head_lag;
       end
       if (take_valid && take_pair && take_tag == 4'(k)) begin
-        burst_previous[k] <= table_rdata[23:0];
-        burst_previous_ok[k] <= table_rdata[24];
+        burst_previous[k] <= table_word;
+        burst_previous_ok[k] <= table_word_valid;
       end
       if (coarse_exit && coarse_exit_tag == 4'(k)) begin
         burst_angle[k] <= coarse_exit_angle;
@@ -662,6 +666,32 @@ module cfo_estimator (
     .rdata (table_rdata)
   );
 
+  // ONU VALID BITS
+  // The macro keeps its contents through a reset, so these bits say which entries have been
+  // written since. A clear bit reads as an empty entry, so a power-up value never reaches a
+  // report. The bit is looked up with the address of the access that the macro answers.
+  logic [255:0] onu_valid;
+  logic [7:0]   table_read_addr;
+
+  always_ff @(posedge clk_h) begin
+    if (reset) begin
+      onu_valid <= '0;
+    end else if (table_write) begin
+      onu_valid[report_onu] <= 1'b1;
+    end else if (ring_go && onu_ring_write) begin
+      onu_valid[onu_ring_addr] <= onu_ring_wdata[24];
+    end
+  end
+
+  always_ff @(posedge clk_h) begin
+    if (table_ce) begin
+      table_read_addr <= table_addr;
+    end
+  end
+
+  assign table_word_valid = onu_valid[table_read_addr];
+  assign table_word = table_word_valid ? table_rdata[23:0] : 24'd0;
+
   always_ff @(posedge clk_h) begin
     if (reset) begin
       onu_ring_ack <= 1'b0;
@@ -670,7 +700,7 @@ module cfo_estimator (
     end
   end
 
-  assign onu_ring_rdata = table_rdata;
+  assign onu_ring_rdata = {7'd0, table_word_valid, table_word};
 
   // STATUS PULSES
   always_ff @(posedge clk_h) begin
@@ -684,16 +714,16 @@ module cfo_estimator (
   end
 
   // CHECKS
-  report_port_check: assert property (@(posedge clk_h) disable iff (reset)
+  report_port_check: assert property (@(posedge clk_h) disable iff (reset !== 1'b0)
     !(fine_push && error_push));
-  tag_check: assert property (@(posedge clk_h) disable iff (reset)
+  tag_check: assert property (@(posedge clk_h) disable iff (reset !== 1'b0)
     !(pair_go && !tag_available));
-  credit_check: assert property (@(posedge clk_h) disable iff (reset)
+  credit_check: assert property (@(posedge clk_h) disable iff (reset !== 1'b0)
     credit <= 5'd16);
 
   // An accepted fine vector leaves three cycles after the entry register,
   // four clk_h cycles after fv_valid, which the pilot-to-NCO loop counts on.
-  fine_latency_check: assert property (@(posedge clk_h) disable iff (reset)
+  fine_latency_check: assert property (@(posedge clk_h) disable iff (reset !== 1'b0)
     $past(fine_request, 3) && !$past(reset || dsp_in_reset, 1) && !$past(reset || dsp_in_reset, 2)
       && !$past(reset || dsp_in_reset, 3) |-> fine_done || fine_aborted);
 

@@ -50,9 +50,9 @@ module cfo_estimator_fifo #(
 
   // CHECKS
   // A push into a full queue is allowed only together with a pop.
-  overflow_check: assert property (@(posedge clk_h) disable iff (reset || flush)
+  overflow_check: assert property (@(posedge clk_h) disable iff (reset !== 1'b0 || flush)
     !(push && !pop && count == COUNT'(DEPTH)));
-  underflow_check: assert property (@(posedge clk_h) disable iff (reset || flush)
+  underflow_check: assert property (@(posedge clk_h) disable iff (reset !== 1'b0 || flush)
     !(pop && count == '0));
 
 endmodule

@@ -64,7 +64,7 @@ module cfo_estimator_report_queue (
   end
 
   // CHECKS
-  overflow_check: assert property (@(posedge clk_h) disable iff (reset)
+  overflow_check: assert property (@(posedge clk_h) disable iff (reset !== 1'b0)
     !(push && !pop && count == 5'(DEPTH)));
 
 endmodule

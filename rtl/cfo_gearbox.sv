@@ -242,12 +242,12 @@ module cfo_gearbox (
   // CHECKS
 
   word_end_on_clk_q_edge: assert property (
-    @(posedge clk_dsp) disable iff (reset_dsp_gearbox)
+    @(posedge clk_dsp) disable iff (reset_dsp_gearbox !== 1'b0)
     word_done |-> q_phase
   ) else $error("gearbox word completed off a q_phase cycle");
 
   payload_not_empty: assert property (
-    @(posedge clk_dsp) disable iff (reset_dsp_gearbox)
+    @(posedge clk_dsp) disable iff (reset_dsp_gearbox !== 1'b0)
     dec_valid |-> dec_length != '0
   ) else $error("decision with zero payload length");
 

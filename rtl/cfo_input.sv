@@ -4,15 +4,16 @@ module cfo_input (
   input  logic         reset_dsp_input,
   input  logic         i_eq_valid,
   input  logic [255:0] i_eq_data,
-  input  logic [19:0]  beat_time,     // beat time of in_beat
+  input  logic         beat_parity_next,  // beat_time[0] in the next cycle
   output logic [255:0] in_beat,
   output logic [127:0] in_beat4,
   output logic [511:0] wr_word,
   output logic         wr_valid
 );
 
-  logic take_beat;
-  logic write_strobe;
+  logic       take_beat;
+  logic       write_strobe;
+  logic [7:0] beat_parity;  // copies of beat_time[0], one per 64 bits of wr_word
 
   // INPUT REGISTER
 
@@ -32,16 +33,26 @@ module cfo_input (
     end
   end
 
+  // BEAT PARITY
+
+  // The copies have no reset of their own, because they must follow beat_time through a
+  // reset of clk_dsp alone. The clocks fold the full reset into beat_parity_next.
+  always_ff @(posedge clk_dsp) begin
+    beat_parity <= {8{beat_parity_next}};
+  end
+
   // WORD GATHERING
 
   // Beat 2w fills the low half and beat 2w+1 the high half, so word w is
   // complete in the cycle after its odd beat.
-  always_ff @(posedge clk_dsp) begin
-    if (beat_time[0]) begin
-      wr_word[511:256] <= in_beat;
-    end
-    else begin
-      wr_word[255:0] <= in_beat;
+  for (genvar slice = 0; slice < 4; slice++) begin : gen_gather
+    always_ff @(posedge clk_dsp) begin
+      if (!beat_parity[slice]) begin
+        wr_word[64 * slice +: 64] <= in_beat[64 * slice +: 64];
+      end
+      if (beat_parity[slice + 4]) begin
+        wr_word[256 + 64 * slice +: 64] <= in_beat[64 * slice +: 64];
+      end
     end
   end
 
@@ -50,7 +61,7 @@ module cfo_input (
       write_strobe <= 1'b0;
     end
     else begin
-      write_strobe <= beat_time[0];
+      write_strobe <= beat_parity[4];
     end
   end
 

@@ -22,6 +22,7 @@ module cfo_resets (
   output logic reset_h_estimator,
   output logic reset_h_ring,
   output logic reset_h_derotator,    // read by the derotator on clk_dsp edges
+  output logic reset_h_xcorr,        // read by the cross-correlator on clk_dsp edges
   output logic reset_q_gearbox,
   output logic reset_ring
 );
@@ -90,6 +91,7 @@ module cfo_resets (
     reset_h_estimator <= h_root;
     reset_h_ring <= h_root;
     reset_h_derotator <= h_root;
+    reset_h_xcorr <= h_root;
   end
 
   // CLK_Q TREE

@@ -255,11 +255,11 @@ module cfo_ring_node (
   // CHECKS
 
   dsp_request_after_idle : assert property (
-    @(posedge clk_ring) disable iff (reset_ring) $rose(dsp_request) |-> ~dsp_ack && $past(dsp_ready)
+    @(posedge clk_ring) disable iff (reset_ring !== 1'b0) $rose(dsp_request) |-> ~dsp_ack && $past(dsp_ready)
   );
 
   h_request_after_idle : assert property (
-    @(posedge clk_ring) disable iff (reset_ring) $rose(h_request) |-> ~h_ack && $past(h_ready)
+    @(posedge clk_ring) disable iff (reset_ring !== 1'b0) $rose(h_request) |-> ~h_ack && $past(h_ready)
   );
 
 endmodule

@@ -107,11 +107,11 @@ module cfo_ring_target (
   // CHECKS
 
   memory_request_held : assert property (
-    @(posedge clk) disable iff (reset) memory_req && !memory_ack |=> memory_req
+    @(posedge clk) disable iff (reset !== 1'b0) memory_req && !memory_ack |=> memory_req
   );
 
   ack_only_on_request : assert property (
-    @(posedge clk) disable iff (reset) $rose(ack) |-> $past(request)
+    @(posedge clk) disable iff (reset !== 1'b0) $rose(ack) |-> $past(request)
   );
 
 endmodule

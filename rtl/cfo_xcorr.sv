@@ -4,6 +4,7 @@ module cfo_xcorr #(
 ) (
   input  logic         clk_dsp,
   input  logic         reset_dsp_xcorr,
+  input  logic         reset_h_xcorr,     // clk_h leaf
   input  logic         h_phase,
   input  logic         bs_valid,
   input  logic [19:0]  bs_beat,
@@ -83,6 +84,8 @@ module cfo_xcorr #(
   logic [3:0]  burst_tag;
   logic        final_step;
 
+  // A clk_h reset makes the burst in progress orphan, since the estimator may give its tag
+  // to a new burst after the reset.
   always_ff @(posedge clk_dsp) begin
     if (reset_dsp_xcorr) begin
       busy <= 1'b0;
@@ -97,13 +100,16 @@ module cfo_xcorr #(
       pilot_code <= bs_pilots;
       shift <= start_offset[2:0];
       slot <= bs_slot;
-      burst_orphan <= bs_orphan;
+      burst_orphan <= bs_orphan || reset_h_xcorr;
     end else begin
       if (final_step) begin
         busy <= 1'b0;
       end
       if (busy) begin
         step <= step + 20'd1;
+      end
+      if (reset_h_xcorr) begin
+        burst_orphan <= 1'b1;
       end
     end
   end
@@ -395,12 +401,14 @@ module cfo_xcorr #(
       vector_pending <= 1'b0;
     end else begin
       fine_stage <= {fine_stage[0], final_step};
-      if (final_step) begin
+      if (reset_h_xcorr) begin
+        vector_orphan <= 1'b1;
+      end else if (final_step) begin
         vector_orphan <= burst_orphan;
       end
-      if (fine_stage[1] && !vector_orphan) begin
+      if (fine_stage[1] && !vector_orphan && !reset_h_xcorr) begin
         vector_pending <= 1'b1;
-      end else if (h_phase) begin
+      end else if (h_phase || reset_h_xcorr) begin
         vector_pending <= 1'b0;
       end
     end
@@ -415,7 +423,8 @@ module cfo_xcorr #(
 
   // OVERRUN
 
-  // Refused bursts wait by tag and go out between fine vectors, which always go first.
+  // Refused bursts wait by tag and go out between fine vectors, which always go first. A
+  // clk_h reset drops them with the tags they carry.
   logic [15:0] overrun_tags;
   logic [3:0]  overrun_tag;
   logic        overrun_out;
@@ -438,7 +447,9 @@ module cfo_xcorr #(
       overrun_pulse <= 1'b0;
     end else begin
       for (int tag = 0; tag < 16; tag++) begin
-        if (start_refused && !bs_orphan && bs_tag == 4'(tag)) begin
+        if (reset_h_xcorr) begin
+          overrun_tags[tag] <= 1'b0;
+        end else if (start_refused && !bs_orphan && bs_tag == 4'(tag)) begin
           overrun_tags[tag] <= 1'b1;
         end else if (overrun_out && overrun_tag == 4'(tag)) begin
           overrun_tags[tag] <= 1'b0;
@@ -459,7 +470,7 @@ module cfo_xcorr #(
     if (reset_dsp_xcorr) begin
       fv_pending <= 1'b0;
     end else if (h_phase) begin
-      fv_pending <= vector_pending || overrun_tags != '0;
+      fv_pending <= (vector_pending || overrun_tags != '0) && !reset_h_xcorr;
     end
   end
 
@@ -486,18 +497,25 @@ module cfo_xcorr #(
   // CHECKS
 
   burst_start_ahead: assert property (
-    @(posedge clk_dsp) disable iff (reset_dsp_xcorr)
+    @(posedge clk_dsp) disable iff (reset_dsp_xcorr !== 1'b0)
     bs_valid |-> signed'(bs_beat - xc_beat) > 0
   ) else $error("burst start came after its effect beat reached the cross-correlator");
 
   decision_before_last_window: assert property (
-    @(posedge clk_dsp) disable iff (reset_dsp_xcorr)
+    @(posedge clk_dsp) disable iff (reset_dsp_xcorr !== 1'b0)
     busy && step == 20'(words) |-> selecting_second
   ) else $error("peak decision not ready at the last window of hypothesis 0");
 
   vector_follows_last_window: assert property (
-    @(posedge clk_dsp) disable iff (reset_dsp_xcorr)
-    $past(final_step && !burst_orphan, 5) |-> fv_valid || $past(fv_valid)
+    @(posedge clk_dsp) disable iff (reset_dsp_xcorr !== 1'b0)
+    $past(final_step && !burst_orphan, 5) && !$past(reset_h_xcorr, 1) && !$past(reset_h_xcorr, 2)
+      && !$past(reset_h_xcorr, 3) && !$past(reset_h_xcorr, 4) && !$past(reset_h_xcorr, 5)
+      |-> fv_valid || $past(fv_valid)
   ) else $error("fine vector not sent within 5 cycles of the last window");
+
+  no_vector_after_clk_h_reset: assert property (
+    @(posedge clk_dsp) disable iff (reset_dsp_xcorr !== 1'b0)
+    reset_h_xcorr && !reset_dsp_xcorr |=> burst_orphan && vector_orphan && !vector_pending && overrun_tags == '0
+  ) else $error("a burst from before the clk_h reset can still send a fine vector");
 
 endmodule

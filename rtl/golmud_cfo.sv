@@ -1,6 +1,6 @@
 // Upstream burst carrier-frequency acquisition block of one OLT port.
 module golmud_cfo #(
-  parameter int HYPOTHESES = 16
+  parameter int HYPOTHESES = 4
 ) (
   input  logic         clk_dsp,
   input  logic         rst_dsp_n,
@@ -40,6 +40,7 @@ module golmud_cfo #(
   logic        clock_q;
   logic        clock_ring;
   logic [19:0] beat_time;
+  logic        beat_parity_next;
   logic        h_phase;
   logic        q_phase;
   logic        phase_set;
@@ -57,26 +58,28 @@ module golmud_cfo #(
   logic        reset_h_estimator;
   logic        reset_h_ring;
   logic        reset_h_derotator;
+  logic        reset_h_xcorr;
   logic        reset_q_gearbox;
   logic        reset_ring;
 
   cfo_clocks u_clocks (
-    .clk_dsp_in   (clk_dsp),
-    .clk_ring_in  (clk_ring),
-    .clk_scan     (clk_scan),
-    .test_mode    (test_mode),
-    .i_eq_sync    (i_eq_sync),
-    .all_reset    (all_reset),
-    .hq_reset     (hq_reset),
-    .clk_dsp      (clock_dsp),
-    .clk_h        (clock_h),
-    .clk_q        (clock_q),
-    .clk_ring     (clock_ring),
-    .beat_time    (beat_time),
-    .h_phase      (h_phase),
-    .q_phase      (q_phase),
-    .phase_set    (phase_set),
-    .strobe_error (strobe_error)
+    .clk_dsp_in       (clk_dsp),
+    .clk_ring_in      (clk_ring),
+    .clk_scan         (clk_scan),
+    .test_mode        (test_mode),
+    .i_eq_sync        (i_eq_sync),
+    .all_reset        (all_reset),
+    .hq_reset         (hq_reset),
+    .clk_dsp          (clock_dsp),
+    .clk_h            (clock_h),
+    .clk_q            (clock_q),
+    .clk_ring         (clock_ring),
+    .beat_time        (beat_time),
+    .beat_parity_next (beat_parity_next),
+    .h_phase          (h_phase),
+    .q_phase          (q_phase),
+    .phase_set        (phase_set),
+    .strobe_error     (strobe_error)
   );
 
   cfo_resets u_resets (
@@ -102,6 +105,7 @@ module golmud_cfo #(
     .reset_h_estimator   (reset_h_estimator),
     .reset_h_ring        (reset_h_ring),
     .reset_h_derotator   (reset_h_derotator),
+    .reset_h_xcorr       (reset_h_xcorr),
     .reset_q_gearbox     (reset_q_gearbox),
     .reset_ring          (reset_ring)
   );
@@ -192,15 +196,15 @@ module golmud_cfo #(
   // INPUT STAGE
 
   cfo_input u_input (
-    .clk_dsp         (clock_dsp),
-    .reset_dsp_input (reset_dsp_input),
-    .i_eq_valid      (i_eq_valid),
-    .i_eq_data       (i_eq_data),
-    .beat_time       (beat_time),
-    .in_beat         (in_beat),
-    .in_beat4        (in_beat4),
-    .wr_word         (wr_word),
-    .wr_valid        (wr_valid)
+    .clk_dsp          (clock_dsp),
+    .reset_dsp_input  (reset_dsp_input),
+    .i_eq_valid       (i_eq_valid),
+    .i_eq_data        (i_eq_data),
+    .beat_parity_next (beat_parity_next),
+    .in_beat          (in_beat),
+    .in_beat4         (in_beat4),
+    .wr_word          (wr_word),
+    .wr_valid         (wr_valid)
   );
 
   // AUTOCORRELATOR
@@ -283,6 +287,7 @@ module golmud_cfo #(
   ) u_xcorr (
     .clk_dsp          (clock_dsp),
     .reset_dsp_xcorr  (reset_dsp_xcorr),
+    .reset_h_xcorr    (reset_h_xcorr),
     .h_phase          (h_phase),
     .bs_valid         (bs_valid),
     .bs_beat          (bs_beat),
