@@ -1,7 +1,7 @@
 FLOW_BUILD        ?= build/flow
 FLOW_THREADS      ?= 8
 DESIGN_TOP        ?= golmud_cfo
-HYPOTHESES        ?= 16
+HYPOTHESES        ?= 4
 DESIGN_JSON       ?= design.json
 DESIGN_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM_DIR      ?= /opt/orfs/flow/platforms/asap7

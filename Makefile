@@ -1,0 +1,34 @@
+# golmud_cfo build and checks. `make ci` is the test command that CI runs.
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/golmud_cfo.toml
+SIGNOFF_JOBS ?= 8
+
+include flow/flow.mk
+include scripts/checks.mk
+
+.PHONY: ci check-tools model-test cases function early picture
+
+# CI
+# Model self-test, the bench on the RTL, the flow through placement, the early sign-off run on the
+# placed design and the floorplan check. Any failure stops the run.
+ci: model-test function place early check-floorplan
+
+check-tools:
+	@for tool in python3 tclsh signoff verilator openroad klayout $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) \
+	    $(SIMULATION_TOOL) $(EQUIVALENCE_TOOL); do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+model-test:
+	python3 model/test_model.py
+
+# The committed cases must be exactly what the generator writes.
+cases:
+	python3 model/gen_cases.py --out build/cases
+	diff -r -x README.rst build/cases tests/cases
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+early: $(FLOW_BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
