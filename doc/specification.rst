@@ -123,7 +123,7 @@ The derotator pipeline is: NCO phase (runs one beat ahead), table, multiply, mul
 - The coarse-word queue, 16 entries in burst order. Each entry carries the coarse word, s_w, Np, the pilot slot, the payload length, the ONU and the burst tag from the estimator. Its effect beat is e_c = max(floor((s_w - HYPOTHESES - 8) / 8), b_end + 1), where b_end is the beat of the previous burst's last payload symbol (no bound after a reset). This is HYPOTHESES/2 + 8 symbols before the earliest hypothesis, and never inside the previous payload.
 - The combined-word register, one entry. Its effect beat e_f = floor(u / 8) is the beat of the burst's first payload symbol u, known from the cross-correlator's decision. The word itself comes from the estimator. A combined word that arrives after its effect beat has passed is dropped and sets ``combined_late``. The burst's payload then leaves with the coarse word alone.
 
-When both are due, the one with the earlier effect beat loads, and by the bounds above they are never due in the same beat. The coarse-word queue is as deep as the estimator's table of bursts in flight, so it cannot overflow. Note that after a reset of clk_h alone the entries still queued are marked orphan, and their fine vectors are not sent, since the estimator has forgotten their tags.
+When both are due, the one with the earlier effect beat loads, and by the bounds above they are never due in the same beat. The coarse-word queue is as deep as the estimator's table of bursts in flight, so it cannot overflow. Note that after a reset of clk_h alone the entries still queued, the burst in the cross-correlator and a coarse word that loads while the clk_h leaf is asserted are marked orphan, and their fine vectors are not sent, since the estimator has forgotten their tags and may reuse them.
 
 Cross-correlator
 ~~~~~~~~~~~~~~~~
@@ -240,8 +240,9 @@ signal                            from, to                    content
 ================================  ==========================  =========================================================
 ``beat_time[19:0]``               clocks to all clk_dsp       beat time of the beat in the input register
 ``h_phase``, ``q_phase``          clocks to clk_dsp units     1 in the clk_dsp cycle that ends with a clk_h (clk_q) edge
+``beat_parity_next``              clocks to input             beat_time[0] of the next cycle, registered in eight copies by the input stage
 ``phase_set``                     clocks to resets            a strobe has set the phase since the last full reset
-``in_beat[255:0]``                input to buffer path        registered beat, zero when invalid
+``all_reset``, ``hq_reset``       resets to clocks            all three datapath resets asserted; clk_h and clk_q both in reset
 ``in_beat4[127:0]``               input to autocorrelator     the same beat as 4-bit I and Q, lane k in bits 16k+15:16k
 ``wr_word[511:0]``, ``wr_valid``  input to buffer             gathered word and its write strobe (even beat times)
 ``rd_beat[255:0]``                buffer to derotator         read bus register
@@ -260,7 +261,7 @@ signal                            from, to                    content
 ``pilot_ring_*``                  ring node to xcorr          ``req``, ``write``, ``addr[7:0]``, ``wdata[31:0]``; back ``ack``, ``rdata[31:0]``
 ``onu_ring_*``                    ring node to estimator      the same on clk_h
 status pulses                     units to ring node          ``strobe_error``, ``combined_late``, ``xcorr_overrun``, ``plateau_event``, ``dropped_plateau``, ``event_overflow``
-reset leaves                      resets to units             ``reset_dsp_*``, ``reset_h_*``, ``reset_q_*``, ``reset_ring`` (active high, synchronous)
+reset leaves                      resets to units             ``reset_dsp_*``, ``reset_h_*``, ``reset_q_*``, ``reset_ring`` (active high, synchronous); the derotator and cross-correlator also read a clk_h leaf, and the estimator a clk_dsp leaf
 ================================  ==========================  =========================================================
 
 A ring memory request is held until ``ack``, which is one cycle long and carries the read data. The macro read of a buffer word comes two cycles before its first beat is in ``rd_beat`` and three before its second.
