@@ -180,7 +180,7 @@ output                    low while                              after release
 What each reset alone does to a burst in flight:
 
 - ``rst_dsp_n``: input, buffer pointers, autocorrelator, derotator, cross-correlator and the clk_dsp half of the gearbox are cleared, with the clk_dsp configuration registers. Buffer and pilot memory contents stay. Bursts in flight are lost: the estimator answers each with status 3. Descriptors not yet paired stay queued.
-- ``rst_h_n``: the estimator's queues, its table of bursts in flight and its configuration are cleared, and their reports are lost. The timestamp keeps counting. Coarse words already queued on the read side still load, marked orphan, so those payloads leave with the coarse word alone.
+- ``rst_h_n``: the estimator's queues, its table of bursts in flight, its configuration and the ONU valid bits are cleared, and their reports are lost. Every ONU table entry then reads 0 (word 0, previous_ok 0) until it is written again, though the macro keeps its words. The timestamp keeps counting. Coarse words already queued on the read side still load, marked orphan, so those payloads leave with the coarse word alone.
 - ``rst_q_n``: the FEC output registers are cleared and the words in the staging register are lost. Later words of a payload in progress leave normally, so that payload is cut.
 - ``rst_ring_n``: only the node. A handshake in progress completes on the domain side and its result is dropped.
 
