@@ -10,6 +10,9 @@ synthesis_command = $(SYNTHESIS_TOOL) tools/synth.tcl
 
 # LAYOUT
 # $(call layout_command,SCRIPT): one run of an OpenROAD-style Tcl script, thread count pinned so runs repeat.
+# The layout scripts call the tool's own commands through the procs of the hooks file.
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 layout_command = $(LAYOUT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(1)
 
 # SIMULATION
