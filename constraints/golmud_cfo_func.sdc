@@ -63,12 +63,48 @@ set_output_delay {*}$outside -max 2500 [get_ports o_ring_*]
 set_output_delay {*}$outside -min 0 [get_ports o_ring_*]
 
 # SCAN PORTS
-# They carry no function in this mode, clk_scan included, and get half the clk_dsp period each way.
+# They carry no function in this mode. clk_scan, test_mode and scan_en get half the clk_dsp period. Each
+# scan_in and scan_out port gets half the period of the clock that runs its chain, found from the register
+# that it meets, so that a chain of a divided clock or of clk_ring is not timed against clk_dsp. Before the
+# chains are stitched a port meets no register, and clk_dsp stands in, as it does in a tool that cannot
+# trace the netlist.
+proc chain_clock {port} {
+    if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only]
+    } else {
+        set pins [get_fanin -to $port -startpoints_only]
+    }
+    foreach pin $pins {
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+            if {![get_property $clock_pin is_register_clock]} continue
+            set clocks [get_property $clock_pin clocks]
+            if {[llength $clocks] == 1} { return [get_name $clocks] }
+        }
+    }
+    return clk_dsp
+}
+
 set outside [at_mean_arrival clk_dsp]
-set_input_delay {*}$outside -max 339 [get_ports {clk_scan test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {clk_scan test_mode scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 339 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+set_input_delay {*}$outside -max 339 [get_ports {clk_scan test_mode scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {clk_scan test_mode scan_en}]
+set chain_ports {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    if {[catch {chain_clock $port} clock]} { set clock clk_dsp }
+    dict lappend chain_ports $clock $port
+}
+dict for {clock ports} $chain_ports {
+    set outside [at_mean_arrival $clock]
+    set half [expr {[get_property [get_clocks $clock] period] / 2}]
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            set_input_delay {*}$outside -max $half $port
+            set_input_delay {*}$outside -min 0 $port
+        } else {
+            set_output_delay {*}$outside -max $half $port
+            set_output_delay {*}$outside -min 0 $port
+        }
+    }
+}
 
 # RESETS
 # Each reset is asserted asynchronously and released through its domain's reset synchronizer.

@@ -63,8 +63,8 @@ puts [format "cells %.1f um2, macros %.1f um2, target utilization %.1f%%" $cell_
 # BUFFER MACRO ROW
 # Group g holds the words of input lanes 2g and 2g+1 and sits above them. In each group two pairs face
 # each other across a channel with their pin edges (the pins lie on the west edge in R0), and the pairs
-# stand back to back. Macros sit on the placement grid in x and on the M4 track grid in y, flush with
-# the core's north edge.
+# stand back to back. Each group starts on the placement grid in x, and every macro sits on the M4
+# track grid in y, flush with the core's north edge.
 set buffer_macros [instances_of fakeram_256x64]
 if {[llength $buffer_macros] != 16} { error "expected 16 fakeram_256x64, found [llength $buffer_macros]" }
 set groups {}
@@ -99,7 +99,8 @@ foreach group [lsort -integer [dict keys $groups]] {
     place_memory [lindex $members 0] $x $row_y MY
     set x [snap [expr {$x + $macro_width + $channel}] $site_width]
     place_memory [lindex $members 1] $x $row_y R0
-    set x [snap [expr {$x + $macro_width}] $site_width up]
+    # The back-to-back pair abuts exactly, since a sliver between their M4 obstructions breaks M4 spacing.
+    set x [expr {$x + $macro_width}]
     place_memory [lindex $members 2] $x $row_y MY
     set x [snap [expr {$x + $macro_width + $channel}] $site_width]
     place_memory [lindex $members 3] $x $row_y R0

@@ -20,12 +20,15 @@ export DESIGN_PARAMETERS = HYPOTHESES=$(HYPOTHESES)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan place check-floorplan FORCE
+.PHONY: synth floorplan scan place cts route gds check-floorplan clock-report pictures FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 scan: $(FLOW_BUILD)/scan.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+gds: $(FLOW_BUILD)/final.gds
 
 # STAMPS
 # A stage is redone only when the content of its inputs or its settings change. Each stamp holds the
@@ -54,8 +57,8 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth
 	$(call run_stage,synth,SYNTH_DIR=$(FLOW_BUILD)/synth SYNTH_NETLIST=$@ $(synthesis_command))
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v flow/setup.tcl flow/platform.tcl flow/floorplan.tcl flow/pdn.tcl \
-	flow/pins.tcl flow/pin_order.txt $(SDC_FUNC)
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v flow/setup.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/floorplan.tcl flow/pdn.tcl \
+	flow/pins.tcl flow/pin_order.txt $(SDC_FUNC) $(SDC_SHIFT)
 FLOORPLAN_SETTINGS = $(FLOOR_UTILIZATION) $(call layout_command,flow/floorplan.tcl) $(layout_version)
 
 $(FLOW_BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
@@ -65,7 +68,7 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/stamps/floorplan
 	$(call run_stage,floorplan,FLOW_NETLIST=$(FLOW_BUILD)/synth.v $(call layout_command,flow/floorplan.tcl))
 
 # SCAN
-SCAN_INPUTS = $(FLOW_BUILD)/floorplan.odb flow/setup.tcl flow/platform.tcl flow/scan.tcl $(SDC_FUNC)
+SCAN_INPUTS = $(FLOW_BUILD)/floorplan.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/scan.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCAN_SETTINGS = $(call layout_command,flow/scan.tcl) $(layout_version)
 
 $(FLOW_BUILD)/stamps/scan: $(SCAN_INPUTS) FORCE
@@ -75,8 +78,8 @@ $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/stamps/scan
 	$(call run_stage,scan,FLOW_INPUT=$(FLOW_BUILD)/floorplan.odb $(call layout_command,flow/scan.tcl))
 
 # PLACEMENT
-PLACE_INPUTS = $(FLOW_BUILD)/scan.odb flow/setup.tcl flow/platform.tcl flow/place.tcl flow/scan_chains.tcl \
-	flow/report.tcl $(SDC_FUNC)
+PLACE_INPUTS = $(FLOW_BUILD)/scan.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/place.tcl flow/scan_chains.tcl \
+	flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 PLACE_SETTINGS = $(PLACE_DENSITY) $(call layout_command,flow/place.tcl) $(layout_version)
 
 $(FLOW_BUILD)/stamps/place: $(PLACE_INPUTS) FORCE
@@ -85,8 +88,68 @@ $(FLOW_BUILD)/stamps/place: $(PLACE_INPUTS) FORCE
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/stamps/place
 	$(call run_stage,place,FLOW_INPUT=$(FLOW_BUILD)/scan.odb $(call layout_command,flow/place.tcl))
 
+# CLOCK TREE
+CTS_INPUTS = $(FLOW_BUILD)/place.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/cts.tcl flow/clocks.tcl flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
+CTS_SETTINGS = $(call layout_command,flow/cts.tcl) $(layout_version)
+
+$(FLOW_BUILD)/stamps/cts: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/stamps/cts
+	$(call run_stage,cts,FLOW_INPUT=$(FLOW_BUILD)/place.odb $(call layout_command,flow/cts.tcl))
+
+# ROUTING
+ROUTE_INPUTS = $(FLOW_BUILD)/cts.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/route.tcl flow/clocks.tcl flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ROUTE_SETTINGS = $(call layout_command,flow/route.tcl) $(layout_version)
+
+$(FLOW_BUILD)/stamps/route: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/stamps/route
+	$(call run_stage,route,FLOW_INPUT=$(FLOW_BUILD)/cts.odb $(call layout_command,flow/route.tcl))
+
+# GDS
+# The routed DEF is merged with the kit's cell layouts, and the memories, which have none, stand as their
+# outline and pin labels.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ABSTRACTS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+GDS_INPUTS = $(FLOW_BUILD)/route.odb flow/gds.py
+
+$(FLOW_BUILD)/stamps/gds: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS) $(FLOW_BUILD)/route.def,$(GDS_LEFS) $(GDS_CELLS) $(GDS_ABSTRACTS))
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds
+	$(call run_stage,gds,$(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/route.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --cells $(GDS_CELLS) --abstract $(GDS_ABSTRACTS) \
+	    --out $@)
+
 # CHECKS
 # The floorplan is held to its utilization and the placed design to its scan flops, both to the rest.
 check-floorplan: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb
 	CHECK_INPUT=$(FLOW_BUILD)/floorplan.odb $(call layout_command,scripts/check_floorplan.tcl)
 	CHECK_INPUT=$(FLOW_BUILD)/place.odb $(call layout_command,scripts/check_floorplan.tcl)
+
+# Clock targets and slack by pair of clocks: setup and the targets at the slow corner, hold at the fast one.
+CLOCK_STAGE ?= route
+clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	@status=0; for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_INPUT=$< $(call layout_command,scripts/clock_report.tcl) \
+	        > $(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE)_$$corner.txt 2>&1 || status=1; \
+	    sed -n '/^clock report/,$$p' $(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE)_$$corner.txt; \
+	done; exit $$status
+
+# PICTURES
+# The placement with each unit's registers in a colour, the congestion of the placement as OpenROAD's
+# own global router sees it (several minutes), and the routed layout. PICTURE_RESOLUTION is in um a pixel.
+PICTURE_RESOLUTION ?= 0.25
+picture_command = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -no_splash -exit flow/picture.tcl
+pictures: $(FLOW_BUILD)/route.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	PICTURE_DEF=$(FLOW_BUILD)/place.def PICTURE_VIEW=layout PICTURE_PNG=$(FLOW_BUILD)/reports/place.png $(picture_command)
+	PICTURE_DEF=$(FLOW_BUILD)/place.def PICTURE_VIEW=congestion PICTURE_PNG=$(FLOW_BUILD)/reports/congestion.png $(picture_command)
+	PICTURE_DEF=$(FLOW_BUILD)/route.def PICTURE_VIEW=routing PICTURE_PNG=$(FLOW_BUILD)/reports/route.png $(picture_command)

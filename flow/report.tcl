@@ -1,7 +1,7 @@
 # STAGE REPORT
-proc path_group_slacks {group path_delay corner} {
+proc path_group_slacks {group path_delay scene} {
     with_output_to_variable text {
-        report_checks -path_group [list $group] -path_delay $path_delay -corner $corner -format end \
+        report_checks -path_group [list $group] -path_delay $path_delay -scenes $scene -format end \
             -group_path_count 1000000 -endpoint_path_count 1
     }
     set slacks {}
@@ -11,10 +11,11 @@ proc path_group_slacks {group path_delay corner} {
     return $slacks
 }
 
-proc timing_table {path_delay corner} {
+proc timing_table {mode path_delay scene} {
+    set_mode $mode
     set rows {}
     foreach group [concat [lmap clock [all_clocks] { get_name $clock }] {{path delay} asynchronous}] {
-        set slacks [path_group_slacks $group $path_delay $corner]
+        set slacks [path_group_slacks $group $path_delay $scene]
         if {![llength $slacks]} continue
         set worst [tcl::mathfunc::min {*}$slacks]
         set total 0.0
@@ -27,6 +28,7 @@ proc timing_table {path_delay corner} {
         }
         lappend rows [format "  %-14s %10.1f %12.1f %8d %8d" $group $worst $total $failing [llength $slacks]]
     }
+    set_mode func
     return $rows
 }
 
@@ -45,6 +47,8 @@ proc report_stage {stage} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
+        # Fillers count in neither the cells nor their area.
+        if {[string match FILLER* $name]} continue
         set cell_area [expr {$cell_area + $area}]
         if {[string match TAPCELL* $name]} {
             dict incr counts taps
@@ -63,9 +67,15 @@ proc report_stage {stage} {
         $core_area $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
     dict for {kind count} $counts { lappend lines [format "  %-18s %8d" $kind $count] }
     lappend lines [format "  SLVT share %.1f%% of cells" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
-    foreach {title path_delay corner} {"Setup, slow corner (ps)" max slow "Hold, fast corner (ps)" min fast} {
+    foreach {title mode path_delay scene} {
+        "Setup, slow corner (ps)" func max func_slow
+        "Hold, fast corner (ps)" func min func_fast
+        "Shift mode setup, slow corner (ps)" shift max shift_slow
+        "Shift mode hold, fast corner (ps)" shift min shift_fast
+    } {
+        if {$mode ni $::modes} continue
         lappend lines "" $title [format "  %-14s %10s %12s %8s %8s" group worst total failing endpoints]
-        lappend lines {*}[timing_table $path_delay $corner]
+        lappend lines {*}[timing_table $mode $path_delay $scene]
     }
 
     set file [open $::env(FLOW_BUILD)/reports/$stage.txt w]
