@@ -1,0 +1,9 @@
+run,commit or rtl hash,stage reached,clk_dsp WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cells,note
+trial_placement,4d64d3f rtl 08cc75c79f82,place,14.5,0.0,-,0,-,16436.8,108069,HYPOTHESES=4; ideal clocks so hold not judged; trial global route ends with no overflow; CORDIC stages 86.4 ps or more
+clock_tree_first,4d64d3f rtl 08cc75c79f82,cts,-32.5,-60.8,5.7,-,-,17411.9,117153,failed: clk_h and clk_q registers counted with clk_dsp and arrivals mixed the two corners; slow-corner means 455/509/494 ps and 95 ps skew
+clock_tree_second,4d64d3f rtl 08cc75c79f82,cts,-38.6,-61.9,5.4,-,-,17492.7,118195,clock targets met on the placement estimate; scan_out of the clk_h and clk_q chains timed against clk_dsp fails by 40.9 ps; scan ports moved to their chain's clock
+route_first,4d64d3f rtl 08cc75c79f82,gds,15.8,0.0,-0.2,0,0,18079.4,122801,failed clock targets on extracted wires: clk_dsp 354.7 ps and clk_h 425.0 ps and 66.8 ps at crossing flops; estimates moved to the extraction rules
+route_second,4d64d3f rtl 08cc75c79f82,gds,25.4,0.0,5.2,0,not kept,17568.3,118819,clock report passed; sign-off slack met in func (+29.4 ps) but shift hold failed by 442.9 ps on 260 clk_ring to clk_h endpoints
+ring_delay_first,4d64d3f rtl 08cc75c79f82,gds,9.2,0.0,2.4,0,not kept,17661.2,119422,failed: the tree builder copied the ring clock mux so the ring root delay reached one copy; 40 stages and shift hold -176.3 ps
+first_full_pass,4d64d3f rtl 08cc75c79f82,gds,13.4,0.0,1.2,0,0,17592.9,118681,every clock target met on extracted wires; sign-off slack and electrical pass (setup +19.2 ps and hold +4.7 ps over both modes and three corners)
+gds_abstract,4d64d3f rtl 08cc75c79f82,gds,13.4,0.0,1.2,0,24 deck markers,17592.9,118681,failed DRC rule M4.S.2 inside the memories' LEF abstracts (supply bars 24 nm from signal pins); memories now stand as outline and pin labels
