@@ -7,12 +7,13 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: ci check-tools model-test cases function early picture
+.PHONY: ci check-tools model-test cases function early check-route signoff
 
 # CI
-# Model self-test, the bench on the RTL, the flow through placement, the early sign-off run on the
-# placed design and the floorplan check. Any failure stops the run.
-ci: model-test function place early check-floorplan
+# Model self-test, the bench and its mutants on the RTL, the flow at full size through detailed
+# routing, the route check, the early sign-off run on the placed design and the floorplan check.
+# Any failure stops the run.
+ci: model-test function route check-route early check-floorplan
 
 check-tools:
 	@for tool in python3 tclsh signoff verilator openroad klayout $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) \
@@ -28,7 +29,15 @@ cases:
 	diff -r -x README.rst build/cases tests/cases
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Router violations and negative slack of the flow's route stage, unless signoff/pending lists them.
+check-route: $(FLOW_BUILD)/route.odb
+	python3 scripts/check_route.py --report $(FLOW_BUILD)/reports/route.txt --drc $(FLOW_BUILD)/reports/route_drc.rpt
+
+# The whole sign-off run and the own checks, from whatever the flow has to rebuild. Outside CI.
+signoff: gds clock-report checks
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/golmud_cfo
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
