@@ -20,14 +20,14 @@ Fix
 - Each scan_in and scan_out port now takes half the period of the clock whose registers its chain holds, found by query from the register that the port meets. Before stitching the ports meet none and clk_dsp stands in, so synthesis and the floorplan read the file as before.
 - The crossing check in the clock report and the stage's own list of crossing registers skip paths that end at a port.
 
-=======================  =========  ==========
-figure                   before     after
-=======================  =========  ==========
-clk_q to clk_dsp setup   -40.9 ps   +375.2 ps
-clk_h to clk_dsp setup   -25.6 ps   +107.3 ps
-crossing flops, largest  79.6 ps    45.8 ps
-clk_dsp to clk_dsp setup +3.7 ps    +3.7 ps
-=======================  =========  ==========
+========================  ========  =========
+figure                    before    after
+========================  ========  =========
+clk_q to clk_dsp setup    -40.9 ps  +375.2 ps
+clk_h to clk_dsp setup    -25.6 ps  +107.3 ps
+crossing flops, largest   79.6 ps   45.8 ps
+clk_dsp to clk_dsp setup  +3.7 ps   +3.7 ps
+========================  ========  =========
 
 Figures are the clock report's at the slow corner on placement estimates. The stage report of this run still shows -38.6 ps for clk_dsp because it was written before the change.
 

@@ -1,7 +1,7 @@
 First full pass: clock tree, routing and GDS
 ============================================
 
-This is the first layout that meets every clock target on extracted wires and passes the slack and electrical groups of sign-off. It was built from commit 4d64d3f (RTL hash 08cc75c79f82, ``HYPOTHESES`` = 4) by ``make gds``, with the flow's scripts as they stand in the working tree, and checked with ``make clock-report``, ``make check-floorplan`` and two partial sign-off runs. The whole flow from synthesis to GDS takes about 3.5 minutes on 8 threads.
+This is the first layout that meets every clock target on extracted wires and passes the slack and electrical groups of sign-off. It was built from commit 4d64d3f (RTL hash 08cc75c79f82, ``HYPOTHESES`` = 4) by ``make gds``, with the flow's scripts as they stand in the working tree, and checked with ``make clock-report``, ``make check-floorplan`` and three partial sign-off runs. The whole flow from synthesis to GDS takes about 3.5 minutes on 8 threads.
 
 Clock plan
 ----------
@@ -47,7 +47,7 @@ Worst slack by pair of clocks (setup at the slow corner, hold at the fast one, b
     clk_q     clk_q          960.4      10.1
     clk_h and clk_q have no path between them either way.
 
-Stage by stage, from the flow's own reports (functional mode, setup at the slow corner, hold at the fast corner; the shift mode joins from the tree onwards):
+Stage by stage, from the flow's own reports. Setup is at the slow corner and hold at the fast one, in the functional mode, and the shift mode is timed from the tree onwards.
 
 =============  ===========  =========  ==========  ==========  ========  =========  =======
 stage          clk_dsp WNS  TNS        hold WNS    shift hold  overflow  area um2   cells
@@ -58,9 +58,9 @@ cts            +7.7 ps      0          +5.5 ps     +5.5 ps     -         17,469.
 route          +13.4 ps     0          +5.7 ps     +7.8 ps     0         17,592.9   118,681
 =============  ===========  =========  ==========  ==========  ========  =========  =======
 
-Hold WNS is the worst over the functional clocks; the clock report, on the kept SPEF in a session of one corner, reads 1.2 ps for clk_dsp at the fast corner where the route stage's own session reads 5.7 ps, and sign-off reads 4.7 ps.
+\* on the trial placement, see ``trial_placement.rst``.
 
-\* on the trial placement, see ``trial_placement.rst``. The tree row is before repair. The router ends with no violation, the global route with no overflow after two extra rounds, and the tightest place of the global route is at the south edge near x = 140 um (118% of what detailed routing fills with ease, 3.4% of the die above 100%). Utilization is 68.9% with the memories, SLVT 6.9% of the cells.
+The tree row is before repair. Hold WNS is the worst over the functional clocks. For clk_dsp at the fast corner the route stage's own session reads 5.7 ps, the clock report (the kept SPEF, one corner a session) 1.2 ps and sign-off 4.7 ps. The router ends with no violation, the global route with no overflow after two extra rounds, and the tightest place of the global route is at the south edge near x = 140 um (118% of what detailed routing fills with ease, 3.4% of the die above 100%). Utilization is 68.9% with the memories, SLVT 6.9% of the cells.
 
 Sign-off, ``--only slack,electrical``::
 
@@ -82,12 +82,19 @@ Sign-off, ``--only clocks,placement,macros,grid,routing,antenna,sdc,constrained,
 
 The routing group runs the router's checker afresh and traces opens and shorts, so the layout has no router violation by sign-off's reading either. The clocks group holds the clock-pin slew at the typical corner to 60 ps and the port registers to their clock's mean arrival.
 
+Sign-off, ``--only drc,lvs``, on the GDS with the memories as outline and pin labels (see ``gds_abstract.rst``)::
+
+    PASS  lvs          7 of 7 items passed, 215 s
+    PASS  drc          3 of 3 items passed, 486 s
+            note: the deck ran on 96 of the die's 476 windows; --seed draws others
+            note: 60857 markers lie in 11 rules that stock blocks break too, and are not judged
+
 Hold cells
 ----------
 
-Hold repair added 9,104 buffers, about 7.7% of the cells. Counted by what the last buffer of each chain drives: 2,316 chains end at a scan input, 1,383 at a flop's data input, 505 at logic and 359 at a memory input. The memories, scheduled 15 ps early, took far fewer than the 1,300 to 2,500 that review finding R15 foresaw. The scan inputs take the most, because the chains are stitched by place and so link registers whose clocks the plan sets up to 30 ps apart, with nothing between QN and the next SI. Stitching each chain within one offset group, or freeing the kit's delay cells for hold repair, should save most of these, and was not tried.
+Hold repair added 9,104 buffers, about 7.7% of the cells. Counted by what the last buffer of each chain drives: 2,316 chains end at a scan input, 1,383 at a flop's data input, 505 at logic and 359 at a memory input. The memories, scheduled 15 ps early, took far fewer than the 1,300 to 2,500 that review finding R15 foresaw. The scan inputs take the most, because the chains are stitched by place and so link registers whose clocks the plan sets up to 30 ps apart, with nothing between QN and the next SI. Stitching each chain within one offset group, or freeing the kit's delay cells for hold repair, could save many of these, and neither was tried.
 
 Not checked
 -----------
 
-DRC and LVS with the decks, power, IR drop, the bench on the final netlist and equivalence of the final netlist were not run. The memories have typical views only, so every figure on a path through them is an estimate. The GDS holds the memories as their LEF abstracts (outline, pins and labels).
+Power, IR drop, the bench on the final netlist and equivalence of the final netlist were not run, nor sign-off as a whole. The DRC deck ran on a fifth of the die's windows. The memories have typical views only, so every figure on a path through them is an estimate, and the decks do not look inside them. Setup repair rebuilt cones of logic (528 of them after the tree), which only an equivalence run on the final netlist will clear.

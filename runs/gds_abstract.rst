@@ -17,13 +17,13 @@ Fix
 
 A memory now stands in the GDS as its outline and its pin labels, without pin shapes. Sign-off takes a macro without layout by its LEF pins, for LVS too. We checked the change first on a copy of the GDS with the pin shapes removed, under a scratch copy of the sign-off configuration, and then ran the decks again on the GDS that the flow writes.
 
-========================  ============  =============
-figure                    full abstract outline, labels
-========================  ============  =============
-DRC rules failed          1 (M4.S.2)    0
-M4.S.2 markers (sampled)  24            0
-LVS                       pass          pass
-========================  ============  =============
+========================  =============  ==================
+figure                    full abstract  outline and labels
+========================  =============  ==================
+DRC rules failed          1 (M4.S.2)     0
+M4.S.2 markers (sampled)  24             0
+LVS                       pass           pass
+========================  =============  ==================
 
 Not checked
 -----------

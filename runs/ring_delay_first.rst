@@ -20,14 +20,14 @@ Fix
 - The delay loop stops at 20 buffers and fails the stage if the target is not reached, rather than going on silently.
 - The loop picks the number of buffers nearest the target and then sizes the last buffer for the smallest error. The route stage sizes it again on global routes.
 
-=======================  ==============  ==============
-figure                   before          after
-=======================  ==============  ==============
-ring root delay buffers  40              11
-ring mean, slow corner   237 ps (placed) 410.2 ps (routed)
-ring skew                1,107 ps        1.7 ps
-shift hold, fast         -176.3 ps       +7.8 ps
-=======================  ==============  ==============
+=======================  ===============  =================
+figure                   before           after
+=======================  ===============  =================
+ring root delay buffers  40               11
+ring mean, slow corner   237 ps (placed)  410.2 ps (routed)
+ring skew                1,107 ps         1.7 ps
+shift hold, fast         -176.3 ps        +7.8 ps
+=======================  ===============  =================
 
 Not checked
 -----------

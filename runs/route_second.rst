@@ -21,14 +21,14 @@ Fix
 
 The first try of the second point failed, see ``ring_delay_first.rst``. The result is in ``first_full_pass.rst``.
 
-====================  ==============  ============
-figure                before          after
-====================  ==============  ============
-shift hold, SS        -442.9 ps       met
-shift output hold, SS -256.0 ps       met
-sign-off hold, worst  -442.9 ps       +4.7 ps
-sign-off setup        +29.4 ps        +19.2 ps
-====================  ==============  ============
+=====================  =========  ========
+figure                 before     after
+=====================  =========  ========
+shift hold, SS         -442.9 ps  met
+shift output hold, SS  -256.0 ps  met
+sign-off hold, worst   -442.9 ps  +4.7 ps
+sign-off setup         +29.4 ps   +19.2 ps
+=====================  =========  ========
 
 Not checked
 -----------

@@ -8,18 +8,18 @@ Timing is at the slow corner with the functional constraints as committed: scan 
 Results
 -------
 
-=====================  ==============  =========================================
-figure                 value           note
-=====================  ==============  =========================================
-synthesized cells      103,614         19,070 registers
-die                    332.10 x 132.84 core 329.40 x 130.14 um, 62.1% at floorplan
-placed cells           108,069         16,436.8 um2, 66.2% of the core with memories
-SLVT share             7.5%            limit 35%
-clk_dsp worst slack    +14.5 ps        no failing endpoint, target -34 ps or better
+=====================  ==================  =============================================
+figure                 value               note
+=====================  ==================  =============================================
+synthesized cells      103,614             19,070 registers
+die                    332.10 x 132.84 um  core 329.40 x 130.14 um, 62.1% at floorplan
+placed cells           108,069             16,436.8 um2, 66.2% of the core with memories
+SLVT share             7.5%                limit 35%
+clk_dsp worst slack    +14.5 ps            no failing endpoint, target -34 ps or better
 clk_h worst slack      +87.6 ps
 clk_q worst slack      +87.8 ps
-global route overflow  0               on the placement, before the tree
-=====================  ==============  =========================================
+global route overflow  0                   on the placement, before the tree
+=====================  ==================  =============================================
 
 No clk_dsp endpoint fails, so there is no RTL change to ask for. The worst endpoints are the derotator's product registers, the cross-correlator's hypothesis metric and the autocorrelator's lag products::
 
@@ -28,7 +28,7 @@ No clk_dsp endpoint fails, so there is no RTL change to ask for. The worst endpo
     u_xcorr/g_hypothesis[0].u_hypothesis/metric[17]$_DFF_P_/D     14.57 (MET)
     u_autocorr/product_re_q[47]$_DFF_P_/D                         21.04 (MET)
 
-The worst path is the first multiplier stage of a derotator lane. The table register ``sample_table[26]`` drives 16 loads and an inverter behind it 17 more, so the path spends 171 ps of its 616 ps before the first adder. The rest is a carry chain of full adders and majority gates. This is the path to watch if the margin shrinks, and the remedy would be a second copy of the table register for each half of the partial products.
+The worst path is the first multiplier stage of a derotator lane. The sample register ``sample_table[26]`` (a bit of the Y polarization's Q sample, held to meet the table output) drives 16 partial-product gates and an inverter behind it 17 more, so the path spends 171 ps of its 616 ps before the first adder. The rest is a carry chain of full adders and majority gates. This is the path to watch if the margin shrinks, and the remedy would be a second copy of the sample register, one for the cosine and one for the sine products.
 
 Placement is not fenced. The derotator's registers spread over the middle band (their centre lies at y = 45 um) rather than the south strip of the plan, with the gearbox alone along the south edge, and timing is met this way.
 
@@ -52,7 +52,7 @@ fine word                   24         +86.4 ps
 coarse word                 73         +285.0 ps
 ==========================  =========  ===========
 
-The longest stage path, from ``y_1[0]`` through rotations 3 to 5 to ``y_2[20]``, arrives at 1,171.7 ps, so three micro-rotations a stage fit with about 110 ps to spare, while four would not. SLVT was not needed in the CORDIC.
+The longest stage path, from ``y_1[0]`` through rotations 3 to 5 to ``y_2[20]``, arrives at 1,171.7 ps, so three micro-rotations a stage fit with about 110 ps to spare, while four would not.
 
 Macro channels (R16)
 --------------------
