@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 include scripts/checks.mk
+include tools/equivalence.mk
 
 .PHONY: ci check-tools model-test cases function early check-route signoff
 
@@ -13,7 +14,7 @@ include scripts/checks.mk
 # Model self-test, the bench and its mutants on the RTL, the flow at full size through detailed
 # routing, the route check, the early sign-off run on the placed design and the floorplan check.
 # Any failure stops the run.
-ci: model-test function route check-route early check-floorplan
+ci: model-test function route check-route equivalence early check-floorplan
 
 check-tools:
 	@for tool in python3 tclsh signoff verilator openroad klayout $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) \
@@ -36,7 +37,7 @@ check-route: $(FLOW_BUILD)/route.odb
 	python3 scripts/check_route.py --report $(FLOW_BUILD)/reports/route.txt --drc $(FLOW_BUILD)/reports/route_drc.rpt
 
 # The whole sign-off run and the own checks, from whatever the flow has to rebuild. Outside CI.
-signoff: gds clock-report checks
+signoff: gds clock-report checks equivalence
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/golmud_cfo
 
 early: $(FLOW_BUILD)/place.odb

@@ -22,3 +22,8 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
+
+[[allow]]
+what = "constant_output"
+names = ["o_mac_rpt_data[63]"]
+reason = "the report's reserved bit 63 is 0 by the interface specification"
