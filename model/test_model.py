@@ -104,7 +104,8 @@ def test_clean_bursts():
         stream.add_idle(1700)
         valid, data = stream.beats()
         descriptor = model.encode_descriptor(9, info.pilot_start // 16, 2, 5, pilots_code, 2)
-        result = model.run_stream(valid, data, [(0, descriptor)], memory, model.Config(delay_words=32))
+        # 16 hypotheses cover the timing spread of a clean burst; 4 do not, see the sizing record.
+        result = model.run_stream(valid, data, [(0, descriptor)], memory, model.Config(delay_words=32, hypotheses=16))
         burst = result.bursts[0]
         assert burst.xcorr.start == info.pilot_start
         assert abs(model.word_to_hz(burst.combined) - offset_mhz * 1e6) < 0.5e6, (offset_mhz, pilots)

@@ -27,3 +27,48 @@ model = ["sim/fakeram7_256x32.v"]
 what = "constant_output"
 names = ["o_mac_rpt_data[63]"]
 reason = "the report's reserved bit 63 is 0 by the interface specification"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_dsp.u_target.ack", "u_ring.u_dsp.u_target.ready", "u_ring.u_h.u_target.ack", "u_ring.u_h.u_target.ready", "u_ring.u_node.dsp_request", "u_ring.u_node.h_request"]
+reason = "four-phase handshake between clk_ring and clk_dsp or clk_h; request, acknowledge and ready each pass a two-flop cfo_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_dsp.u_target.rdata", "u_ring.u_h.u_target.rdata"]
+to = ["u_ring.u_node.result_data"]
+reason = "read data held by the domain side while its acknowledge is up; the ring node takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.access_address", "u_ring.u_node.access_wdata", "u_ring.u_node.access_write"]
+reason = "address, data and direction held by the ring node while its request is up; the domain side takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_dsp_n"]
+to = ["u_resets.u_sync_dsp.stage_first", "u_resets.u_sync_dsp.stage_second"]
+reason = "outside reset, asserted asynchronously and released through cfo_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_h_n"]
+to = ["u_resets.u_sync_h.stage_first", "u_resets.u_sync_h.stage_second"]
+reason = "outside reset, asserted asynchronously and released through cfo_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_q_n"]
+to = ["u_resets.u_sync_q.stage_first", "u_resets.u_sync_q.stage_second"]
+reason = "outside reset, asserted asynchronously and released through cfo_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_resets.u_sync_ring.stage_first", "u_resets.u_sync_ring.stage_second"]
+reason = "outside reset, asserted asynchronously and released through cfo_reset_sync"
