@@ -72,3 +72,10 @@ modes = ["func"]
 from = ["rst_ring_n"]
 to = ["u_resets.u_sync_ring.stage_first", "u_resets.u_sync_ring.stage_second"]
 reason = "outside reset, asserted asynchronously and released through cfo_reset_sync"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and the 32 chains are added in the layout; functional mode holds scan_en and test_mode at 0"
