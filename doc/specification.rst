@@ -217,6 +217,55 @@ Timing between the synchronous clocks
 
 clk_h and clk_q come from clock gates on clk_dsp, so every path between the three clocks is timed at its real ratio. A register that a slower clock reads changes only at that clock's edges (the beat time says which cycle ends with a clk_h or clk_q edge), and a slower clock's output is taken once, in the clk_dsp cycle that ends with its edge. A valid bit in either direction lasts exactly one cycle of the slower clock.
 
+Floorplan
+---------
+
+The outline is a 2.5:1 rectangle with the long edge south, sized from the synthesized area at 62% starting utilization, counting standard cells and memories over the core. The first synthesis at ``HYPOTHESES`` = 4 gives about 14,700 um2 of cells and 11,938 um2 of memories, so the core is about 42,900 um2: a die of 332.1 x 132.8 um with a 1.35 um margin. The die grows in steps of 1.35 x 0.54 um, which keeps the ratio and the site and row grid.
+
+- North band: one row of the 16 buffer memories (16.72 x 42 um each) flush with the core's north edge, in four groups of four. Group g holds lanes 2g and 2g + 1 and sits above them. In each group two pairs face each other with their pin edges across a 5 um channel, and the pairs stand back to back, so the row has 8 pin channels of 4.99 to 5.01 um in 307.5 um.
+- Middle band: the pilot memory and the ONU table (8.36 x 42 um) just south of the row at the middle, pin edges facing across a 10 um channel. The cross-correlator, autocorrelator, estimator and ring node are placed around them by the placer.
+- South strip: the input registers, derotator lanes and gearbox, with the clock root, the clock muxes and the divider at the middle.
+- Pins: the 1,041 south pins on M5 at a pitch of 7 tracks, in the team's order of ``flow/pin_order.txt`` (input lane k, then output lanes 4k to 4k + 3, lane 0 at the west end, ``clk_dsp`` and the resets at the middle). The 219 north pins carry the MAC link, the ring and scan.
+- Keep-outs of 3 x 2 um around each memory.
+
+The trial placement did not fence the units, and the derotator settles in the middle band rather than the south strip. Timing met this way, so no fence was added.
+
+Clock tree
+----------
+
+One root, the clk_dsp clock mux, stands at the middle of the south edge, with the two divider clock gates just north of it. clk_ring has its own mux at the middle of the ring node. The tree is balanced and then scheduled, with these offsets against the bulk of the clk_dsp registers:
+
+=============================================  ======
+registers                                      offset
+=============================================  ======
+clk_dsp, no crossing                           0 ps
+clk_dsp, exchanging data with clk_h or clk_q   +25 ps
+clk_dsp memories                               -15 ps
+clk_h, exchanging data with clk_dsp            +50 ps
+clk_h, others                                  +80 ps
+clk_h memory (ONU table)                       +65 ps
+clk_q                                          +69 ps
+=============================================  ======
+
+A chain of buffers behind each mux sets the mean insertion delay at the slow corner to 380 ps for clk_dsp and 450 ps for clk_h and clk_q, each within 20 ps. Skew inside each domain, memory clock pins included, stays under 60 ps, and so does the difference between crossing flops. The memory clock pins hang on the register tree, at most about 20 ps early, and hold at their inputs is repaired at the fast corner. ``scripts/clock_report.tcl`` measures all of this on the routed database.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and an M8 and M9 mesh of 1.6 um straps at 21.6 um, with the supply pins on M9. Over the memories the grid keeps to an M5 pair every 8 um and M6 and M7 pairs every 10.8 um, which leaves most of M5 to M7 to the signals that cross the memory row. The cut pitches between M6 and M7 (0.078 um) and between M8 and M9 (0.114 um) follow the kit's spacing rules. Signal routing stops at M7. Static IR drop is held to 3% per rail with 1.2 mW per 256x64 memory and 0.6 mW per 256x32.
+
+Resets and scan
+---------------
+
+Each domain has its own asynchronous active-low reset, a ``cfo_reset_sync`` on that domain's clock, and a registered tree with one leaf per unit. The clk_h and clk_q leaves also stay asserted until a strobe has set the phase. What each reset alone does to a burst in flight is in the interface specification. Datapath registers have no reset and control registers a synchronous one, so every flop but the reset synchronizers' can be a scan flop.
+
+In shift mode ``test_mode`` is 1, every clock mux selects clk_scan, the divider clock gates are held open and ``scan_en`` is 1. The layout swaps every flop for a scan flop and stitches 32 chains by location, each within one clock domain, so no lockup latch is needed and no chain ends on a synchronizer's first stage. The chains invert, since the kit's scan flop has only an inverted output. A chain per domain makes the chains uneven (123 flops for clk_ring, 576 to 592 for clk_dsp, 661 for clk_h and 781 for clk_q), which the scan shift check fails as a listed miss.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. A later RTL change needs a reason from a report, a review finding or a failing test, and names it in its commit.
+
 Error budget
 ------------
 
