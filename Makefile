@@ -11,7 +11,7 @@ include tools/equivalence.mk
 .PHONY: ci check-tools model-test cases function early check-route signoff
 
 # CI
-# Model self-test, the bench and its mutants on the RTL, the flow at full size through detailed
+# Model self-test, the bench with its mutants and coverage on the RTL, the flow at full size through detailed
 # routing, the route check, the early sign-off run on the placed design and the floorplan check.
 # Any failure stops the run.
 ci: model-test function route check-route equivalence early check-floorplan
@@ -30,15 +30,19 @@ cases:
 	diff -r -x README.rst build/cases tests/cases
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Router violations and negative slack of the flow's route stage, unless signoff/pending lists them.
 check-route: $(FLOW_BUILD)/route.odb
 	python3 scripts/check_route.py --report $(FLOW_BUILD)/reports/route.txt --drc $(FLOW_BUILD)/reports/route_drc.rpt
 
 # The whole sign-off run and the own checks, from whatever the flow has to rebuild. Outside CI.
-signoff: gds clock-report checks equivalence
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/golmud_cfo
+# The own checks run after sign-off whatever its verdict, and any failure fails the target.
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/golmud_cfo || status=1; \
+	$(MAKE) -k clock-report checks equivalence || status=1; \
+	exit $$status
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/early

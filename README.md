@@ -10,10 +10,11 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets and results
 
-Figures from the layout come from the run recorded in [runs/first_full_pass.rst](runs/first_full_pass.rst) (RTL of commit 4d64d3f, `HYPOTHESES` = 4), bench figures from `signoff run --only lock,design,bench` at commit bc9c6af. All timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, hold at the fast corner. Figures that rest on the memories' single typical timing view are estimates.
+Figures from the layout come from the run recorded in [runs/first_full_pass.rst](runs/first_full_pass.rst) (RTL of commit 4d64d3f, `HYPOTHESES` = 4) and from the whole sign-off run on it at commit 8465b5b ([runs/signoff_first.rst](runs/signoff_first.rst)); bench figures from the same run. All timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, hold at the fast corner. Figures that rest on the memories' single typical timing view are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
+| placed trial netlist, clk_dsp | worst slack no worse than -34 ps | +14.5 ps | [runs/trial_placement.rst](runs/trial_placement.rst) |
 | clk_dsp period | 677.966 ps | met, worst setup slack +19.2 ps over both modes and three corners | sign-off `slack` |
 | hold | 0 ps with 8 ps uncertainty | +4.7 ps worst | sign-off `slack` |
 | clk_h, clk_q at their real ratio | every crossing timed | worst pair slack +75.7 ps (clk_dsp to clk_h), none excluded | `scripts/clock_report.tcl` |
@@ -28,8 +29,10 @@ Figures from the layout come from the run recorded in [runs/first_full_pass.rst]
 | signal layers | up to M7, supply on M8 and M9 | met | sign-off `routing` |
 | throughput | 8 symbols per clk_dsp cycle | 8.000 | bench `workload` |
 | size | about 85,000 cells | 100,238 synthesized at `HYPOTHESES` = 4 (137,138 at 16) | [runs/sizing_hypotheses.rst](runs/sizing_hypotheses.rst) |
-| static IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean | LVS passes; DRC has 24 M4.S.2 markers next to the middle-band memories | sign-off `drc`, `lvs` |
+| static IR drop | 3% per rail | 2.78% (19.5 mV) with the memories' stated power | [runs/signoff_first.rst](runs/signoff_first.rst) |
+| coverage | 90% of lines and branches | 98.2% and 97.3% | whole sign-off run |
+| mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30, and 16 of 20 | whole sign-off run |
+| DRC, LVS | clean | both pass, the memories streamed as outline and pin labels | whole sign-off run |
 
 ## Closed and open
 
@@ -58,7 +61,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-test, `signoff run signoff/golmud_cfo.toml --only lock,design,bench`, the flow at full size through placement, `signoff run --early` on the placed DEF, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. Other targets:
+It runs the reference model's self-test, `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the routed netlist equals the RTL, `signoff run --early` on the placed DEF, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. `make signoff` rebuilds the design to GDS and runs the whole sign-off and the own checks; it runs outside CI. Other targets:
 
 | target | what it does |
 |---|---|
