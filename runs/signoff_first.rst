@@ -54,4 +54,12 @@ Diagnosis and fixes
 - mutants: 24 of 30 caught against 26 needed; the control set passes with 16 of 20. The survivors need directed tests and stand in ``signoff/pending``.
 - record: ``runs/signoff.csv`` has no row yet, since this run was not made with ``--record``.
 
-The four configuration fixes were checked by a run of ``--only structure,crossings,equiv,rtl`` on the same layout, recorded below when it ends. Nothing in the design changed.
+The four configuration fixes were checked by ``signoff run --only structure,crossings,equiv,rtl -j 6`` on the same layout and the configuration of commit b1c06fe. Nothing in the design changed::
+
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  equiv        6 of 6 items passed, 64 s
+    PASS  crossings    9 of 9 items passed, 120 s
+    PASS  rtl          7 of 7 items passed, 962 s
+            note: not a full proof: 1916 of 59654 compare points rest on 20000 random cycles (u_autocorr.gen_detect[0].u_detect.plateau, ...)
+
+Equivalence and the RTL comparison hold in functional mode only (scan_en and test_mode at 0, scan outputs not compared); the scan shift check covers the chains. After these runs the whole run's open items are the mutants and the record.
