@@ -45,7 +45,7 @@ Closed, with the run that shows it:
 - function: the bench's 12 runs pass on the RTL and on both netlists (gate-level from three random starts and all ones), with 8 symbols per cycle; coverage reaches the 90% bars;
 - timing: setup and hold in both modes at every corner, clock latencies and skew, port budgets, slew and capacitance, every exception with a reason;
 - layout: placement, memories, power grid, routing with no router violation, static IR drop under 3%, DRC and LVS with the kit's deck;
-- the routed netlist proved equal to the RTL (`make equivalence`, in CI);
+- logic: structure, clock-domain crossings, equivalence with the synthesized netlist and with the RTL (after the configuration fixes of the run record), and the routed netlist proved equal to the RTL in CI (`make equivalence`);
 - every review finding R1 to R17, the second reading's C1 to C6 and N1 have their test or run in [doc/design_review.rst](doc/design_review.rst).
 
 Open:
