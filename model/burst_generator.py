@@ -81,13 +81,13 @@ class Stream:
         self.add_idle(-self.length % multiple, zeros)
 
     def add_burst(self, pilot_memory, lag=16, repeats=4, pilots=256, slot=0, length=1, offset_hz=0.0,
-                  snr_db=20.0, phase_x=None, phase_y=None, modulation="qpsk", broken_tail=0):
+                  snr_db=20.0, phase_x=None, phase_y=None, modulation="qpsk", broken_tail=0, preamble_level=LEVEL):
         rng = self.rng
         phase_x = rng.uniform(0, 2 * math.pi) if phase_x is None else phase_x
         phase_y = rng.uniform(0, 2 * math.pi) if phase_y is None else phase_y
 
         # fields
-        pattern = [qpsk(rng, lag), qpsk(rng, lag)]
+        pattern = [qpsk(rng, lag) * (preamble_level / LEVEL), qpsk(rng, lag) * (preamble_level / LEVEL)]
         preamble = [np.tile(pattern[p], repeats) for p in range(2)]
         if broken_tail:
             for part in preamble:

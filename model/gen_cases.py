@@ -193,6 +193,36 @@ def fixed_pilots(name, seed, pilots, count):
     return case
 
 
+def lag32():
+    """Bursts at L = 32, the only case whose lag is longer than two beats."""
+    case = Case("lag32", 1008, model.Config(lag_code=2))
+    rng = case.rng
+    case.stream.add_idle(23)
+    for _ in range(10):
+        pilots = int(rng.choice([128, 256]))
+        info = case.burst(repeats=int(rng.integers(2, 5)), pilots=pilots, slot=random_slot(rng, pilots),
+                          length=int(rng.integers(1, 4)), offset_hz=rng.uniform(-160, 160) * MHZ, snr_db=20.0)
+        case.offer(info, int(rng.integers(0, 256)), lead=24)
+        case.stream.add_idle(int(rng.integers(0, 24)))
+    case.drain()
+    return case
+
+
+def long_plateau():
+    """Preambles near full scale and long enough that the coarse vector needs a shift of 5."""
+    # With this seed two of the coarse angles change when the vector is shifted one bit further.
+    case = Case("long_plateau", 1054, model.Config())
+    rng = case.rng
+    case.stream.add_idle(13)
+    for index in range(5):
+        info = case.burst(repeats=int(rng.integers(1100, 1250)), pilots=128, slot=random_slot(rng, 128), length=2,
+                          offset_hz=rng.uniform(5, 60) * MHZ, snr_db=20.0, preamble_level=120.0)
+        case.offer(info, 0x40 + index, lead=24)
+        case.stream.add_idle(int(rng.integers(0, 24)))
+    case.drain()
+    return case
+
+
 SCENARIOS = {
     "workload": lambda: workload("workload", 4),
     "r2": r2,
@@ -203,6 +233,8 @@ SCENARIOS = {
     "np512": lambda: fixed_pilots("np512", 1007, 512, 8),
     "hyp16": lambda: workload("hyp16", 16),
     "hyp20": lambda: workload("hyp20", 20),
+    "lag32": lag32,
+    "long_plateau": long_plateau,
 }
 
 

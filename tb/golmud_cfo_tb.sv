@@ -408,6 +408,8 @@ module golmud_cfo_tb;
     int  slot;
     int  version;
     int  length;              // payload words of 32 symbols
+    int  repeat_every;        // payload stretches that repeat at the lag, 0 for none
+    int  repeat_length;
     real freq;                // cycles per symbol
     real phase_x;
     real phase_y;
@@ -491,6 +493,7 @@ module golmud_cfo_tb;
     int lag;
     int pre;
     int k;
+    int position;
     logic [31:0] word;
 
     lag = 8 << bursts[index].lag_code;
@@ -505,6 +508,11 @@ module golmud_cfo_tb;
       k = rel - pre;
       word = pilot_image[bursts[index].version][16 * bursts[index].slot + k / 8];
       return (word >> (4 * (k % 8))) & 15;
+    end
+    position = rel - pre - pilots_of(bursts[index].np_code) - 192;
+    if (bursts[index].kind == SEG_BURST && bursts[index].repeat_every > 0 && position >= 0 &&
+        position % bursts[index].repeat_every < bursts[index].repeat_length) begin
+      return hash(bursts[index].seed, 4, position / bursts[index].repeat_every * 64 + position % lag) & 15;
     end
     return hash(bursts[index].seed, 2, rel) & 15;
   endfunction
@@ -603,11 +611,14 @@ module golmud_cfo_tb;
 
   // s_w of the plateau that ends nearest the burst's pilots, or -100000 without one.
   function automatic int predict_sw(int index);
+    return find_plateau(bursts[index].a0 - 24, pilot_start(index) + 48, 1'b0);
+  endfunction
+
+  // s_w of the first (or last) plateau that ends between two symbols, or -100000 without one.
+  function automatic int find_plateau(int first, int last, bit earliest);
     int lag;
     int threshold;
     int rmin;
-    int first;
-    int last;
     int p_re [$];
     int p_im [$];
     int e [$];
@@ -629,8 +640,6 @@ module golmud_cfo_tb;
       threshold = 1;
     end
     rmin = shadow_dsp_config[19:8];
-    first = bursts[index].a0 - 24;
-    last = pilot_start(index) + 48;
     sum_re = 0;
     sum_im = 0;
     sum_e = 0;
@@ -683,7 +692,7 @@ module golmud_cfo_tb;
       if (hold) begin
         run++;
       end else begin
-        if (run >= 16) begin
+        if (run >= 16 && !(earliest && best != -100000)) begin
           best = n - (16 - 2 * threshold);
         end
         run = 0;
@@ -1071,7 +1080,7 @@ module golmud_cfo_tb;
           zero_bad++;
         end
       end else begin
-        signs = hash(bursts[index].seed, 2, a - bursts[index].a0) & 15;
+        signs = burst_signs(index, a - bursts[index].a0);
         for (int f = 0; f < 4; f++) begin
           d[f] = signs[f] ? -1.0 : 1.0;
         end
@@ -1401,6 +1410,7 @@ module golmud_cfo_tb;
     logic [7:0]  command;
     logic [31:0] wdata;
     int          expectation;
+    int          bytes;                     // bytes sent before the next frame may start
   } ring_request_t;
 
   ring_request_t ring_requests[$];
@@ -1413,6 +1423,8 @@ module golmud_cfo_tb;
   int            ring_busy_until = -1000;
   bit            ring_lenient = 1'b0;
   bit            ring_release_with_frame = 1'b0;
+  bit            ring_reset_h_in_frame = 1'b0;
+  bit            ring_reset_after_frame = 1'b0;
 
   function automatic int address_domain(logic [15:0] address);
     logic [15:0] a;
@@ -1509,6 +1521,13 @@ module golmud_cfo_tb;
             ring_release_with_frame = 1'b0;
             rst_ring_n = 1'b1;
           end
+          if (i == 4 && ring_reset_h_in_frame && phase == 0) begin
+            ring_reset_h_in_frame = 1'b0;
+            rst_h_n = 1'b0;
+          end
+          if (request.bytes < 8 && i == request.bytes) begin
+            break;
+          end
           if (i < 8) begin
             i_ring_frame <= (i == 0);
             i_ring_data <= bytes[i];
@@ -1519,6 +1538,14 @@ module golmud_cfo_tb;
           if (i == 3) begin
             command_cycle = ring_cycle + 1;
           end
+        end
+        if (ring_reset_after_frame) begin
+          ring_reset_after_frame = 1'b0;
+          @(negedge clk_ring);
+          rst_ring_n = 1'b0;
+          ring_check_enable = 1'b0;
+          ring_idle_from = ring_cycle + 3;
+          ring_idle_to = 1 << 30;
         end
         frames++;
         status = response[3];
@@ -1579,10 +1606,10 @@ module golmud_cfo_tb;
     end
   end
 
-  task automatic ring_call(int kind, logic [7:0] hop, logic [15:0] address, logic [7:0] command,
-                           logic [31:0] wdata, int expectation);
+  // Queues a frame for the ring process and returns its ticket without waiting.
+  function automatic int ring_post(int kind, logic [7:0] hop, logic [15:0] address, logic [7:0] command,
+                                   logic [31:0] wdata, int expectation, int bytes);
     ring_request_t request;
-    int            ticket;
 
     request.kind = kind;
     request.hop = hop;
@@ -1590,9 +1617,17 @@ module golmud_cfo_tb;
     request.command = command;
     request.wdata = wdata;
     request.expectation = expectation;
+    request.bytes = bytes;
     ring_requests.push_back(request);
     ring_issued++;
-    ticket = ring_issued;
+    return ring_issued;
+  endfunction
+
+  task automatic ring_call(int kind, logic [7:0] hop, logic [15:0] address, logic [7:0] command,
+                           logic [31:0] wdata, int expectation);
+    int ticket;
+
+    ticket = ring_post(kind, hop, address, command, wdata, expectation, 8);
     wait (ring_completed >= ticket);
   endtask
 
@@ -1619,6 +1654,12 @@ module golmud_cfo_tb;
     ring_call(RING_READ, 8'd0, address, 8'h02, 32'd0, expectation);
     ok = ring_result_ok;
     data = ring_result_data;
+  endtask
+
+  // A write frame cut after its fifth byte by the next frame, a read of the same register.
+  task automatic ring_cut_write(logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata, output bit ok);
+    void'(ring_post(RING_FRAME, 8'd0, address, 8'h01, wdata, -1, 5));
+    ring_read(address, rdata, ok);
   endtask
 
   task automatic ring_pass_frame(logic [7:0] hop);
@@ -1708,6 +1749,8 @@ module golmud_cfo_tb;
     b.slot = 0;
     b.version = 0;
     b.length = length;
+    b.repeat_every = 0;
+    b.repeat_length = 0;
     b.freq = freq_mhz * 1.0e6 / SYMBOL_RATE;
     b.seed = hash(seed, 32'hb0b0, bursts.size());
     b.phase_x = 2.0 * PI * uniform(b.seed, 7, 1);
@@ -2376,7 +2419,8 @@ module golmud_cfo_tb;
     require("register_reset");
     require("memory_kept");
     require("first_cycle_after_reset");
-    watchdog_cycles = 7000;
+    require("aborted_after_reset");
+    watchdog_cycles = 24000;
     open_test(16, 8'h21, 8'h42, 8'h63, 8'h84);
     ring_write(16'h0000, (shadow_dsp_config & ~32'h000f_ff00) | (32'd48 << 8));
     expect_register("register_rw", 16'h0000, 32'h000f_ff73, shadow_dsp_config);
@@ -2415,7 +2459,107 @@ module golmud_cfo_tb;
           descs[bursts[first].desc].state == D_REPORTED && descs[bursts[first].desc].report[9:8] == 2'd0,
           "burst starting in the first cycle after the reset did not complete");
     final_registers(-1, 1'b0);
+    reset_dsp_full_table();
+    reset_dsp_sweep_held();
     close_test();
+  endtask
+
+  // A burst whose payload holds stretches that repeat at the lag, with a descriptor for the
+  // plateau of each stretch. Every one of them is expected to be aborted by a clk_dsp reset.
+  // Returns the edge of the last stretch.
+  function automatic int add_host_with_plateaus(int plateaus, int length, int onu_base, output int host);
+    int a;
+    int sw;
+    int last_edge;
+
+    host = add_burst(64, onu_base, 0, length, 90.0, 4, 48);
+    bursts[host].repeat_every = 96;
+    bursts[host].repeat_length = 64;
+    bursts[host].payload_required = 1'b0;
+    bursts[host].cut_allowed = 1'b1;
+    bursts[host].residual_check = 1'b0;
+    descs[bursts[host].desc].status_mask = ST_ABORT;
+    for (int k = 0; k < plateaus; k++) begin
+      a = payload_start(host) + 96 * k;
+      sw = find_plateau(a - 8, a + 120, 1'b1);
+      check("reset_plan", sw > a + 16 && sw < a + 90, $sformatf("payload stretch %0d gives s_w %0d from %0d", k, sw, a));
+      void'(add_descriptor_raw(descriptor_word(onu_base + 1 + k, frame_index(sw) >>> 4, 1, 0, 0, 1), -1,
+                               (frame_index(sw) >>> 4) - 20, ST_ABORT, 1'b1));
+      last_edge = a >>> 3;
+    end
+    return last_edge;
+  endfunction
+
+  task automatic check_aborted(int host, int first_desc, int last_desc);
+    check("aborted_after_reset", descs[bursts[host].desc].state == D_REPORTED, "the burst in flight was not reported");
+    for (int i = first_desc; i <= last_desc; i++) begin
+      check("aborted_after_reset", descs[i].state == D_REPORTED && descs[i].report[9:8] == 2'd3,
+            $sformatf("descriptor %0d reported %s", i, hex64(descs[i].report)));
+    end
+  endtask
+
+  // Fifteen bursts in flight at a short clk_dsp reset: one burst and fourteen plateaus inside its
+  // payload. The reset is over long before the sweep reaches the last tag, and every one of them
+  // must still be reported as aborted.
+  task automatic reset_dsp_full_table();
+    int host;
+    int last_edge;
+    int first_desc;
+
+    set_delay(256);
+    first_desc = descs.size() + 1;
+    last_edge = add_host_with_plateaus(14, 48, 8'h40, host);
+    wait_until_cycle(last_edge + 60);
+    check("reset_plan", descs[descs.size() - 1].state == D_ACCEPTED, "the last plateau's descriptor was not taken");
+    rst_dsp_n = 1'b0;
+    wait_cycles(4);
+    rst_dsp_n = 1'b1;
+    reset_shadow_dsp();
+    delay_epoch++;
+    drain();
+    check_aborted(host, first_desc, descs.size() - 1);
+    final_registers(-1, 1'b0);
+  endtask
+
+  // Nine bursts in flight at a short clk_dsp reset, with error descriptors on every clk_h cycle
+  // but one, so that the abort sweep moves one tag and then waits. Two new bursts pair in the
+  // meantime and take the lowest free tags, which must not be tags still waiting for their abort
+  // report.
+  task automatic reset_dsp_sweep_held();
+    int host;
+    int last_edge;
+    int first_desc;
+    int last_desc;
+    int reset_edge;
+    int reset_ts;
+    int first_new;
+    int second_new;
+
+    set_delay(256);
+    first_desc = descs.size() + 1;
+    last_edge = add_host_with_plateaus(8, 24, 8'h60, host);
+    last_desc = descs.size() - 1;
+    reset_edge = last_edge + 60;
+    reset_ts = timestamp_of_edge(reset_edge);
+    first_new = add_burst_at(8 * (reset_edge + 24), pick_onu(0), 0, 1, pick_frequency(50, 200.0), 0, 48);
+    second_new = add_burst(0, pick_onu(1), 0, 1, pick_frequency(51, 200.0), 0, 48);
+    descs[bursts[first_new].desc].offer_ts = reset_ts - 40;
+    descs[bursts[second_new].desc].offer_ts = reset_ts - 39;
+    for (int i = 0; i < 70; i++) begin
+      void'(add_error_descriptor(onus_in_use[i % 4], 0, 64'h3 << 36, reset_ts - 4 + i + ((i >= 10) ? 1 : 0), 1'b0));
+    end
+
+    wait_until_cycle(reset_edge);
+    check("reset_plan", descs[last_desc].state == D_ACCEPTED && descs[bursts[second_new].desc].state == D_ACCEPTED,
+          "the plateaus' and the new bursts' descriptors were not all taken before the reset");
+    rst_dsp_n = 1'b0;
+    wait_cycles(4);
+    rst_dsp_n = 1'b1;
+    reset_shadow_dsp();
+    delay_epoch++;
+    drain();
+    check_aborted(host, first_desc, last_desc);
+    final_registers(-1, 1'b0);
   endtask
 
   // RESET OF CLK_H ALONE
@@ -2433,7 +2577,9 @@ module golmud_cfo_tb;
     require("ready_after_release");
     require("first_cycle_after_reset");
     require("onu_table_cleared");
-    watchdog_cycles = 7000;
+    require("orphan_payload");
+    require("plateau_count");
+    watchdog_cycles = 16000;
     open_test(16, 8'h31, 8'h52, 8'h73, 8'h94);
     ring_write(16'h1000, 32'd10);
     expect_register("register_rw", 16'h1000, 32'hf, 32'd10);
@@ -2489,7 +2635,68 @@ module golmud_cfo_tb;
     expect_register("onu_table_cleared", 16'h1400 + 4 * 8'he5, 32'h01ff_ffff, 32'h0000_0000);
     drain();
     final_registers(-1, 1'b1);
+    reset_h_queued_word();
     close_test();
+  endtask
+
+  // A clk_h reset while a coarse word waits in entry 7 of the queue. Entry 7 is filled by the
+  // eighth burst after a clk_dsp reset. The queue was empty before it, so it carries tag 0, which
+  // the first burst after the reset takes again: a fine vector sent for the old burst would meet
+  // the new burst's coarse word.
+  task automatic reset_h_queued_word();
+    int old;
+    int fresh;
+    int assert_edge;
+    int release_edge;
+    int first_index;
+    int ticket;
+
+    rst_dsp_n = 1'b0;
+    wait_cycles(8);
+    rst_dsp_n = 1'b1;
+    reset_shadow_dsp();
+    wait_ring_cycles(ALLOW_RING + 4);
+    set_delay(128);
+    first_index = bursts.size();
+    for (int i = 0; i < 7; i++) begin
+      void'(add_burst(64, pick_onu(i), 0, 2, pick_frequency(i + 40, 250.0), (3 * i) % 8, 48));
+    end
+    drain(40);
+
+    old = add_burst(64, pick_onu(0), 0, 2, 200.0, 0, 48);
+    assert_edge = (pilot_start(old) >>> 3) + 48;
+    release_edge = assert_edge + 32;
+    fresh = add_burst_at(8 * (release_edge + 16), pick_onu(1), 0, 2, -200.0, 0, 8);
+    void'(add_burst(64, pick_onu(2), 0, 2, pick_frequency(60, 250.0), 0, 48));
+
+    // the reset comes with the fifth byte of a write to h_config, after the node has taken it
+    wait_until_cycle(assert_edge - 40);
+    ring_reset_h_in_frame = 1'b1;
+    ticket = ring_post(RING_ACCESS, 8'd0, 16'h1000, 8'h01, 32'd9, EXPECT_EITHER, 8);
+    while (rst_h_n !== 1'b0) begin
+      @(negedge clk_dsp);
+    end
+    lose_h_descriptors();
+    check("orphan_plan", descs[bursts[old].desc].state == D_LOST && descs[bursts[fresh].desc].state == D_WAIT,
+          $sformatf("descriptor states %0d and %0d at the reset", descs[bursts[old].desc].state, descs[bursts[fresh].desc].state));
+    mac_hold_waive = 1'b1;
+    idle_h_from = cycle + ALLOW_H;
+    idle_h_to = 1 << 30;
+    while (ring_completed < ticket) begin
+      @(negedge clk_dsp);
+    end
+    wait_until_cycle(release_edge);
+    idle_h_to = cycle + 1;
+    rst_h_n = 1'b1;
+    shadow_h_config = 32'd8;
+    wait_cycles(2 * ALLOW_H);
+    mac_hold_waive = 1'b0;
+    drain();
+    expect_register("register_reset", 16'h1000, 32'hf, 32'd8);
+    check("orphan_payload", bursts[old].ended && bursts[old].words == bursts[old].length,
+          $sformatf("the orphan burst left %0d of %0d words", bursts[old].words, bursts[old].length));
+    final_registers(-1, 1'b0);
+    expect_register("plateau_count", 16'h000c, 32'hffff, bursts.size() - first_index);
   endtask
 
   // RESET OF CLK_Q ALONE
@@ -2594,7 +2801,40 @@ module golmud_cfo_tb;
       end
     join
     check("ring_plan", ring_done, "the ring reset did not happen during the case");
+    ring_reset_in_memory_wait();
     close_test();
+  endtask
+
+  // A pilot memory write that waits for the cross-correlator to finish reading a sequence when
+  // the node resets. The write must still be done on the clk_dsp side.
+  task automatic ring_reset_in_memory_wait();
+    int index;
+    int middle;
+    int ticket;
+
+    watchdog_cycles = cycle + 20000;
+    use_onus(8'h2a, 8'h2b, 8'h2c, 8'h2d);
+    load_pilots(0, 0, 64);
+    index = add_burst(64, pick_onu(0), 2, 2, pick_frequency(3, 200.0), 5, 48);
+    void'(add_burst(64, pick_onu(1), 0, 2, pick_frequency(4, 200.0), 2, 48));
+    middle = ((pilot_start(index) + shadow_delay_symbols()) >>> 3) + 32;
+    wait_until_cycle(middle - 66);
+    ring_reset_after_frame = 1'b1;
+    ticket = ring_post(RING_FRAME, 8'd0, 16'h0400 + 4 * 200, 8'h01, 32'h5a5a_0f0f, -1, 8);
+    while (ring_completed < ticket || rst_ring_n !== 1'b0) begin
+      @(negedge clk_dsp);
+    end
+    check("ring_plan", cycle > middle - 20 && cycle < middle + 20,
+          $sformatf("the ring reset came at cycle %0d, the pilots are read around %0d", cycle, middle));
+    wait_ring_cycles(4);
+    ring_idle_to = ring_cycle + 1;
+    rst_ring_n = 1'b1;
+    wait_ring_cycles(ALLOW_RING + 2);
+    ring_check_enable = 1'b1;
+    expect_register("ring_handshake_completes", 16'h0400 + 4 * 200, 32'hffff_ffff, 32'h5a5a_0f0f);
+    drain();
+    check("payload_complete", bursts[index].ended && bursts[index].words == bursts[index].length,
+          "the burst read during the ring reset did not complete");
   endtask
 
   // ALL DATAPATH RESETS, MISSING AND MISPHASED STROBES
@@ -2737,7 +2977,9 @@ module golmud_cfo_tb;
     require("rpt_hold");
     require("case_fec");
     require("case_report");
-    watchdog_cycles = 30000;
+    require("event_overflow");
+    require("sticky_write_zero");
+    watchdog_cycles = 90000;
     power_up();
     run_case("r4");
     full_reset(16);
@@ -2802,7 +3044,66 @@ module golmud_cfo_tb;
     rpt_ready_mode = 0;
     drain();
     final_registers(2, 1'b0);
+    retire_behind_errors();
+    event_queue_overflow();
+    forgotten_window();
     close_test();
+  endtask
+
+  // The last accepted window is forgotten 2^14 clk_h cycles after it ends, so a descriptor behind
+  // it is no longer refused after that.
+  task automatic forgotten_window();
+    int start;
+
+    start = timestamp_of_edge(cycle) + 30;
+    void'(add_descriptor_raw(descriptor_word(onus_in_use[1], start, 4, 0, 0, 1), -1, start - 20, ST_NOBURST, 1'b1));
+    drain(0);
+    wait_cycles(2 * 16384 + 200);
+    void'(add_descriptor_raw(descriptor_word(onus_in_use[2], start - 8, 4, 0, 0, 1), -1, 0, ST_NOBURST, 1'b1));
+    drain();
+  endtask
+
+  // A no-burst report that falls due while error reports take the report port every cycle
+  // must wait for the port, not vanish.
+  task automatic retire_behind_errors();
+    int start;
+
+    start = timestamp_of_edge(cycle) + 40;
+    void'(add_descriptor_raw(descriptor_word(onus_in_use[0], start, 0, 0, 0, 1), -1, start - 30, ST_NOBURST, 1'b1));
+    for (int i = 0; i < 12; i++) begin
+      void'(add_error_descriptor(onus_in_use[i % 4], start + 20 + i, 64'h3 << 36, start + 3 + i, 1'b1));
+    end
+    drain();
+  endtask
+
+  // Plateaus that arrive while eight queued descriptors retire one by one fill the event queue,
+  // and the events beyond its four entries are lost. The retire margin is raised so that the
+  // descriptors are still queued when the first plateau arrives.
+  task automatic event_queue_overflow();
+    logic [31:0] count_before;
+    bit          ok;
+    int          a0;
+    int          first_ts;
+
+    ring_write(16'h1000, 32'd15);
+    ring_read(16'h000c, count_before, ok);
+    a0 = 8 * (cycle + 80);
+    first_ts = frame_index(a0) >>> 4;
+    for (int k = 0; k < 8; k++) begin
+      void'(add_descriptor_raw(descriptor_word(onus_in_use[k % 4], first_ts - 8 + k, 0, 0, 0, 1), -1, 0, ST_NOBURST, 1'b1));
+    end
+    stream_next = a0;
+    for (int i = 0; i < 12; i++) begin
+      void'(add_false_plateau((i == 0) ? 0 : 16, 48));
+    end
+    drain();
+    expect_register("plateau_count", 16'h000c, 32'hffff, count_before + 12);
+    expect_register("event_overflow", 16'h1008, 32'h1, 32'd1);
+    ring_write(16'h1008, 32'd0);
+    expect_register("sticky_write_zero", 16'h1008, 32'h1, 32'd1);
+    ring_write(16'h1008, 32'd1);
+    expect_register("status_register", 16'h1008, 32'h1, 32'd0);
+    ring_write(16'h1000, 32'd8);
   endtask
 
   // LARGEST DELAY, SHORTEST BURSTS
@@ -2816,6 +3117,9 @@ module golmud_cfo_tb;
     require("delay_change");
     require("case_fec");
     require("case_report");
+    require("overrun_report");
+    require("xcorr_overrun");
+    require("plateau_count");
     watchdog_cycles = 30000;
     power_up();
     run_case("r2");
@@ -2842,14 +3146,55 @@ module golmud_cfo_tb;
           latency_min[delay_epoch] - latency_min[low_epoch] >= 384 - 4 && latency_min[delay_epoch] - latency_min[low_epoch] <= 384 + 4,
           $sformatf("delay grew by %0d clk_dsp cycles for 3072 more symbols",
                     latency_min.exists(delay_epoch) && latency_min.exists(low_epoch) ? latency_min[delay_epoch] - latency_min[low_epoch] : -1));
-    final_registers(0, 1'b1);
+    overrun_at_tag_ten();
+    final_registers(0, 1'b0);
+    expect_register("plateau_count", 16'h000c, 32'hffff, count_segments(SEG_BURST) + 1);
     close_test();
+  endtask
+
+  // Short bursts at the largest delay keep ten tags busy. The tenth burst's payload opens with a
+  // stretch that repeats at the lag, and a descriptor made for its plateau takes tag 10. That
+  // coarse word is held behind the payload and the cross-correlator refuses it as too late, so
+  // its descriptor must come back as aborted.
+  task automatic overrun_at_tag_ten();
+    int index;
+    int extra;
+    int sw;
+    int start;
+    int d;
+
+    for (int i = 0; i < 10; i++) begin
+      if (i < 9) begin
+        index = add_short_burst(0, (i % 2) ? 8'h0b : 8'h0a, 1, (i % 2) ? -150.0 + 5.0 * i : 160.0 - 5.0 * i, 0, 0, 40);
+      end else begin
+        index = add_short_burst(0, 8'h0c, 3, 120.0, 0, 0, 40);
+        bursts[index].repeat_every = 96;
+        bursts[index].repeat_length = 64;
+      end
+    end
+    sw = find_plateau(payload_start(index) - 8, payload_start(index) + 120, 1'b1);
+    start = frame_index(sw) >>> 4;
+    check("overrun_plan", sw > payload_start(index) + 16 && sw < payload_start(index) + 90,
+          $sformatf("no plateau in the repeating stretch (s_w %0d, payload at %0d)", sw, payload_start(index)));
+    d = add_descriptor_raw(descriptor_word(8'h0d, start, 1, 0, 0, 1), -1, start - 30, ST_ABORT, 1'b1);
+    for (int i = 0; i < 3; i++) begin
+      extra = add_short_burst((i == 0) ? 96 : 0, (i % 2) ? 8'h0b : 8'h0a, 1, 100.0 - 60.0 * i, 7 * i, 0, 40);
+    end
+    drain();
+    check("overrun_report", descs[d].state == D_REPORTED && descs[d].report[9:8] == 2'd3,
+          $sformatf("descriptor of the refused burst reported %s", hex64(descs[d].report)));
+    expect_register("xcorr_overrun", 16'h0008, 32'h7, 32'h4);
+    ring_write(16'h0008, 32'h4);
   endtask
 
   // CORDIC ENTRY MEETINGS AND THE SHORTEST PREAMBLE
   task automatic test_cordic_meet();
     require_common();
     require("register_rw");
+    if (hypotheses == 4 || hypotheses == 16) begin
+      require("case_fec");
+      require("case_report");
+    end
     watchdog_cycles = 9000;
     open_test(16, 8'h01, 8'h02, 8'h03, 8'h04);
     set_delay(256);
@@ -2868,9 +3213,21 @@ module golmud_cfo_tb;
       void'(add_short_burst(0, pick_onu(i), 2, (i % 2) ? -550.0 + 10.0 * i : 550.0 - 10.0 * i, 0, 6, 40));
     end
     drain();
+
+    // longest lag
+    set_lag(3);
+    expect_register("register_rw", 16'h0000, 32'h000f_ff73, shadow_dsp_config);
+    for (int i = 0; i < 4; i++) begin
+      void'(add_burst(64, pick_onu(i), 0, 2, (i % 2) ? -70.0 + 9.0 * i : 70.0 - 9.0 * i, i, 40));
+    end
+    drain();
     final_registers(0, 1'b1);
     if (hypotheses == 16) begin
       run_case("r8");
+    end
+    if (hypotheses == 4) begin
+      run_case("lag32");
+      run_case("long_plateau");
     end
     close_test();
   endtask
@@ -2890,6 +3247,7 @@ module golmud_cfo_tb;
     require("ring_outcome");
     require("ring_pass");
     require("pilot_readback");
+    require("ring_cut_frame");
     require("onu_table");
     require("plateau_count");
     require("dropped_plateaus");
@@ -2940,6 +3298,12 @@ module golmud_cfo_tb;
     ring_frame(8'd0, 16'h0000, 8'h00, 32'hffff_ffff, status, rdata, seen);
     check("register_rw", seen && status[3:0] == 4'h0 && !status[4], $sformatf("no-operation status %h", status));
     expect_register("register_rw", 16'h0000, 32'h000f_ff73, 32'h0000_4051);
+
+    // a write frame cut short by the next frame leaves the node usable
+    ring_cut_write(16'h1000, 32'd5, rdata, ok);
+    check("ring_cut_frame", ok && (rdata[3:0] == 4'd8 || rdata[3:0] == 4'd5), $sformatf("read after a cut frame gave %h", rdata));
+    ring_write(16'h1000, 32'd8);
+    expect_register("register_rw", 16'h1000, 32'hf, 32'd8);
 
     // pilot memory and ONU table over the ring
     load_pilots(0, 0, 16);
@@ -3047,6 +3411,16 @@ module golmud_cfo_tb;
     index = add_burst(64 + ((end_beat % 2 != 0) ? 8 : 0), pick_onu(3), 0, 4, pick_frequency(3, 250.0), 0, 48);
     end_beat = frame_index(segment_end(index)) >>> 3;
     check("valid_gaps_plan", end_beat % 2 == 0, "payload does not end on the first beat of a word");
+
+    // payload near full scale, where the rounding stage saturates; with Y 45 degrees from X,
+    // one of the two lands near an axis after derotation, whatever the carrier phase
+    index = new_burst(64, pick_onu(0), 0, 4, pick_frequency(7, 150.0), 3);
+    bursts[index].amp = 120.0;
+    bursts[index].phase_y = bursts[index].phase_x + PI / 4.0;
+    bursts[index].payload_required = 1'b1;
+    bursts[index].payload_allowed = 1'b1;
+    settle_burst(index);
+    void'(add_descriptor(index, 4, 48));
 
     // tail sent with i_eq_valid low, then nothing
     index = add_burst(256, pick_onu(4), 0, 6, pick_frequency(4, 250.0), 5, 48);
