@@ -30,8 +30,8 @@ Figures from the layout come from the run recorded in [runs/first_full_pass.rst]
 | throughput | 8 symbols per clk_dsp cycle | 8.000 | bench `workload` |
 | size | about 85,000 cells | 100,238 synthesized at `HYPOTHESES` = 4 (137,138 at 16) | [runs/sizing_hypotheses.rst](runs/sizing_hypotheses.rst) |
 | static IR drop | 3% per rail | 2.78% (19.5 mV) with the memories' stated power | [runs/signoff_first.rst](runs/signoff_first.rst) |
-| coverage | 90% of lines and branches | 98.2% and 97.3% | whole sign-off run |
-| mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30, and 16 of 20 | whole sign-off run |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff run --only lock,design,bench,mutants,coverage` at the commit that adds the mutant tests |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 | same run |
 | DRC, LVS | clean | both pass, the memories streamed as outline and pin labels | whole sign-off run |
 
 ## Closed and open
@@ -50,7 +50,6 @@ Closed, with the run that shows it:
 
 Open:
 
-- mutants: 24 of 30 caught, against 26 needed (the control set passes);
 - the sizing parameter: `HYPOTHESES` = 4, the value nearest 85,000 cells, covers only 2 symbols either side of the coarse timing, which spreads from about 4 early to 7 late, so about a quarter of bursts at 20 dB miss their pilot position (see [runs/sizing_hypotheses.rst](runs/sizing_hypotheses.rst)); the units are larger than planned and none has been shrunk yet;
 - scan chains: one clock domain per chain leaves them uneven (123 to 781 flops), which the own scan shift check fails;
 - the run table's figures are not yet in `runs/signoff.csv` (`--record`).
