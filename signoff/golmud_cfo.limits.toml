@@ -92,3 +92,13 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 44120.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.49
+max = 2.51
