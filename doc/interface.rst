@@ -131,7 +131,7 @@ Register map
 address           name                domain   content
 ================  ==================  =======  ===============================================================
 0x0000            dsp_config          clk_dsp  [1:0] lag code (L = 8 << code), reset 1; [6:4] threshold T, reset 5 (0 acts as 1); [19:8] min_power, reset 64
-0x0004            delay               clk_dsp  [8:0] D in 16-symbol words, reset 64; used clamped to 32 to 256
+0x0004            delay               clk_dsp  [8:0] D in 16-symbol words, reset 80; used clamped to 80 to 256
 0x0008            dsp_status          clk_dsp  sticky, write 1 to clear: [0] strobe_error, [1] combined_late, [2] xcorr_overrun
 0x000C            plateau_count       clk_dsp  [15:0] plateau events, wrapping; read only
 0x0400 - 0x07FC   pilot memory        clk_dsp  word (address - 0x400) / 4

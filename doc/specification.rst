@@ -4,7 +4,8 @@ golmud_cfo specification
 golmud_cfo acquires the carrier frequency offset of each upstream burst of one OLT port and removes it before the FEC decoder. It sits on the DSP spine between the adaptive equalizer and the FEC decoder, one instance per upstream port. It takes 8 dual-polarization symbols per clk_dsp cycle, writes them to a burst buffer, and estimates the offset of each burst in two steps:
 
 - a coarse estimate from the preamble, on the live stream, by an autocorrelator at the preamble's repeat lag;
-- a fine estimate and the pilot position from the pilots, after the coarse correction, by a bank of timing hypotheses.
+- a pilot search, which places the pilots to the symbol by a differential correlation that does not depend on the frequency offset;
+- a fine estimate and the pilot position from the pilots, after the coarse correction, by a bank of timing hypotheses around the searched position.
 
 The burst is read back from the buffer at a fixed delay, derotated by an NCO, and its payload leaves through a gearbox at 32 symbols per clk_q cycle. Throughput is 8 symbols per clk_dsp cycle for every value of the sizing parameter ``HYPOTHESES`` (4 to 20, 16 planned).
 
@@ -46,6 +47,7 @@ unit                module             clock       function
 ==================  =================  ==========  ============================================================
 input stage         ``cfo_input``      clk_dsp     input register, zeroing of invalid beats, 4-bit copy, word gathering
 autocorrelator      ``cfo_autocorr``   clk_dsp     lag products, sliding sums, plateau runs, coarse vector
+pilot search        ``cfo_search``     clk_dsp     sign history, captures, pilot reads, differential correlation over 16 lags
 burst buffer        ``cfo_buffer``     clk_dsp     16 macros, write and read slots, read bus register
 derotator           ``cfo_derotator``  clk_dsp     NCO, tables, 16 complex multipliers, rounding, word loader
 cross-correlator    ``cfo_xcorr``      clk_dsp     pilot memory, hypothesis bank, early peak decision, fine vector
@@ -82,11 +84,30 @@ Sliding sums over 16 symbols follow, P[n] = p[n-15] + ... + p[n] and E[n] = e[n-
 
 with the threshold T (register ``threshold``, 1 to 7, 5 by default) and the power floor Rmin (register ``min_power``, 64 by default). A run is a maximal sequence of consecutive symbols that meet the condition. When a run of at least 16 symbols ends at n_e (the first symbol that fails), the autocorrelator emits a plateau event with:
 
-- the pilot start estimate s_w = n_e - (16 - 2T), which would be exact if the products after the preamble summed to zero; with random pilots it lands a few symbols either side (at T = 5, from 4 early to 7 late without noise), which the hypothesis bank covers;
+- the pilot start estimate s_w = n_e - (16 - 2T), which would be exact if the products after the preamble summed to zero; with random pilots it lands a few symbols either side (at T = 5, from 4 early to 7 late without noise, and from 9 early to 6 late at 6 dB), which the pilot search covers;
 - the coarse vector A, the sum of p[m] over the run, in 24-bit signed parts (wrapping; preambles of up to 4,096 symbols cannot wrap it);
 - the lag code of the burst.
 
 History before the first beat after a reset reads as zero samples. Recursive registers (the lag delay line, the running sums, the run accumulator) have a synchronous reset. Events go to the estimator through a register that changes only at clk_h edges. Each event is counted in ``plateau_count``.
+
+Pilot search
+~~~~~~~~~~~~
+
+The plateau edge places the pilots only to within several symbols, so the pilot search refines s_w before the hypothesis bank is placed. It works on the sign bits of the input, so it costs little, and on the phase steps between neighbouring symbols, so the frequency offset (at most 11 degrees a symbol at 369 MHz) leaves the correlation peak in place.
+
+For each symbol n and polarization the quadrant index is q(n) = 0, 1, 2 or 3 for (I, Q) signs (+, +), (-, +), (-, -) and (+, -), with a zero counting as positive, and the phase step is d(n) = q(n) - q(n - 1) modulo 4. The pilot sequence gives its own steps the same way, g(k) = q_p(k) - q_p(k - 1) modulo 4 for k = 1 to 31, from the first 32 pilot symbols of the burst's slot (pilot memory words 16 x slot to 16 x slot + 3). For each lag l from -6 to +9 the candidate start is c = s_w + l, and
+
+    S(l) = sum over k = 1 to 31 and over X, Y of j^((d(c + k) - g(k)) mod 4)
+
+is a complex sum of units (1, j, -1, -j) with integer parts from -62 to 62. Its metric is \|Re S\| + \|Im S\|. The lag with the largest metric wins, the lowest lag on a tie, and the searched position is s_r = s_w + l*. The span of -6 to +9 follows the spread of s_w (errors lean early, see the error budget).
+
+The search runs in three steps:
+
+- Capture. A history of the input's sign bits, 4 bits a symbol, is kept long enough that, when a plateau event leaves the autocorrelator, the symbols s_w - 6 to s_w + 40 are still held or have already arrived. They are copied with s_w into a capture queue of 3 entries. A fourth capture drops the oldest, which belongs to an event that was never paired.
+- Pilot read. The search takes the coarse-word queue's entries in order. For each entry it drops the captures whose s_w comes before the entry's s_w (modulo 2^23), and reads the first 4 words of the entry's pilot sequence. The pilot memory is shared: the cross-correlator comes first, then a ring access, then the search, so the ring's bound is unchanged and a search waits at most one cross-correlator sequence (64 beats) and one ring access.
+- Correlation. The 16 sums are formed over the 4 words, S(l) is compared, and s_r replaces s_w in the entry. An entry with no capture of its own s_w keeps s_w and is marked searched at once.
+
+The entry at the head of the coarse-word queue loads only once it is searched. The search of an entry ends at most about 80 clk_dsp cycles after the entry is written, so with D of at least 1,280 symbols (see the burst buffer) the searched position is always there before the entry's effect beat, and an RTL assertion checks this. Captures and the search are cleared by the clk_dsp reset.
 
 Burst buffer
 ~~~~~~~~~~~~
@@ -94,9 +115,9 @@ Burst buffer
 The buffer holds 512 words of 512 bits (8,192 symbols, 694 ns) in two banks of eight ``fakeram_256x64``. Word w lies in bank w[0] at address w[8:1]. Macro group g (g = 0 to 3) holds lanes 2g and 2g + 1 of both beats of a word, in four macros (two banks, two beats). The macros are single-ported, so writes use even cycles and reads odd cycles of the beat time, and a write and a read never meet on a macro.
 
 - Write: in the cycle after beat 2w + 1 leaves the input register (an even beat time), word w is written, every second cycle without exception.
-- Read: the read pointer is D symbols behind the write pointer. Register ``delay`` gives D in words of 16 symbols, 32 to 256 (512 to 4,096 symbols, 1,024 by default); other values are clamped into that range. The read word goes to a read register, its two beats leave one after the other, and a read bus register carries each beat across the middle band to the derotator.
+- Read: the read pointer is D symbols behind the write pointer. Register ``delay`` gives D in words of 16 symbols, 80 to 256 (1,280 to 4,096 symbols, 1,280 by default); other values are clamped into that range. The read word goes to a read register, its two beats leave one after the other, and a read bus register carries each beat across the middle band to the derotator.
 
-The read side labels every beat with its input beat time, so D never enters any arithmetic below. D must exceed the latency of a coarse word (about 60 clk_dsp cycles, 480 symbols, from the end of a plateau to the coarse queue), which the lower bound of 512 symbols covers. The largest D (4,096 symbols) sets the depth of the coarse-word queue. The macro inputs get hold cells, since the macro clock pins are placed at most about 20 ps early in the clock tree.
+The read side labels every beat with its input beat time, so D never enters any arithmetic below. D must exceed the latency of a coarse word (about 60 clk_dsp cycles, 480 symbols, from the end of a plateau to the coarse queue) plus that of the pilot search (at most about 80 cycles), plus the distance from the effect beat to the pilots (up to 28 symbols at 20 hypotheses). The lower bound of 1,280 symbols (160 beats) covers these 143 beats. The largest D (4,096 symbols) sets the depth of the coarse-word queue. The macro inputs get hold cells, since the macro clock pins are placed at most about 20 ps early in the clock tree.
 
 Derotator
 ~~~~~~~~~
@@ -120,7 +141,7 @@ with x the 8-bit input sample. Two outputs leave the multipliers:
 
 The derotator pipeline is: NCO phase (runs one beat ahead), table, multiply, multiply and add. The loader holds two sources of words:
 
-- The coarse-word queue, 16 entries in burst order. Each entry carries the coarse word, s_w, Np, the pilot slot, the payload length, the ONU and the burst tag from the estimator. Its effect beat is e_c = max(floor((s_w - HYPOTHESES - 8) / 8), b_end + 1), where b_end is the beat of the previous burst's last payload symbol (no bound after a reset). This is HYPOTHESES/2 + 8 symbols before the earliest hypothesis, and never inside the previous payload.
+- The coarse-word queue, 16 entries in burst order. Each entry carries the coarse word, s_w, Np, the pilot slot, the payload length, the ONU and the burst tag from the estimator. The pilot search replaces s_w by s_r in the entry. Its effect beat is e_c = max(floor((s_r - HYPOTHESES - 8) / 8), b_end + 1), where b_end is the beat of the previous burst's last payload symbol (no bound after a reset). This is HYPOTHESES/2 + 8 symbols before the earliest hypothesis, and never inside the previous payload.
 - The combined-word register, one entry. Its effect beat e_f = floor(u / 8) is the beat of the burst's first payload symbol u, known from the cross-correlator's decision. The word itself comes from the estimator. A combined word that arrives after its effect beat has passed is dropped and sets ``combined_late``. The burst's payload then leaves with the coarse word alone.
 
 When both are due, the one with the earlier effect beat loads, and by the bounds above they are never due in the same beat. The coarse-word queue is as deep as the estimator's table of bursts in flight, so it cannot overflow. Note that after a reset of clk_h alone the entries still queued, the burst in the cross-correlator and a coarse word that loads while the clk_h leaf is asserted are marked orphan, and their fine vectors are not sent, since the estimator has forgotten their tags and may reuse them.
@@ -128,7 +149,7 @@ When both are due, the one with the earlier effect beat loads, and by the bounds
 Cross-correlator
 ~~~~~~~~~~~~~~~~
 
-When a coarse word loads, the cross-correlator starts on its burst. Hypothesis h (h = 0 to HYPOTHESES - 1) places the first pilot symbol at s_h = s_w - floor(HYPOTHESES/2) + h. Only symbols from the coarse load onward (n >= 8 e_c) are correlated, and earlier ones add zero. For hypothesis h, read symbol n has pilot index k = n - s_h, and for 0 <= k < Np it adds y[n] conj(p[k]) to C1 (k < Np/2) or C2 (k >= Np/2), separately for each polarization. The pilot p[k] is QPSK, (±1 ± j), so a product is a sum of signed samples. The sums C1X, C1Y, C2X and C2Y are 17-bit signed complex values.
+When a coarse word loads, the cross-correlator starts on its burst. Hypothesis h (h = 0 to HYPOTHESES - 1) places the first pilot symbol at s_h = s_r - floor(HYPOTHESES/2) + h, around the searched position. Only symbols from the coarse load onward (n >= 8 e_c) are correlated, and earlier ones add zero. For hypothesis h, read symbol n has pilot index k = n - s_h, and for 0 <= k < Np it adds y[n] conj(p[k]) to C1 (k < Np/2) or C2 (k >= Np/2), separately for each polarization. The pilot p[k] is QPSK, (±1 ± j), so a product is a sum of signed samples. The sums C1X, C1Y, C2X and C2Y are 17-bit signed complex values.
 
 The pilot memory holds 256 words of 8 dual-polarization symbols, 4 bits per symbol: for symbol m of a word, bit 4m is the sign of X I, 4m + 1 X Q, 4m + 2 Y I and 4m + 3 Y Q, where 0 means +1 and 1 means -1. A sequence starts at word 16 x slot and takes Np/8 words, with addresses modulo 256 (so Np = 256 at slot 15 continues at word 0). The memory is read once a beat while a burst's pilots pass.
 
@@ -183,7 +204,7 @@ Register ring node
 
 The node sits on a daisy-chained ring of 8-bit frames on clk_ring. It forwards every byte one cycle later and takes a frame whose hop count is zero. Reads and writes into clk_dsp and clk_h use four-phase handshakes (request and acknowledge through ``cfo_sync``), which return to idle when either side resets. Each domain's reset state is synchronized into clk_ring, and an access into a domain in reset is refused at once with an error status. Memory accesses wait for a cycle that the datapath does not use:
 
-- the pilot memory is busy while the cross-correlator reads a sequence, at most 64 beats;
+- the pilot memory is busy while the cross-correlator reads a sequence, at most 64 beats, and a ring access goes ahead of the pilot search;
 - the ONU table is busy at most one clk_h cycle in two.
 
 An access therefore has its result in the node within 16 clk_ring cycles of its request, and the node is free for the next access within 17 (9 when the memory is free), counting one extra cycle at each ring-side synchronizer. The frame format and the register map are in the interface specification.
@@ -296,7 +317,10 @@ signal                            from, to                    content
 ``wr_word[511:0]``, ``wr_valid``  input to buffer             gathered word and its write strobe (even beat times)
 ``rd_beat[255:0]``                buffer to derotator         read bus register
 ``rd_beat_time[19:0]``            buffer to derotator         input beat time of ``rd_beat``
-``ev_*``                          autocorrelator to estimator ``ev_valid``, ``ev_pos`` (s_w), ``ev_vec_re``, ``ev_vec_im`` (24 bits), ``ev_lag``
+``ev_*``                          autocorrelator to estimator ``ev_valid``, ``ev_pos`` (s_w), ``ev_vec_re``, ``ev_vec_im`` (24 bits), ``ev_lag``; the pilot search reads ``ev_valid`` and ``ev_pos`` in clk_dsp
+``in_signs[31:0]``                input to pilot search       sign bits of the beat, lane k in bits 4k+3:4k (X I, X Q, Y I, Y Q)
+``sq_*``                          derotator to pilot search   oldest unsearched queue entry: ``sq_valid``, ``sq_index``, ``sq_pos``, ``sq_slot``; back ``sq_done``, ``sq_index``, ``sq_pos`` (s_r)
+``search_pilot_*``                pilot search to xcorr       ``req``, ``addr[7:0]``; back ``grant``, ``rdata[31:0]`` one cycle after the grant
 ``cw_*``                          estimator to derotator      coarse word: ``cw_valid``, ``cw_word``, ``cw_pos``, ``cw_pilots``, ``cw_slot``, ``cw_length``, ``cw_onu``, ``cw_tag``
 ``fw_*``                          estimator to derotator      combined word: ``fw_valid``, ``fw_word``, ``fw_tag``
 ``bs_*``                          derotator to xcorr          burst start at a coarse load: ``bs_valid``, ``bs_beat``, ``bs_pos``, ``bs_pilots``, ``bs_slot``, ``bs_length``, ``bs_onu``, ``bs_tag``, ``bs_orphan``
