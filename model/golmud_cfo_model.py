@@ -23,6 +23,9 @@ FINE_ROTATIONS = 8
 DESCRIPTOR_QUEUE = 8
 OUTSTANDING_LIMIT = 16
 EVENT_QUEUE = 4
+SEARCH_LAGS = range(-6, 10)
+SEARCH_STEPS = 31
+CAPTURE_QUEUE = 3
 
 # REPORT STATUS
 STATUS_DONE = 0
@@ -35,6 +38,7 @@ STATUS_ABORTED = 3
 # the early and late values and refuses a case whose outputs change.
 EVENT_LATENCY_BEATS = {"early": 2, "nominal": 6, "late": 16}
 DONE_LATENCY_BEATS = {"early": 2, "nominal": 24, "late": 48}
+SEARCH_LATENCY_BEATS = {"early": 4, "nominal": 24, "late": 100}
 ACCEPT_LATENCY_TS = {"early": 0, "nominal": 0, "late": 2}
 
 
@@ -57,7 +61,7 @@ class Config:
     lag_code: int = 1
     threshold: int = 5
     min_power: int = 64
-    delay_words: int = 64
+    delay_words: int = 80
     retire_margin: int = 8
     hypotheses: int = 4
 
@@ -67,7 +71,7 @@ class Config:
 
     @property
     def delay(self):
-        return 16 * min(max(self.delay_words, 32), 256)
+        return 16 * min(max(self.delay_words, 80), 256)
 
     def dsp_config_register(self):
         return (self.lag_code & 3) | (self.threshold & 7) << 4 | (self.min_power & 0xFFF) << 8
@@ -291,6 +295,74 @@ def pilot_signs(pilot_words):
     return 1 - 2 * np.array(bits, dtype=np.int64).reshape(-1, 4)
 
 
+# PILOT SEARCH
+PilotSearch = namedtuple("PilotSearch", "s_w s_r lag metrics")
+UNITS = np.array([[1, 0], [0, 1], [-1, 0], [0, -1]], dtype=np.int64)
+
+
+def quadrants(signs_negative):
+    """Quadrant index 0 to 3 of (I, Q) sign bits [n, 4], one column per polarization."""
+    negative = np.asarray(signs_negative, dtype=np.int64)
+    i, q = negative[:, 0::2], negative[:, 1::2]
+    return (i ^ q) + 2 * q
+
+
+def phase_steps(quadrant):
+    return (quadrant[1:] - quadrant[:-1]) & 3
+
+
+def pilot_steps(pilot_words):
+    """g(k) for k = 1 to 31 from the first four words of a sequence, [31, 2]."""
+    return phase_steps(quadrants(pilot_signs(pilot_words[:4]) < 0))
+
+
+def pilot_search(symbols, s_w, pilot_words):
+    """Searched pilot position s_r around the plateau estimate s_w.
+
+    symbols are the 8-bit samples after input zeroing; symbols before 0 read as zero."""
+    first = s_w + SEARCH_LAGS[0]
+    last = s_w + SEARCH_LAGS[-1] + SEARCH_STEPS
+    if last >= len(symbols):
+        raise ValueError("search window [%d, %d] runs past the stream" % (first, last))
+    window = np.zeros((last - first + 1, 4), dtype=np.int64)
+    low = max(first, 0)
+    window[low - first :] = symbols[low : last + 1]
+    steps = phase_steps(quadrants(window < 0))
+    expected = pilot_steps(pilot_words)
+
+    metrics = []
+    for lag in SEARCH_LAGS:
+        offset = lag - SEARCH_LAGS[0]
+        units = UNITS[(steps[offset : offset + SEARCH_STEPS] - expected) & 3]
+        total = units.sum(axis=(0, 1))
+        metrics.append(abs(int(total[0])) + abs(int(total[1])))
+    best = int(np.argmax(metrics))
+    lag = SEARCH_LAGS[best]
+    return PilotSearch(s_w, s_w + lag, lag, metrics)
+
+
+def capture_queue(captures, searches):
+    """Positions searched with a capture of their own.
+
+    captures: (beat, s_w) of every plateau event; searches: (beat, s_w) of the
+    entries in queue order. Returns one flag per search. In one beat a capture
+    is written before a search reads the queue."""
+    timeline = sorted([(beat, 0, index, s_w) for index, (beat, s_w) in enumerate(captures)]
+                      + [(beat, 1, index, s_w) for index, (beat, s_w) in enumerate(searches)])
+    held, found = [], [False] * len(searches)
+    for _, kind, index, s_w in timeline:
+        if kind == 0:
+            held.append(s_w)
+            if len(held) > CAPTURE_QUEUE:
+                held.pop(0)
+            continue
+        held = [position for position in held if signed(position - s_w, INDEX_BITS) >= 0]
+        if held and held[0] == s_w:
+            held.pop(0)
+            found[index] = True
+    return found
+
+
 # CROSS-CORRELATOR
 XcorrResult = namedtuple(
     "XcorrResult",
@@ -327,23 +399,28 @@ def l1_norm(value):
     return abs(int(value.real)) + abs(int(value.imag))
 
 
-def earliest_start(s_w, hypotheses):
-    return s_w - hypotheses // 2
+def earliest_start(s_r, hypotheses):
+    return s_r - hypotheses // 2
 
 
-def decision_point(s_w, pilots, hypotheses):
-    return earliest_start(s_w, hypotheses) + pilots - 64
+def decision_point(s_r, pilots, hypotheses):
+    return earliest_start(s_r, hypotheses) + pilots - 64
 
 
-def xcorr(samples7, s_w, pilots, pilot_words, hypotheses, first_symbol=0, full_decision=False):
-    """Hypothesis bank of one burst.
+def coarse_effect_beat(s_r, hypotheses, b_end=None):
+    beat = (s_r - hypotheses - 8) // 8
+    return beat if b_end is None else max(beat, b_end + 1)
+
+
+def xcorr(samples7, s_r, pilots, pilot_words, hypotheses, first_symbol=0, full_decision=False):
+    """Hypothesis bank of one burst around the searched position s_r.
 
     samples7 are the derotated y >>> 10 samples [n, 4]. full_decision=True
     decides on the complete sums instead of those before n_d, which the block
     does not do; the error budget uses it for comparison."""
     signs = pilot_signs(pilot_words)
-    earliest = earliest_start(s_w, hypotheses)
-    n_d = decision_point(s_w, pilots, hypotheses)
+    earliest = earliest_start(s_r, hypotheses)
+    n_d = decision_point(s_r, pilots, hypotheses)
     metrics, partial, full = [], [], []
     for h in range(hypotheses):
         start = earliest + h
@@ -478,8 +555,8 @@ def pair_events(events, descriptors, retire_margin, last_timestamp):
 
 
 # TOP
-Burst = namedtuple("Burst", "descriptor_index event coarse theta_c e_c xcorr theta_f fine combined e_f b_end "
-                            "done_ts take_ts onu length")
+Burst = namedtuple("Burst", "descriptor_index event search s_r coarse theta_c e_c xcorr theta_f fine combined e_f "
+                            "b_end done_ts take_ts onu length")
 
 
 @dataclass
@@ -514,29 +591,39 @@ def run_stream(valid, data, descriptors, pilot_memory, config, latency="nominal"
     timed_descriptors = [(offer + ACCEPT_LATENCY_TS[latency], value) for offer, value in descriptors]
     actions, dropped = pair_events(timed_events, timed_descriptors, config.retire_margin, last_timestamp)
 
+    # pilot search, one capture per plateau event
+    pairs = [(ts, index, event_index) for ts, kind, index, event_index in actions if kind == "pair"]
+    captures = [(max(event.n_e // 8 + EVENT_LATENCY_BEATS[latency], (event.s_w + SEARCH_LAGS[-1] + SEARCH_STEPS) // 8 + 1),
+                 event.s_w) for event in events]
+    searches, search_beat = [], -1
+    for ts, _, event_index in pairs:
+        search_beat = max(2 * ts + SEARCH_LATENCY_BEATS[latency], search_beat + 1)
+        searches.append((search_beat, events[event_index].s_w))
+    captured = capture_queue(captures, searches)
+
     # read side, in burst order
     result = StreamResult(events=events, actions=actions, plateau_count=len(events) & 0xFFFF,
                           dropped_plateaus=dropped & 0xFFFF)
     loads, b_end = [], None
     paired = {}
-    for ts, kind, index, event_index in actions:
-        if kind != "pair":
-            continue
+    for (ts, index, event_index), (search_beat, _), has_capture in zip(pairs, searches, captured):
         descriptor = decode_descriptor(descriptors[index][1])
         event = events[event_index]
         pilots = PILOTS[descriptor.pilots_code]
         coarse, theta_c = coarse_estimate(event.a_re, event.a_im, config.lag_code)
+        words = pilot_sequence_words(pilot_memory, descriptor.slot, pilots)
+        search = pilot_search(symbols, event.s_w, words) if has_capture else None
+        s_r = search.s_r if search else event.s_w
 
-        e_c = (event.s_w - hypotheses - 8) // 8
-        if b_end is not None:
-            e_c = max(e_c, b_end + 1)
+        e_c = coarse_effect_beat(s_r, hypotheses, b_end)
         if loads and e_c <= loads[-1][0]:
             raise RuntimeError("coarse word at beat %d while the previous burst is still correlated" % e_c)
+        if search_beat >= e_c + config.delay // 8:
+            raise RuntimeError("search of the burst at %d ends after its effect beat" % event.s_w)
         loads.append((e_c, "coarse", coarse))
         _, samples7, _ = derotate(symbols, loads)
 
-        words = pilot_sequence_words(pilot_memory, descriptor.slot, pilots)
-        found = xcorr(samples7, event.s_w, pilots, words, hypotheses, first_symbol=8 * e_c)
+        found = xcorr(samples7, s_r, pilots, words, hypotheses, first_symbol=8 * e_c)
         fine, theta_f = fine_estimate(found.fv_re, found.fv_im, descriptor.pilots_code)
         combined = combined_word(coarse, fine)
         e_f = found.u // 8
@@ -545,7 +632,7 @@ def run_stream(valid, data, descriptors, pilot_memory, config, latency="nominal"
 
         last_pilot_beat = (found.start + pilots - 1) // 8
         done_ts = (last_pilot_beat + config.delay // 8 + DONE_LATENCY_BEATS[latency]) // 2
-        paired[index] = Burst(index, event, coarse, theta_c, e_c, found, theta_f, fine, combined,
+        paired[index] = Burst(index, event, search, s_r, coarse, theta_c, e_c, found, theta_f, fine, combined,
                               e_f, b_end, done_ts, ts, descriptor.onu, descriptor.length)
 
     # payload

@@ -91,6 +91,60 @@ def test_pairing():
     assert [(a[0], a[1], a[2]) for a in actions] == [(11, "error", 1), (111, "retire", 0)]
 
 
+# PILOT SEARCH
+def test_quadrants():
+    signs = np.array([[0, 0, 1, 0], [1, 1, 0, 1], [0, 0, 0, 0]])
+    assert model.quadrants(signs).tolist() == [[0, 1], [2, 3], [0, 0]]
+    symbols = np.array([[5, 5, -5, 5], [-5, -5, 5, -5], [0, -1, -1, 0]])
+    assert model.quadrants(symbols < 0).tolist() == [[0, 1], [2, 3], [3, 1]]
+
+
+def search_stream(rng, signs, start, length=120, quarter_turns=0):
+    """Noise-free QPSK with the pilot signs from `start`, turned by quarter_turns a symbol."""
+    symbols = 40 * (1 - 2 * rng.integers(0, 2, size=(length, 4)))
+    symbols[start : start + 32] = 40 * signs[:32]
+    turn = np.arange(length) * quarter_turns % 4
+    for _ in range(3):
+        rotate = turn > 0
+        re, im = symbols[rotate, 0::2].copy(), symbols[rotate, 1::2].copy()
+        symbols[rotate, 0::2], symbols[rotate, 1::2] = -im, re
+        turn = np.where(rotate, turn - 1, turn)
+    return symbols
+
+
+def test_pilot_search():
+    rng = np.random.default_rng(11)
+    words = [int(word) for word in rng.integers(0, 1 << 32, size=4, dtype=np.uint64)]
+    signs = model.pilot_signs(words)
+    true_start = 50
+
+    # edges and middle of the span, also with a whole quarter turn a symbol
+    for lag in (-6, -1, 0, 9):
+        for quarter_turns in (0, 1):
+            symbols = search_stream(rng, signs, true_start, quarter_turns=quarter_turns)
+            found = model.pilot_search(symbols, true_start - lag, words)
+            assert found.s_r == true_start and found.lag == lag, (lag, quarter_turns, found.lag)
+            assert found.metrics[lag + 6] == 62 and max(found.metrics[:lag + 6] + found.metrics[lag + 7:]) < 62
+
+    # one symbol past either edge cannot be reached
+    for lag in (-7, 10):
+        symbols = search_stream(rng, signs, true_start)
+        found = model.pilot_search(symbols, true_start - lag, words)
+        assert found.s_r != true_start and max(found.metrics) < 62, (lag, found.metrics)
+
+    # a constant input ties every lag, and the lowest lag wins
+    found = model.pilot_search(np.zeros((120, 4), dtype=np.int64), 60, words)
+    assert len(set(found.metrics)) == 1 and found.s_r == 54
+
+
+def test_capture_queue():
+    captures = [(10, 100), (20, 200), (30, 300), (40, 400)]
+    assert model.capture_queue(captures, [(50, 100), (50, 200), (51, 300)]) == [False, True, True]
+    assert model.capture_queue(captures, [(25, 200), (45, 400)]) == [True, True]
+    assert model.capture_queue(captures, [(15, 150), (25, 200)]) == [False, True]
+    assert model.capture_queue([(10, 100)], [(10, 100)]) == [True]
+
+
 # WHOLE BURSTS
 def test_clean_bursts():
     rng = np.random.default_rng(3)
@@ -104,10 +158,9 @@ def test_clean_bursts():
         stream.add_idle(1700)
         valid, data = stream.beats()
         descriptor = model.encode_descriptor(9, info.pilot_start // 16, 2, 5, pilots_code, 2)
-        # 16 hypotheses cover the timing spread of a clean burst; 4 do not, see the sizing record.
-        result = model.run_stream(valid, data, [(0, descriptor)], memory, model.Config(delay_words=32, hypotheses=16))
+        result = model.run_stream(valid, data, [(0, descriptor)], memory, model.Config())
         burst = result.bursts[0]
-        assert burst.xcorr.start == info.pilot_start
+        assert burst.s_r == info.pilot_start and burst.xcorr.start == info.pilot_start
         assert abs(model.word_to_hz(burst.combined) - offset_mhz * 1e6) < 0.5e6, (offset_mhz, pilots)
         assert len(result.fec_words) == 2 and result.fec_words[0][1:] == (1, 0, 9)
         report = model.decode_report(result.reports[0])
