@@ -16,14 +16,24 @@ SNRS = [6, 8, 10, 12, 14, 16, 20, 60]
 OUTLIER_MHZ = 5.0
 OFFSETS_MHZ = [-350, -250, -150, -50, 50, 150, 250, 350]
 SLOT = 1
+SEARCH_LAGS = model.SEARCH_LAGS
+SWEEP_POINTS = [(256, 6), (256, 10), (256, 20), (128, 6)]
 
 
 # ONE BURST
+# Each evaluation is (name, HYPOTHESES, search, full-sum decision too).
+BEFORE = ("bank16", 16, False, False)
+BANK4 = ("bank4", 4, False, False)
+AFTER = ("search4", 4, True, True)
+SWEEP_HYPOTHESES = [4, 8, 12, 16, 20]
+SWEEP = tuple(("search%d" % h, h, True, False) for h in SWEEP_HYPOTHESES if h != 4)
+
+
 def trial(arguments):
     """Acquire one burst with the block's arithmetic; returns a dict of results."""
-    seed, snr_db, offset_mhz, pilots, hypotheses, repeats, threshold = arguments
+    seed, snr_db, offset_mhz, pilots, repeats, threshold, evaluations = arguments
     rng = np.random.default_rng(seed)
-    config = model.Config(hypotheses=hypotheses, threshold=threshold)
+    config = model.Config(threshold=threshold)
     memory = generator.random_pilot_memory(rng)
     stream = generator.Stream(rng, idle_snr_db=snr_db)
     stream.add_idle(int(rng.integers(64, 80)))
@@ -37,8 +47,8 @@ def trial(arguments):
     events, _ = model.autocorr(symbols, config.lag, config.threshold, config.min_power)
     start = info.pilot_start // 16
     paired = [event for event in events if abs(event.s_w // 16 - start) <= TOLERANCE]
-    result = {"snr": snr_db, "offset": offset_mhz, "pilots": pilots, "hypotheses": hypotheses,
-              "repeats": repeats, "threshold": threshold, "detected": bool(paired)}
+    result = {"snr": snr_db, "offset": offset_mhz, "pilots": pilots, "repeats": repeats, "threshold": threshold,
+              "detected": bool(paired)}
     if not paired:
         return result
     event = paired[0]
@@ -46,17 +56,23 @@ def trial(arguments):
     result["start_error"] = event.s_w - info.pilot_start
     result["coarse_error"] = model.word_to_hz(coarse) / MHZ - offset_mhz
 
-    # read side with the coarse word only
-    e_c = (event.s_w - hypotheses - 8) // 8
-    _, samples7, _ = model.derotate(symbols, [(e_c, "coarse", coarse)])
+    # pilot search
     words = model.pilot_sequence_words(memory, SLOT, pilots)
+    s_r = model.pilot_search(symbols, event.s_w, words).s_r
+    result["search_error"] = s_r - info.pilot_start
+
+    # read side with the coarse word only
     pilots_code = {128: 0, 256: 1, 512: 2}[pilots]
-    for name, full in (("early", False), ("full", True)):
-        found = model.xcorr(samples7, event.s_w, pilots, words, hypotheses, 8 * e_c, full_decision=full)
-        fine, _ = model.fine_estimate(found.fv_re, found.fv_im, pilots_code)
-        combined = model.combined_word(coarse, fine)
-        result[name + "_hit"] = found.start == info.pilot_start
-        result[name + "_error"] = model.word_to_hz(combined) / MHZ - offset_mhz
+    for name, hypotheses, search, full_too in evaluations:
+        position = s_r if search else event.s_w
+        e_c = model.coarse_effect_beat(position, hypotheses)
+        _, samples7, _ = model.derotate(symbols, [(e_c, "coarse", coarse)])
+        for suffix, full in (("", False), ("_full", True))[: 1 + full_too]:
+            found = model.xcorr(samples7, position, pilots, words, hypotheses, 8 * e_c, full_decision=full)
+            fine, _ = model.fine_estimate(found.fv_re, found.fv_im, pilots_code)
+            combined = model.combined_word(coarse, fine)
+            result[name + suffix + "_hit"] = found.start == info.pilot_start
+            result[name + suffix + "_error"] = model.word_to_hz(combined) / MHZ - offset_mhz
     return result
 
 
@@ -77,10 +93,14 @@ def select(results, **keys):
     return [r for r in results if all(r[k] == v for k, v in keys.items())]
 
 
+def detected(results, **keys):
+    return [r for r in select(results, repeats=3, threshold=5, **keys) if r["detected"]]
+
+
 def coarse_table(results, pilots):
     rows = []
     for snr in SNRS:
-        chosen = select(results, snr=snr, pilots=pilots, hypotheses=16, repeats=3, threshold=5)
+        chosen = select(results, snr=snr, pilots=pilots, repeats=3, threshold=5)
         found = [r for r in chosen if r["detected"]]
         errors = np.abs([r["coarse_error"] for r in found])
         starts = np.array([r["start_error"] for r in found])
@@ -97,8 +117,7 @@ def offset_table(results, snrs):
     for offset in OFFSETS_MHZ:
         row = [offset]
         for snr in snrs:
-            errors = np.array([r["coarse_error"] for r in select(results, snr=snr, offset=offset, pilots=256,
-                                                                 hypotheses=16, repeats=3, threshold=5) if r["detected"]])
+            errors = np.array([r["coarse_error"] for r in detected(results, snr=snr, offset=offset, pilots=256)])
             inside = errors[np.abs(errors) < 100]
             row += ["%+.1f" % np.mean(inside), "%.1f" % rms(inside), len(errors) - len(inside)]
         rows.append(row)
@@ -113,7 +132,7 @@ def preamble_table(results):
     for repeats in (3, 4, 6, 8):
         row = [16 * repeats]
         for snr in (10, 20):
-            found = [r for r in select(results, snr=snr, pilots=256, hypotheses=16, repeats=repeats, threshold=5) if r["detected"]]
+            found = [r for r in select(results, snr=snr, pilots=256, repeats=repeats, threshold=5) if r["detected"]]
             errors = np.abs([r["coarse_error"] for r in found])
             row += ["%.1f" % rms(errors[errors < 100]), "%.1f" % errors[errors < 100].max(), int((errors > 23.05).sum())]
         rows.append(row)
@@ -125,12 +144,14 @@ def threshold_table(results):
     rows = []
     for threshold in range(1, 8):
         for snr in (10, 20):
-            chosen = select(results, snr=snr, pilots=256, hypotheses=16, repeats=3, threshold=threshold)
+            chosen = select(results, snr=snr, pilots=256, repeats=3, threshold=threshold)
             found = [r for r in chosen if r["detected"]]
             starts = np.array([r["start_error"] for r in found])
             rows.append([threshold, snr, len(chosen), "%.3f" % (len(found) / len(chosen)), "%+.2f" % starts.mean(),
-                         int(starts.min()), int(starts.max()), "%.3f" % np.mean([r["early_hit"] for r in found])])
-    return table(["T", "SNR dB", "bursts", "detected", "s_w mean", "s_w min", "s_w max", "hit rate"], rows)
+                         int(starts.min()), int(starts.max()), "%.3f" % np.mean([r["bank16_hit"] for r in found]),
+                         "%.3f" % np.mean([r["search4_hit"] for r in found])])
+    return table(["T", "SNR dB", "bursts", "detected", "s_w mean", "s_w min", "s_w max", "hit 16 no search",
+                  "hit 4 search"], rows)
 
 
 def split(errors):
@@ -138,59 +159,84 @@ def split(errors):
     return errors[errors <= OUTLIER_MHZ], int((errors > OUTLIER_MHZ).sum())
 
 
-def fine_table(results):
+def hit_rate(found, name):
+    return "%.3f" % np.mean([r[name + "_hit"] for r in found])
+
+
+def before_after_table(results):
     rows = []
     for pilots in (128, 256, 512):
         for snr in SNRS:
-            found = [r for r in select(results, snr=snr, pilots=pilots, hypotheses=16, repeats=3, threshold=5) if r["detected"]]
-            inside, outliers = split([r["early_error"] for r in found])
-            rows.append([pilots, snr, len(found), "%.3f" % np.mean([r["early_hit"] for r in found]), outliers,
-                         "%.2f" % rms(inside), "%.2f" % np.percentile(inside, 99), "%.2f" % inside.max()])
-    return table(["Np", "SNR dB", "bursts", "hit rate", "outliers", "RMS MHz", "99% MHz", "max MHz"], rows)
+            found = detected(results, snr=snr, pilots=pilots)
+            _, before_outliers = split([r["bank16_error"] for r in found])
+            inside, outliers = split([r["search4_error"] for r in found])
+            rows.append([pilots, snr, len(found), hit_rate(found, "bank16"), before_outliers, hit_rate(found, "bank4"),
+                         hit_rate(found, "search4"), outliers, "%.2f" % rms(inside), "%.2f" % np.percentile(inside, 99),
+                         "%.2f" % inside.max()])
+    return table(["Np", "SNR dB", "bursts", "hit 16", "outliers 16", "hit 4", "hit 4 search", "outliers 4 search",
+                  "RMS MHz", "99% MHz", "max MHz"], rows)
+
+
+def search_table(results):
+    rows = []
+    for pilots in (128, 256, 512):
+        for snr in SNRS:
+            found = detected(results, snr=snr, pilots=pilots)
+            errors = np.array([r["search_error"] for r in found])
+            starts = np.array([r["start_error"] for r in found])
+            reachable = (starts >= -SEARCH_LAGS[-1]) & (starts <= -SEARCH_LAGS[0])
+            rows.append([pilots, snr, len(found), "%.4f" % np.mean(errors == 0), int(errors.min()), int(errors.max()),
+                         int(starts.min()), int(starts.max()), int((~reachable).sum()),
+                         int(((errors != 0) & reachable).sum())])
+    return table(["Np", "SNR dB", "bursts", "s_r exact", "s_r min", "s_r max", "s_w min", "s_w max",
+                  "s_w out of reach", "wrong in reach"], rows)
 
 
 def decision_table(results):
     rows = []
-    for pilots in (128, 256):
+    for pilots in (128, 256, 512):
         for snr in SNRS:
-            found = [r for r in select(results, snr=snr, pilots=pilots, hypotheses=16, repeats=3, threshold=5) if r["detected"]]
-            early, early_outliers = split([r["early_error"] for r in found])
-            full, full_outliers = split([r["full_error"] for r in found])
-            rows.append([pilots, snr, len(found),
-                         "%.3f" % np.mean([r["early_hit"] for r in found]),
-                         "%.3f" % np.mean([r["full_hit"] for r in found]),
-                         sum(1 for r in found if r["full_hit"] and not r["early_hit"]),
-                         sum(1 for r in found if r["early_hit"] and not r["full_hit"]),
+            found = detected(results, snr=snr, pilots=pilots)
+            early, early_outliers = split([r["search4_error"] for r in found])
+            full, full_outliers = split([r["search4_full_error"] for r in found])
+            rows.append([pilots, snr, len(found), hit_rate(found, "search4"), hit_rate(found, "search4_full"),
+                         sum(1 for r in found if r["search4_full_hit"] and not r["search4_hit"]),
+                         sum(1 for r in found if r["search4_hit"] and not r["search4_full_hit"]),
                          early_outliers, full_outliers, "%.3f" % rms(early), "%.3f" % rms(full)])
     return table(["Np", "SNR dB", "bursts", "hit early", "hit full", "early only misses", "full only misses",
                   "outliers early", "outliers full", "RMS early MHz", "RMS full MHz"], rows)
 
 
 def miss_table(results):
-    """Missed pilot positions by cause, over every SNR."""
+    """Missed pilot positions of the shipped design by cause, over every SNR."""
     rows = []
     for pilots in (128, 256, 512):
-        chosen = select(results, pilots=pilots, hypotheses=16, repeats=3, threshold=5)
+        chosen = select(results, pilots=pilots, repeats=3, threshold=5)
         found = [r for r in chosen if r["detected"]]
-        missed = [r for r in found if not r["early_hit"]]
+        missed = [r for r in found if not r["search4_hit"]]
         aliased = [r for r in missed if abs(r["coarse_error"]) > 369]
-        outside = [r for r in missed if r not in aliased and not -8 < r["start_error"] <= 8]
-        rows.append([pilots, len(chosen), len(chosen) - len(found), len(missed), len(aliased), len(outside),
-                     len(missed) - len(aliased) - len(outside)])
-    return table(["Np", "bursts", "not detected", "missed", "coarse aliased", "s_w outside range", "other"], rows)
+        rest = [r for r in missed if r not in aliased]
+        unreachable = [r for r in rest if not -SEARCH_LAGS[-1] <= r["start_error"] <= -SEARCH_LAGS[0]]
+        searched = [r for r in rest if r not in unreachable and not -1 <= r["search_error"] <= 2]
+        rows.append([pilots, len(chosen), len(chosen) - len(found), len(missed), len(aliased), len(unreachable),
+                     len(searched), len(rest) - len(unreachable) - len(searched)])
+    return table(["Np", "bursts", "not detected", "missed", "coarse aliased", "s_w out of reach", "s_r off bank",
+                  "other"], rows)
 
 
 def hypotheses_table(results):
     rows = []
-    for hypotheses in (4, 16, 20):
+    for hypotheses in SWEEP_HYPOTHESES:
         row = [hypotheses]
-        for snr in (10, 20):
-            found = [r for r in select(results, snr=snr, pilots=256, hypotheses=hypotheses, repeats=3, threshold=5) if r["detected"]]
-            inside, outliers = split([r["early_error"] for r in found])
-            row += ["%.3f" % np.mean([r["early_hit"] for r in found]), outliers, "%.2f" % rms(inside)]
+        for pilots, snr in SWEEP_POINTS:
+            found = detected(results, snr=snr, pilots=pilots)
+            _, outliers = split([r["search%d_error" % hypotheses] for r in found])
+            row += [hit_rate(found, "search%d" % hypotheses), outliers]
         rows.append(row)
-    return table(["HYPOTHESES", "hit at 10 dB", "outliers at 10 dB", "RMS MHz at 10 dB", "hit at 20 dB",
-                  "outliers at 20 dB", "RMS MHz at 20 dB"], rows)
+    header = ["HYPOTHESES"]
+    for pilots, snr in SWEEP_POINTS:
+        header += ["hit %d/%d dB" % (pilots, snr), "outliers %d/%d dB" % (pilots, snr)]
+    return table(header, rows)
 
 
 # PLAN
@@ -198,24 +244,23 @@ def plan(seed, trials):
     jobs = []
     for pilots, count in ((256, trials), (128, trials), (512, trials // 2)):
         for snr_index, snr in enumerate(SNRS):
+            evaluations = (BEFORE, BANK4, AFTER) + (SWEEP if (pilots, snr) in SWEEP_POINTS else ())
             for offset_index, offset in enumerate(OFFSETS_MHZ):
                 for number in range(count):
-                    jobs.append(([seed, pilots, snr_index, offset_index, number], snr, offset, pilots, 16, 3, 5))
-    for hypotheses in (4, 20):
-        for snr in (10, 20):
-            for offset_index, offset in enumerate(OFFSETS_MHZ):
-                for number in range(trials):
-                    jobs.append(([seed, 1000 + hypotheses, snr, offset_index, number], snr, offset, 256, hypotheses, 3, 5))
+                    jobs.append(([seed, pilots, snr_index, offset_index, number], snr, offset, pilots, 3, 5,
+                                 evaluations))
     for repeats in (4, 6, 8):
         for snr in (10, 20):
             for offset_index, offset in enumerate(OFFSETS_MHZ):
                 for number in range(trials // 2):
-                    jobs.append(([seed, 2000 + repeats, snr, offset_index, number], snr, offset, 256, 16, repeats, 5))
+                    jobs.append(([seed, 2000 + repeats, snr, offset_index, number], snr, offset, 256, repeats, 5, ()))
+    hit_only = (BEFORE, AFTER[:3] + (False,))
     for threshold in (1, 2, 3, 4, 6, 7):
         for snr in (10, 20):
             for offset_index, offset in enumerate(OFFSETS_MHZ):
                 for number in range(trials // 2):
-                    jobs.append(([seed, 3000 + threshold, snr, offset_index, number], snr, offset, 256, 16, 3, threshold))
+                    jobs.append(([seed, 3000 + threshold, snr, offset_index, number], snr, offset, 256, 3, threshold,
+                                 hit_only))
     return jobs
 
 
@@ -238,13 +283,15 @@ def main():
     print(threshold_table(results))
     print("\nCoarse error against preamble length, Np = 256\n")
     print(preamble_table(results))
-    print("\nCombined word error and pilot position hit rate, HYPOTHESES = 16\n")
-    print(fine_table(results))
-    print("\nEarly decision against a decision on the full sums\n")
+    print("\nPilot search, s_r and s_w errors in symbols\n")
+    print(search_table(results))
+    print("\nPilot position hit rate and combined word error, 16 hypotheses without search against 4 with it\n")
+    print(before_after_table(results))
+    print("\nEarly decision against a decision on the full sums, HYPOTHESES = 4 with search\n")
     print(decision_table(results))
-    print("\nMissed pilot positions by cause, HYPOTHESES = 16, all SNR values\n")
+    print("\nMissed pilot positions by cause, HYPOTHESES = 4 with search, all SNR values\n")
     print(miss_table(results))
-    print("\nHit rate against HYPOTHESES, Np = 256\n")
+    print("\nHit rate and outliers against HYPOTHESES with search (Np/SNR)\n")
     print(hypotheses_table(results))
     print("\n%d bursts, seed %d" % (len(results), arguments.seed))
 
