@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import sys
 
@@ -99,19 +100,20 @@ def r2():
 
 def r8():
     """Shortest preamble at L = 8, bursts back to back."""
-    # At 4 hypotheses no detectable preamble is short enough for the bound to act, so this case runs at 16.
-    case = Case("r8", 1003, model.Config(lag_code=0, hypotheses=16))
+    # With the searched position the bound acts only from 18 hypotheses on a preamble that still gives
+    # a plateau, so this case runs at 20.
+    case = Case("r8", 1003, model.Config(lag_code=0, hypotheses=20))
     rng = case.rng
 
     # every burst is a whole number of beats long, so each payload ends in lane 0 and the next preamble starts in lane 1
     case.stream.add_idle(41)
     for _ in range(16):
-        info = case.burst(repeats=5, pilots=128, slot=random_slot(rng, 128), length=int(rng.integers(1, 3)),
+        info = case.burst(repeats=6, pilots=128, slot=random_slot(rng, 128), length=int(rng.integers(1, 3)),
                           offset_hz=rng.uniform(-500, 500) * MHZ, snr_db=20.0)
         case.offer(info, int(rng.integers(0, 256)), lead=16)
 
-    # A preamble 8 symbols under the minimum, with its last three symbols out of the repetition,
-    # pulls the coarse timing back into the previous payload's last beat.
+    # A 32-symbol preamble, under the minimum of 45, puts the effect beat in the previous payload's last beat.
+    # Its last three symbols are out of the repetition, so the search starts from an early s_w.
     info = case.burst(repeats=4, pilots=128, slot=1, length=2, offset_hz=120 * MHZ, snr_db=20.0, broken_tail=3)
     case.offer(info, 0x80, lead=16)
     case.bounded_loads = 1
@@ -151,7 +153,7 @@ def r4():
 
     # burst with no descriptor
     case.burst(repeats=4, pilots=256, slot=2, length=2, offset_hz=30 * MHZ, snr_db=20.0)
-    stream.add_idle(300)
+    stream.add_idle(700)
     case.notes.append("burst with no descriptor")
 
     # bad descriptor, answered at once
@@ -223,6 +225,47 @@ def long_plateau():
     return case
 
 
+def plateau_error(stream, info):
+    """s_w minus the true pilot start of the burst just added, or None without a plateau near it."""
+    trial = copy.deepcopy(stream)
+    valid, data = trial.beats()
+    events, _ = model.autocorr(model.zero_invalid(valid, data), 16, 5, 64)
+    near = [event.s_w - info.pilot_start for event in events if abs(event.s_w - info.pilot_start) < 32]
+    return near[0] if near else None
+
+
+def search_edges():
+    """Plateau estimates at both edges of the pilot search span and just outside it."""
+    case = Case("search_edges", 1012, model.Config())
+    stream = case.stream
+    stream.add_idle(37)
+
+    # A louder preamble ends the plateau late and a broken tail ends it early.
+    targets = [
+        (6, dict(preamble_level=80.0), "s_w 6 late, pilots found at the lowest lag (-6)"),
+        (-9, dict(broken_tail=8), "s_w 9 early, pilots found at the highest lag (+9)"),
+        (7, dict(preamble_level=80.0), "s_w 7 late, one past the span, so s_r and the bank miss the pilots"),
+        (-10, dict(broken_tail=8), "s_w 10 early, one past the span, so s_r and the bank miss the pilots"),
+    ]
+    for index, (target, settings, note) in enumerate(targets):
+        for attempt in range(1000):
+            parts, bursts = len(stream.x), len(stream.bursts)
+            stream.rng = np.random.default_rng([1012, index, attempt])
+            info = case.burst(repeats=4, pilots=256, slot=index + 2, length=2,
+                              offset_hz=stream.rng.uniform(-300, 300) * MHZ, snr_db=20.0, **settings)
+            stream.add_idle(int(stream.rng.integers(0, 24)))
+            if plateau_error(stream, info) == target:
+                break
+            del stream.x[parts:], stream.y[parts:], stream.silent[parts:], stream.bursts[bursts:]
+        else:
+            raise RuntimeError("search_edges: no draw gives an s_w error of %d" % target)
+        case.offer(info, 0x60 + index, lead=24)
+        case.notes.append("burst %d, seed (1012, %d, %d): %s" % (index, index, attempt, note))
+    stream.rng = case.rng
+    case.drain()
+    return case
+
+
 SCENARIOS = {
     "workload": lambda: workload("workload", 4),
     "r2": r2,
@@ -235,6 +278,7 @@ SCENARIOS = {
     "hyp20": lambda: workload("hyp20", 20),
     "lag32": lag32,
     "long_plateau": long_plateau,
+    "search_edges": search_edges,
 }
 
 
@@ -265,7 +309,7 @@ def run_checked(case, valid, data):
     if pairs != case.expected_pairs:
         raise RuntimeError("%s: %d bursts paired, %d expected" % (case.name, pairs, case.expected_pairs))
     hypotheses = case.config.hypotheses
-    bounded = sum(1 for burst in nominal.bursts if burst.e_c != (burst.event.s_w - hypotheses - 8) // 8)
+    bounded = sum(1 for burst in nominal.bursts if burst.e_c != model.coarse_effect_beat(burst.s_r, hypotheses))
     if bounded != case.bounded_loads:
         raise RuntimeError("%s: %d coarse loads held by the previous payload, %d expected"
                            % (case.name, bounded, case.bounded_loads))
@@ -277,13 +321,14 @@ def run_checked(case, valid, data):
 
 
 def summary(case, result):
-    lines = [HEADER.strip(), "burst  onu  pilots  true_start  s_w  h*  chosen_start  u  e_c  e_f  offset_MHz  coarse_MHz  combined_MHz"]
+    lines = [HEADER.strip(), "burst  onu  pilots  true_start  s_w  s_r  h*  chosen_start  u  e_c  e_f  offset_MHz  "
+                             "coarse_MHz  combined_MHz"]
     by_first = {info.pilot_start: info for info in case.stream.bursts}
     for burst in result.bursts:
         true = min(by_first, key=lambda start: abs(start - burst.event.s_w))
         info = by_first[true]
-        lines.append("%5d  %3d  %6d  %10d  %d  %d  %d  %d  %d  %d  %.1f  %.2f  %.2f" % (
-            burst.descriptor_index, burst.onu, info.pilots, true, burst.event.s_w, burst.xcorr.chosen,
+        lines.append("%5d  %3d  %6d  %10d  %d  %d  %d  %d  %d  %d  %d  %.1f  %.2f  %.2f" % (
+            burst.descriptor_index, burst.onu, info.pilots, true, burst.event.s_w, burst.s_r, burst.xcorr.chosen,
             burst.xcorr.start, burst.xcorr.u, burst.e_c, burst.e_f, info.offset_hz / MHZ,
             model.word_to_hz(burst.coarse) / MHZ, model.word_to_hz(burst.combined) / MHZ))
     for note in case.notes:

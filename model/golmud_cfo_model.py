@@ -38,7 +38,7 @@ STATUS_ABORTED = 3
 # the early and late values and refuses a case whose outputs change.
 EVENT_LATENCY_BEATS = {"early": 2, "nominal": 6, "late": 16}
 DONE_LATENCY_BEATS = {"early": 2, "nominal": 24, "late": 48}
-SEARCH_LATENCY_BEATS = {"early": 4, "nominal": 24, "late": 100}
+SEARCH_LATENCY_BEATS = {"early": 16, "nominal": 40, "late": 110}
 ACCEPT_LATENCY_TS = {"early": 0, "nominal": 0, "late": 2}
 
 
