@@ -98,7 +98,7 @@ bits    field         meaning
 63      reserved      0
 ======  ============  ================================================================
 
-Every accepted descriptor returns exactly one report. Reports leave in the order in which their descriptors completed. Status 3 is given to bursts in flight when clk_dsp is reset alone, and to a burst that came while the cross-correlator was still busy. ``o_mac_desc_ready`` is high only while the descriptor queue has room and a report entry can be reserved, and it drops for one clk_h cycle ahead of each completed estimate so that an error report and a done report never meet at the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing.
+Every accepted descriptor returns exactly one report. Reports leave in the order in which their descriptors completed. Status 3 is given to bursts in flight when clk_dsp is reset alone, to a burst that came while the cross-correlator was still busy, and to a burst whose pilot search found no capture (``search_missed``). ``o_mac_desc_ready`` is high only while the descriptor queue has room and a report entry can be reserved, and it drops for one clk_h cycle ahead of each completed estimate so that an error report and a done report never meet at the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing.
 
 Register ring
 -------------
@@ -132,7 +132,7 @@ address           name                domain   content
 ================  ==================  =======  ===============================================================
 0x0000            dsp_config          clk_dsp  [1:0] lag code (L = 8 << code), reset 1; [6:4] threshold T, reset 5 (0 acts as 1); [19:8] min_power, reset 64
 0x0004            delay               clk_dsp  [8:0] D in 16-symbol words, reset 80; used clamped to 80 to 256
-0x0008            dsp_status          clk_dsp  sticky, write 1 to clear: [0] strobe_error, [1] combined_late, [2] xcorr_overrun
+0x0008            dsp_status          clk_dsp  sticky, write 1 to clear: [0] strobe_error, [1] combined_late, [2] xcorr_overrun, [3] search_missed
 0x000C            plateau_count       clk_dsp  [15:0] plateau events, wrapping; read only
 0x0400 - 0x07FC   pilot memory        clk_dsp  word (address - 0x400) / 4
 0x1000            h_config            clk_h    [3:0] retire_margin, reset 8
@@ -152,13 +152,15 @@ Where requests can meet on one resource the outcome is fixed as follows.
 resource                requests that can meet                      outcome
 ======================  ==========================================  =====================================================
 buffer macros           write and read                              never meet: writes use even, reads odd beat times
-pilot memory            cross-correlator read, ring read or write   the cross-correlator wins; the ring waits for a free cycle
+pilot memory            cross-correlator read, ring read or write,  the cross-correlator wins, then the ring, then the search; the ring
+                        pilot search read                           and the search wait for a free cycle
 ONU table               report write, descriptor-taken read, ring   write first, then read, then ring; a read sees every earlier write
 CORDIC entry            coarse and fine request in one cycle        fine first, coarse one cycle later
 CORDIC exits            coarse and fine results                     separate exits, never meet
 descriptor queue        MAC push and pairing pop                    both in one cycle; the count stays
 report queue            new report and MAC pop                      both in one cycle; reports from one cycle leave oldest first
-coarse-word queue       push from clk_h and load pop                both in one cycle; the queue never overflows
+coarse-word queue       push from clk_h, search write-back, load    push and pop in one cycle; the queue never overflows; the head
+                        pop                                         loads only after its write-back
 combined-word register  new word and load                           the load takes the held word; a new word for the next burst cannot come before it
 event queue             new event and pairing pop                   both in one cycle; a new event to a full queue is lost and counted
 ======================  ==========================================  =====================================================

@@ -93,21 +93,23 @@ History before the first beat after a reset reads as zero samples. Recursive reg
 Pilot search
 ~~~~~~~~~~~~
 
-The plateau edge places the pilots only to within several symbols, so the pilot search refines s_w before the hypothesis bank is placed. It works on the sign bits of the input, so it costs little, and on the phase steps between neighbouring symbols, so the frequency offset (at most 11 degrees a symbol at 369 MHz) leaves the correlation peak in place.
+The plateau edge places the pilots only to within several symbols, so the pilot search refines s_w before the hypothesis bank is placed. It works on the sign bits of the input, so it costs little, and on the phase steps between neighbouring symbols, so the frequency offset (at most 22.5 degrees a symbol, at the 737 MHz range of L = 8) leaves the correlation peak in place.
 
-For each symbol n and polarization the quadrant index is q(n) = 0, 1, 2 or 3 for (I, Q) signs (+, +), (-, +), (-, -) and (+, -), with a zero counting as positive, and the phase step is d(n) = q(n) - q(n - 1) modulo 4. The pilot sequence gives its own steps the same way, g(k) = q_p(k) - q_p(k - 1) modulo 4 for k = 1 to 31, from the first 32 pilot symbols of the burst's slot (pilot memory words 16 x slot to 16 x slot + 3). For each lag l from -6 to +9 the candidate start is c = s_w + l, and
+For each symbol n and polarization the quadrant index is q(n) = 0, 1, 2 or 3 for (I, Q) signs (+, +), (-, +), (-, -) and (+, -), with a zero counting as positive, and the phase step is d(n) = q(n) - q(n - 1) modulo 4. The pilot sequence gives its own steps the same way, g(k) = q_p(k) - q_p(k - 1) modulo 4 for k = 1 to 31, from the first 32 pilot symbols of the burst's slot (pilot memory words 16 x slot to 16 x slot + 3). For each lag l from -8 to +11 the candidate start is c = s_w + l, and
 
     S(l) = sum over k = 1 to 31 and over X, Y of j^((d(c + k) - g(k)) mod 4)
 
-is a complex sum of units (1, j, -1, -j) with integer parts from -62 to 62. Its metric is \|Re S\| + \|Im S\|. The lag with the largest metric wins, the lowest lag on a tie, and the searched position is s_r = s_w + l*. The span of -6 to +9 follows the spread of s_w (errors lean early, see the error budget).
+is a complex sum of units (1, j, -1, -j) with integer parts from -62 to 62. Its metric is \|Re S\| + \|Im S\|. The lag with the largest metric wins, the lowest lag on a tie, and the searched position is s_r = s_w + l*. The span of -8 to +11 holds the old 16-hypothesis bank's span of -8 to +7 and the late plateau ends seen at 6 dB (up to 11 symbols). It covers the spread of s_w for thresholds T = 3 to 6. T = 1, 2 and 7 remain accepted by the register, but their plateau estimate can fall outside the span (T = 1 and 2 run on into the pilots, T = 7 misses weak bursts), so acquisition is specified for T = 3 to 6 only.
 
 The search runs in three steps:
 
-- Capture. A history of the input's sign bits, 4 bits a symbol, is kept long enough that, when a plateau event leaves the autocorrelator, the symbols s_w - 6 to s_w + 40 are still held or have already arrived. They are copied with s_w into a capture queue of 3 entries. A fourth capture drops the oldest, which belongs to an event that was never paired.
-- Pilot read. The search takes the coarse-word queue's entries in order. For each entry it drops the captures whose s_w comes before the entry's s_w (modulo 2^23), and reads the first 4 words of the entry's pilot sequence. The pilot memory is shared: the cross-correlator comes first, then a ring access, then the search, so the ring's bound is unchanged and a search waits at most one cross-correlator sequence (64 beats) and one ring access.
-- Correlation. The 16 sums are formed over the 4 words, S(l) is compared, and s_r replaces s_w in the entry. An entry with no capture of its own s_w keeps s_w and is marked searched at once.
+- Capture. A history of the input's sign bits, 4 bits a symbol, is kept long enough that, when a plateau event leaves the autocorrelator, the symbols s_w - 8 to s_w + 42 are still held or have already arrived. Each event is taken once, in the clk_dsp cycle that ends with a clk_h edge, since the event stays valid for a whole clk_h cycle. The symbols are copied with s_w into a capture queue of 4 entries. A capture into a full queue drops the oldest.
+- Pilot read. The search takes the coarse-word queue's entries in order. For each entry it looks for a capture with the same s_w anywhere in the queue, drops it and every older capture, and reads the first 4 words of the entry's pilot sequence. The pilot memory is shared: the cross-correlator comes first, then a ring access, then the search, so the ring's bound is unchanged and a search waits at most one cross-correlator sequence (64 beats) and one ring access.
+- Correlation. The 20 sums are formed over the 4 words, S(l) is compared, and s_r replaces s_w in the entry.
 
-The entry at the head of the coarse-word queue loads only once it is searched. The search of an entry ends at most about 80 clk_dsp cycles after the entry is written, so with D of at least 1,280 symbols (see the burst buffer) the searched position is always there before the entry's effect beat, and an RTL assertion checks this. Captures and the search are cleared by the clk_dsp reset.
+An entry with no capture of its own s_w (after a clk_dsp reset, or when false plateau events have pushed its capture out of the queue) keeps s_w and is marked missed. Its burst is still correlated around s_w and its payload leaves, but its fine vector goes to the estimator with the overrun flag, so the report has status 3 (aborted) and the ONU table keeps its word, and bit 3 of ``dsp_status`` (``search_missed``) is set. At T = 3 to 6 a real burst needs at most 3 captures at once (bursts come at least 49 beats apart and a capture lives at most about 150 beats), so a miss needs a false plateau event between a burst's event and its search.
+
+The entry at the head of the coarse-word queue loads only once it is searched or missed. The search of an entry ends at most about 80 clk_dsp cycles after the entry is written (4 reads after at most 64 busy beats and one ring access, then the sums and the compare), so with D of at least 1,280 symbols (see the burst buffer) the searched position is always there before the entry's effect beat, and an RTL assertion checks this. Captures and the search are cleared by the clk_dsp reset.
 
 Burst buffer
 ~~~~~~~~~~~~
@@ -117,7 +119,7 @@ The buffer holds 512 words of 512 bits (8,192 symbols, 694 ns) in two banks of e
 - Write: in the cycle after beat 2w + 1 leaves the input register (an even beat time), word w is written, every second cycle without exception.
 - Read: the read pointer is D symbols behind the write pointer. Register ``delay`` gives D in words of 16 symbols, 80 to 256 (1,280 to 4,096 symbols, 1,280 by default); other values are clamped into that range. The read word goes to a read register, its two beats leave one after the other, and a read bus register carries each beat across the middle band to the derotator.
 
-The read side labels every beat with its input beat time, so D never enters any arithmetic below. D must exceed the latency of a coarse word (about 60 clk_dsp cycles, 480 symbols, from the end of a plateau to the coarse queue) plus that of the pilot search (at most about 80 cycles), plus the distance from the effect beat to the pilots (up to 28 symbols at 20 hypotheses). The lower bound of 1,280 symbols (160 beats) covers these 143 beats. The largest D (4,096 symbols) sets the depth of the coarse-word queue. The macro inputs get hold cells, since the macro clock pins are placed at most about 20 ps early in the clock tree.
+The read side labels every beat with its input beat time, so D never enters any arithmetic below. D must exceed the latency of a coarse word (about 60 clk_dsp cycles, 480 symbols, from the end of a plateau to the coarse queue) plus that of the pilot search (at most about 80 cycles), plus the distance from the coarse effect beat back to the plateau end (up to 55 symbols, 7 beats, at T = 1 and 20 hypotheses). The lower bound of 1,280 symbols (160 beats) covers these 147 beats with 13 to spare. The largest D (4,096 symbols) sets the depth of the coarse-word queue. The macro inputs get hold cells, since the macro clock pins are placed at most about 20 ps early in the clock tree.
 
 Derotator
 ~~~~~~~~~
@@ -319,7 +321,7 @@ signal                            from, to                    content
 ``rd_beat_time[19:0]``            buffer to derotator         input beat time of ``rd_beat``
 ``ev_*``                          autocorrelator to estimator ``ev_valid``, ``ev_pos`` (s_w), ``ev_vec_re``, ``ev_vec_im`` (24 bits), ``ev_lag``; the pilot search reads ``ev_valid`` and ``ev_pos`` in clk_dsp
 ``in_signs[31:0]``                input to pilot search       sign bits of the beat, lane k in bits 4k+3:4k (X I, X Q, Y I, Y Q)
-``sq_*``                          derotator to pilot search   oldest unsearched queue entry: ``sq_valid``, ``sq_index``, ``sq_pos``, ``sq_slot``; back ``sq_done``, ``sq_index``, ``sq_pos`` (s_r)
+``sq_*``                          derotator to pilot search   oldest unsearched queue entry: ``sq_valid``, ``sq_index``, ``sq_pos``, ``sq_slot``; back ``sq_done``, ``sq_index``, ``sq_pos`` (s_r), ``sq_missed``
 ``search_pilot_*``                pilot search to xcorr       ``req``, ``addr[7:0]``; back ``grant``, ``rdata[31:0]`` one cycle after the grant
 ``cw_*``                          estimator to derotator      coarse word: ``cw_valid``, ``cw_word``, ``cw_pos``, ``cw_pilots``, ``cw_slot``, ``cw_length``, ``cw_onu``, ``cw_tag``
 ``fw_*``                          estimator to derotator      combined word: ``fw_valid``, ``fw_word``, ``fw_tag``
