@@ -300,6 +300,20 @@ The figures come from the reference model (``model/``), whose run and settings a
 - The early decision sees no C2 at Np = 128, since n_d falls at the end of the first half. The model measured no loss of hit rate against a full-length decision at Np = 128 from 6 to 20 dB.
 - The coarse range is reduced by the 4-bit truncation and the shortest preamble: with 48 preamble symbols at L = 16 the estimate aliases near ±350 MHz, and Np = 512 (fine range ±23 MHz) needs a preamble of at least 64 symbols.
 
+With the pilot search, the value of ``HYPOTHESES`` gives these hit rates and outlier counts (combined errors beyond 5 MHz) at Np = 256, over about 800 bursts a point, in the model's error budget run at commit e063a26 (seed 2024, 100 trials per SNR and offset):
+
+==========  ===========  ================  ============  =================  ============  =================
+HYPOTHESES  hit at 6 dB  outliers at 6 dB  hit at 10 dB  outliers at 10 dB  hit at 20 dB  outliers at 20 dB
+==========  ===========  ================  ============  =================  ============  =================
+4           0.987        12                0.990         8                  1.000         0
+8           0.988        11                0.990         8                  1.000         0
+12          0.988        11                0.990         8                  1.000         0
+16          0.990        10                0.990         8                  1.000         0
+20          0.990        10                0.990         8                  1.000         0
+==========  ===========  ================  ============  =================  ============  =================
+
+Values above 4 gain little, because the misses that remain come from aliased coarse words and from plateau ends out of the search's reach.
+
 The measured tables are in the run record of the model (``runs/model_error_budget.rst``).
 
 Unit connections

@@ -24,7 +24,34 @@ proc place_memory {inst x y orient} {
     puts [format "memory %-40s %-4s %9.3f %9.3f" [$inst getName] $orient $x $y]
 }
 
-# CORE SIZE
+# OUTLINE
+# The die is fixed at the outline of the first full pass, held by the locked limits. A margin of 25
+# sites and 5 rows keeps the core on the site and row grid, so the die must lie on that grid too.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set margin 1.35
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} break
+}
+foreach {side length pitch} [list width $die_width [microns [$site getWidth]] height $die_height [microns [$site getHeight]]] {
+    set steps [expr {$length / $pitch}]
+    if {abs($steps - round($steps)) > 1e-6} { error "die $side $length um is not a whole number of $pitch um steps" }
+}
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$die_width - $margin}]
+set core_top [expr {$die_height - $margin}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set core_middle [expr {($core_left + $core_right) / 2}]
+
+initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# UTILIZATION
+# Reported only. It was 62% on the netlist that set the outline and moves as the RTL grows.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,29 +63,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {$::env(FLOOR_UTILIZATION) / 100.0}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# The die grows in steps of 1.35 by 0.54 um, which keeps it at 2.5:1 and, with a margin of
-# 25 sites and 5 rows, keeps the core on the site and row grid.
-set margin 1.35
-set step 1
-while {(1.35 * $step - 2 * $margin) * (0.54 * $step - 2 * $margin) < $core_target} { incr step }
-set die_width [expr {1.35 * $step}]
-set die_height [expr {0.54 * $step}]
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$die_width - $margin}]
-set core_top [expr {$die_height - $margin}]
-set core_width [expr {$core_right - $core_left}]
-set core_middle [expr {($core_left + $core_right) / 2}]
-
-initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_left $core_bottom $core_right $core_top]
-source $platform_dir/openRoad/make_tracks.tcl
-
-puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width [expr {$core_top - $core_bottom}]]
-puts [format "cells %.1f um2, macros %.1f um2, target utilization %.1f%%" $cell_area $macro_area [expr {100 * $utilization}]]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # BUFFER MACRO ROW
 # Group g holds the words of input lanes 2g and 2g+1 and sits above them. In each group two pairs face

@@ -9,18 +9,19 @@ SDC_FUNC          ?= constraints/golmud_cfo_func.sdc
 SDC_SHIFT         ?= constraints/golmud_cfo_shift.sdc
 SYNTH_EFFORT      ?= medium
 SYNTH_DERATE      ?= 0.05
-FLOOR_UTILIZATION ?= 62
+DIE_WIDTH         ?= 332.10
+DIE_HEIGHT        ?= 132.84
 PLACE_DENSITY     ?= 0.65
 
 include tools/tools.mk
 
 export FLOW_BUILD FLOW_THREADS DESIGN_TOP DESIGN_FILES PLATFORM_DIR SDC_FUNC SDC_SHIFT
-export SYNTH_EFFORT SYNTH_DERATE FLOOR_UTILIZATION PLACE_DENSITY
+export SYNTH_EFFORT SYNTH_DERATE DIE_WIDTH DIE_HEIGHT PLACE_DENSITY
 export DESIGN_PARAMETERS = HYPOTHESES=$(HYPOTHESES)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan place cts route gds check-floorplan clock-report pictures FORCE
+.PHONY: synth floorplan scan place cts route gds check-floorplan check-floorplan-bad clock-report pictures FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -59,7 +60,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v flow/setup.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/floorplan.tcl flow/pdn.tcl \
 	flow/pins.tcl flow/pin_order.txt $(SDC_FUNC) $(SDC_SHIFT)
-FLOORPLAN_SETTINGS = $(FLOOR_UTILIZATION) $(call layout_command,flow/floorplan.tcl) $(layout_version)
+FLOORPLAN_SETTINGS = $(DIE_WIDTH) $(DIE_HEIGHT) $(call layout_command,flow/floorplan.tcl) $(layout_version)
 
 $(FLOW_BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -128,10 +129,28 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds
 	    --out $@)
 
 # CHECKS
-# The floorplan is held to its utilization and the placed design to its scan flops, both to the rest.
+# The floorplan and the placed design are held to the locked outline, the placed design also to its
+# scan flops, and both to the rest.
+check_floorplan = CHECK_INPUT=$(1) $(call layout_command,scripts/check_floorplan.tcl)
+
 check-floorplan: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.odb
-	CHECK_INPUT=$(FLOW_BUILD)/floorplan.odb $(call layout_command,scripts/check_floorplan.tcl)
-	CHECK_INPUT=$(FLOW_BUILD)/place.odb $(call layout_command,scripts/check_floorplan.tcl)
+	$(call check_floorplan,$(FLOW_BUILD)/floorplan.odb)
+	$(call check_floorplan,$(FLOW_BUILD)/place.odb)
+
+# The floorplan is made again on two dies of another size, one over the locked area at 2.5:1 and one
+# within it at 2.4:1, and the check must fail on each for that reason alone.
+BAD_OUTLINE_DIR := $(FLOW_BUILD)/bad_outline
+check-floorplan-bad: $(FLOW_BUILD)/synth.v
+	@for case in "area 337.50 135.00" "aspect 324.00 135.00"; do \
+	    set -- $$case; folder=$(BAD_OUTLINE_DIR)/$$1; rm -rf $$folder; mkdir -p $$folder; \
+	    FLOW_BUILD=$$folder DIE_WIDTH=$$2 DIE_HEIGHT=$$3 FLOW_NETLIST=$(FLOW_BUILD)/synth.v \
+	        $(call layout_command,flow/floorplan.tcl) > $$folder/floorplan.log 2>&1 \
+	        || { tail -20 $$folder/floorplan.log; exit 1; }; \
+	    ! $(call check_floorplan,$$folder/floorplan.odb) > $$folder/result.txt 2>&1 || exit 1; \
+	    grep '^FAIL\|^CHECK' $$folder/result.txt; \
+	    grep -q "^FAIL die_$$1 " $$folder/result.txt || exit 1; \
+	    test "$$(grep -c '^FAIL' $$folder/result.txt)" = 1 || exit 1; \
+	done
 
 # Clock targets and slack by pair of clocks: setup and the targets at the slow corner, hold at the fast one.
 CLOCK_STAGE ?= route

@@ -3,15 +3,42 @@ proc verdict {name ok detail} {
     if {!$ok} { incr ::failures }
     puts [format "%s %-18s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
 }
+proc note {name detail} {
+    puts [format "NOTE %-18s %s" $name $detail]
+}
 # A check that stops on an error counts as failed.
 proc check {name body} {
     if {[catch {uplevel 1 $body} message]} { verdict $name 0 "could not run: $message" }
 }
 
+# The bounds of one [[goal]] table of the locked limits, as a dict of min and max.
+proc goal_bounds {file figure} {
+    set handle [open $file]
+    set lines [split [read $handle] \n]
+    close $handle
+    set goals {}
+    set inside 0
+    foreach line $lines {
+        set line [string trim [regsub {#.*} $line {}]]
+        if {[string match {\[*} $line]} {
+            set inside [expr {$line eq "\[\[goal\]\]"}]
+            if {$inside} { lappend goals {} }
+        } elseif {$inside && [regexp {^(\w+)\s*=\s*"?([^"]*)"?$} $line -> key value]} {
+            lset goals end [dict replace [lindex $goals end] $key $value]
+        }
+    }
+    foreach goal $goals {
+        if {[dict exists $goal figure] && [dict get $goal figure] eq $figure} {
+            return [dict filter $goal key min max]
+        }
+    }
+    error "no goal $figure in $file"
+}
+
 # TARGETS
-set utilization_target 62.0
-set utilization_band 1.5
-set aspect_target 2.5
+set limits_file [file dirname [info script]]/../signoff/golmud_cfo.limits.toml
+set area_bounds [goal_bounds $limits_file die_area_um2]
+set aspect_bounds [goal_bounds $limits_file die_aspect]
 set channel_range {fakeram_256x64 {4.0 6.0} fakeram7_256x32 {4.0 12.0}}
 set halo_x 3.0
 set halo_y 2.0
@@ -44,22 +71,36 @@ foreach inst [$block getInsts] {
 set placed [expr {$placed_cells > 0}]
 puts "[expr {$placed ? "placed design" : "floorplan"}] $::env(CHECK_INPUT): [llength $cells] cells, [llength $memories] memories"
 
-# OUTLINE AND UTILIZATION
-check outline {
-    set ratio [expr {double([$die dx]) / [$die dy]}]
-    verdict outline [expr {abs($ratio - $aspect_target) < 0.01}] [format "die %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $ratio]
+# OUTLINE
+# The locked limits hold the die to the outline of the first full pass. Utilization moves with the
+# RTL and is only reported.
+proc within {value bounds} {
+    expr {(![dict exists $bounds min] || $value >= [dict get $bounds min]) &&
+          (![dict exists $bounds max] || $value <= [dict get $bounds max])}
 }
-if {!$placed} {
-    check utilization {
-        set area 0
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            set area [expr {$area + double([$box getDX]) * [$box getDY]}]
-        }
-        set percent [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-        verdict utilization [expr {abs($percent - $utilization_target) <= $utilization_band}] \
-            [format "%.2f%% of the core, cells and memories" $percent]
+proc bounds_text {bounds} {
+    join [lmap {key value} $bounds { string cat $key " " $value }] ", "
+}
+check die_area {
+    if {![dict size $area_bounds]} { error "the goal die_area_um2 has no bound" }
+    set area [expr {[um [$die dx]] * [um [$die dy]]}]
+    verdict die_area [within $area $area_bounds] \
+        [format "die %.2f x %.2f um, %.1f um2 (%s)" [um [$die dx]] [um [$die dy]] $area [bounds_text $area_bounds]]
+}
+check die_aspect {
+    if {![dict size $aspect_bounds]} { error "the goal die_aspect has no bound" }
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    verdict die_aspect [within $ratio $aspect_bounds] [format "%.4f:1, long edge south (%s)" $ratio [bounds_text $aspect_bounds]]
+}
+check utilization {
+    set area 0
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
     }
+    set percent [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+    note utilization [format "%.2f%% of the core, cells and memories (62%% at the outline's freeze)" $percent]
 }
 
 # MEMORIES
