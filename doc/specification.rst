@@ -282,7 +282,7 @@ Resets and scan
 
 Each domain has its own asynchronous active-low reset, a ``cfo_reset_sync`` on that domain's clock, and a registered tree with one leaf per unit. The clk_h and clk_q leaves also stay asserted until a strobe has set the phase. What each reset alone does to a burst in flight is in the interface specification. Datapath registers have no reset and control registers a synchronous one, so every flop but the reset synchronizers' can be a scan flop.
 
-In shift mode ``test_mode`` is 1, every clock mux selects clk_scan, the divider clock gates are held open and ``scan_en`` is 1. The layout swaps every flop for a scan flop and stitches 32 chains by location, each within one clock domain, so no lockup latch is needed and no chain ends on a synchronizer's first stage. The chains invert, since the kit's scan flop has only an inverted output. A chain per domain makes the chains uneven (123 flops for clk_ring, 576 to 592 for clk_dsp, 661 for clk_h and 781 for clk_q), which the scan shift check fails as a listed miss.
+In shift mode ``test_mode`` is 1, every clock mux selects clk_scan, the divider clock gates are held open and ``scan_en`` is 1. The layout swaps every flop for a scan flop and stitches 32 chains by location after global placement. The chains are balanced to within one flop (595 or 596 of the 19,062 scan flops in the run record *Balanced scan chains*), so a shift takes 596 clk_scan cycles. For that the clock domains are laid end to end, in the order that keeps the shared chains short, and three chains cross from one clock tree to the next (clk_dsp to clk_q, clk_q to clk_h and clk_h to clk_ring in that run). clk_scan reaches the four trees with different insertion delays, so each crossing has a lockup latch (``DLLx1``, transparent while its clock is low) clocked from the tree that launches. The latch passes the bit half a clk_scan period after the launching edge, which leaves a hold margin of about 5 ns at the capturing flop whatever the skew between the trees. clk_q and clk_ring never meet in a chain, because no constraint bounds paths between them in the functional mode. No chain, and no part of a chain ahead of a latch, ends on a synchronizer's first stage. The chains invert, since the kit's scan flop has only an inverted output.
 
 RTL freeze
 ----------

@@ -331,10 +331,13 @@ proc clock_source {inst} {
     set cell [source_cell [$inst findITerm CLK]]
     expr {$cell eq "" ? "" : [$cell getName]}
 }
+# The first stage of a synchronizer wrapper (cfo_sync, cfo_reset_sync) takes a bit from another clock
+# domain. A flop that takes a bit from a flop of a synchronous clock (the gearbox's clk_q registers) is
+# timed and is no synchronizer.
 proc synchronizer_first {inst} {
+    if {![string match */stage_first* [$inst getName]]} { return 0 }
     set source [source_cell [$inst findITerm D]]
-    if {$source eq "" || [$source findITerm CLK] eq "NULL"} { return 0 }
-    expr {[clock_source $source] ne [clock_source $inst]}
+    expr {$source eq "" || [$source findITerm CLK] eq "NULL" || [clock_source $source] ne [clock_source $inst]}
 }
 
 if {$placed} {
@@ -355,12 +358,14 @@ if {$placed} {
         if {$plain} { lappend faults "$plain plain flops" }
         verdict scan_flops [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "$scan scan flops, no plain flop"}]
     }
-    # Each chain runs from scan_in[c] over SI and QN, through buffers only, to scan_out[c], keeps to one
-    # clock domain and ends on no synchronizer's first stage; together the chains take every scan flop.
+    # Each chain runs from scan_in[c] over SI and QN, through buffers only, to scan_out[c], changes clock
+    # domain only across a lockup latch, and ends on no synchronizer's first stage; together the chains
+    # take every scan flop.
     check scan_chains {
         set faults {}
         set visited {}
         set lengths {}
+        set junctions 0
         for {set chain 0} {$chain < $chain_count} {incr chain} {
             set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
             set length 0
@@ -372,6 +377,18 @@ if {$placed} {
                 if {"scan_out\[$chain\]" in [lmap bterm [lindex $loads 1] { $bterm getName }]} {
                     if {[llength $next]} { lappend faults "chain $chain goes on past scan_out" }
                     break
+                }
+                # A lockup latch joins two clock trees: it must take the launching flop's clock, and the
+                # part ahead of it must not end on a synchronizer's first stage.
+                set latches [lmap iterm [lindex $loads 0] { expr {[[$iterm getMTerm] getName] eq "D" && [string match DLL* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]} }]
+                if {![llength $next] && [llength $latches] == 1 && $last ne ""} {
+                    set latch [lindex $latches 0]
+                    if {[clock_source $latch] ne $domain} { lappend faults "chain $chain: [$latch getName] is not clocked from the launching tree" }
+                    if {[synchronizer_first $last]} { lappend faults "chain $chain: the part ahead of [$latch getName] ends on the synchronizer stage [$last getName]" }
+                    incr junctions
+                    set domain ""
+                    set net [[$latch findITerm Q] getNet]
+                    continue
                 }
                 if {[llength $next] != 1} {
                     lappend faults "chain $chain breaks after $length flops ([llength $next] next)"
@@ -395,7 +412,7 @@ if {$placed} {
         }
         set scan_total [llength [lmap inst $cells { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
         if {[dict size $visited] != $scan_total} { lappend faults "[dict size $visited] of $scan_total scan flops in chains" }
-        verdict scan_chains [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "$chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, every scan flop in one"}]
+        verdict scan_chains [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "$chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $junctions lockup latches, every scan flop in one"}]
     }
     check placement {
         set unplaced [llength [lmap inst [$block getInsts] { expr {[$inst isPlaced] ? [continue] : $inst} }]]

@@ -28,6 +28,11 @@ what = "constant_output"
 names = ["o_mac_rpt_data[63]"]
 reason = "the report's reserved bit 63 is 0 by the interface specification"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, added in the layout where a chain passes from one clock tree to the next; each is clocked from the tree that launches and feeds only a scan input"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
