@@ -12,9 +12,9 @@ include tools/equivalence.mk
 
 # CI
 # Model self-test, the bench with its mutants and coverage on the RTL, the flow at full size through detailed
-# routing, the route check, the early sign-off run on the placed design and the floorplan check.
-# Any failure stops the run.
-ci: model-test function route check-route equivalence early check-floorplan
+# routing and the ECO stage, the route check, the early sign-off run on the placed design and the floorplan
+# check. Any failure stops the run.
+ci: model-test function eco check-route equivalence early check-floorplan
 
 check-tools:
 	@for tool in python3 tclsh signoff verilator openroad klayout $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) \
@@ -32,11 +32,12 @@ cases:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# Router violations and negative slack of the flow's route stage, unless signoff/pending lists them.
-check-route: $(FLOW_BUILD)/route.odb
-	python3 scripts/check_route.py --report $(FLOW_BUILD)/reports/route.txt --drc $(FLOW_BUILD)/reports/route_drc.rpt
+# Router violations and negative slack of the flow's last stage, the ECO, unless signoff/pending lists them.
+check-route: $(FLOW_BUILD)/eco.odb
+	python3 scripts/check_route.py --report $(FLOW_BUILD)/reports/eco.txt --drc $(FLOW_BUILD)/reports/eco_drc.rpt
 
-# The whole sign-off run and the own checks, from whatever the flow has to rebuild. Outside CI.
+# The whole sign-off run and the own checks, from whatever the flow has to rebuild through the ECO stage
+# and the GDS. Outside CI.
 # The own checks run after sign-off whatever its verdict, and any failure fails the target.
 signoff: gds
 	status=0; \

@@ -12,16 +12,18 @@ SYNTH_DERATE      ?= 0.05
 DIE_WIDTH         ?= 332.10
 DIE_HEIGHT        ?= 132.84
 PLACE_DENSITY     ?= 0.65
+ECO_SETUP_MARGIN  ?= 0
+ECO_HOLD_MARGIN   ?= 0
 
 include tools/tools.mk
 
 export FLOW_BUILD FLOW_THREADS DESIGN_TOP DESIGN_FILES PLATFORM_DIR SDC_FUNC SDC_SHIFT
-export SYNTH_EFFORT SYNTH_DERATE DIE_WIDTH DIE_HEIGHT PLACE_DENSITY
+export SYNTH_EFFORT SYNTH_DERATE DIE_WIDTH DIE_HEIGHT PLACE_DENSITY ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export DESIGN_PARAMETERS = HYPOTHESES=$(HYPOTHESES)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan place cts route gds check-floorplan check-floorplan-bad clock-report pictures FORCE
+.PHONY: synth floorplan scan place cts route eco gds check-floorplan check-floorplan-bad clock-report pictures FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -29,6 +31,7 @@ scan: $(FLOW_BUILD)/scan.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 gds: $(FLOW_BUILD)/final.gds
 
 # STAMPS
@@ -109,22 +112,38 @@ $(FLOW_BUILD)/stamps/route: $(ROUTE_INPUTS) FORCE
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route,FLOW_INPUT=$(FLOW_BUILD)/cts.odb $(call layout_command,flow/route.tcl))
 
+# ECO
+# Setup and hold repair on the routed database with incremental routing. A database with nothing to
+# mend is passed on unchanged.
+ECO_INPUTS = $(FLOW_BUILD)/route.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/eco.tcl flow/report.tcl \
+	$(SDC_FUNC) $(SDC_SHIFT)
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(call layout_command,flow/eco.tcl) $(layout_version)
+
+$(FLOW_BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS) $(FLOW_BUILD)/route.spef $(FLOW_BUILD)/reports/route_drc.rpt,$(ECO_SETTINGS))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco
+	$(call run_stage,eco,FLOW_INPUT=$(FLOW_BUILD)/route.odb $(call layout_command,flow/eco.tcl))
+
+# The proof of equivalence reads the netlist of this last stage.
+EQ_STAGE ?= eco
+
 # GDS
-# The routed DEF is merged with the kit's cell layouts, and the memories, which have none, stand as their
-# outline and pin labels.
+# The DEF of the ECO stage is merged with the kit's cell layouts, and the memories, which have none,
+# stand as their outline and pin labels.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ABSTRACTS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-GDS_INPUTS = $(FLOW_BUILD)/route.odb flow/gds.py
+GDS_INPUTS = $(FLOW_BUILD)/eco.odb flow/gds.py
 
 $(FLOW_BUILD)/stamps/gds: $(GDS_INPUTS) FORCE
-	$(call stamp,$(GDS_INPUTS) $(FLOW_BUILD)/route.def,$(GDS_LEFS) $(GDS_CELLS) $(GDS_ABSTRACTS))
+	$(call stamp,$(GDS_INPUTS) $(FLOW_BUILD)/eco.def,$(GDS_LEFS) $(GDS_CELLS) $(GDS_ABSTRACTS))
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds
-	$(call run_stage,gds,$(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/route.def \
+	$(call run_stage,gds,$(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/eco.def \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --cells $(GDS_CELLS) --abstract $(GDS_ABSTRACTS) \
 	    --out $@)
 
@@ -153,7 +172,7 @@ check-floorplan-bad: $(FLOW_BUILD)/synth.v
 	done
 
 # Clock targets and slack by pair of clocks: setup and the targets at the slow corner, hold at the fast one.
-CLOCK_STAGE ?= route
+CLOCK_STAGE ?= eco
 clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	@mkdir -p $(FLOW_BUILD)/reports
 	@status=0; for corner in slow fast; do \
