@@ -8,3 +8,4 @@ ring_delay_first,4d64d3f rtl 08cc75c79f82,gds,9.2,0.0,2.4,0,not kept,17661.2,119
 gds_abstract,4d64d3f rtl 08cc75c79f82,gds,13.4,0.0,1.2,0,24 deck markers,17592.9,118681,failed DRC rule M4.S.2 inside the memories' LEF abstracts (supply bars 24 nm from signal pins); memories now stand as outline and pin labels
 first_full_pass,4d64d3f rtl 08cc75c79f82,gds,13.4,0.0,1.2,0,0 router and 0 deck,17592.9,118681,every clock target met on extracted wires; sign-off slack and electrical pass (setup +19.2 ps and hold +4.7 ps over both modes and three corners); DRC and LVS decks pass with the memories as outline and labels
 signoff_first,8465b5b,signoff,19.2,0.0,4.7,0,0,17501,118681,whole sign-off run: 23 checks pass; mutants 24 of 30; equiv rtl structure crossings failed on configuration; record not made
+scan_balanced,102d5f0 rtl unchanged,eco,15.3,0.0,7.2,0,0,not read,122303 instances,32 chains of 595 to 596 with 3 lockup latches; ECO stage found nothing to mend; trial with margins 25 and 10 ps added 2443 buffers and met them
