@@ -190,3 +190,143 @@ Findings from deriving the specification
      - The minimum preamble is 1.5 x HYPOTHESES + 15 symbols, and the loader also bounds the effect beat by b_end + 1.
      - bench run cordic_meet (shortest preamble)
      - specification changed; the case needs 16 hypotheses (r8 outside sign-off)
+
+Review of the pilot search
+--------------------------
+
+The pilot search (rows F1 below) changes the architecture, so the requirements and the changed specification were read by a reviewer who had no part in the change, working cases of timing spread, idle stretches, back-to-back bursts, each Np and L, the loop count and the size. The specification was then revised, and the rows give the revised text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - A lag span of -6 to +9 misses s_w errors of 7 early, which the model shows at 6 dB with T = 5.
+     - serious
+     - Span of -8 to +11 (20 lags), which holds the old 16-hypothesis bank's span and the late plateau ends seen at 6 dB.
+     - model error budget; bench case search_edges at both edges and one past them
+     - model and cases follow the revised span; RTL not written yet
+   * - S2
+     - Thresholds T = 1, 2 and 7 give plateau estimates outside any span of practical size.
+     - serious
+     - Acquisition is specified for T = 3 to 6; the register still accepts 1 to 7.
+     - model error budget at T = 3 to 6
+     - specification changed
+   * - S3
+     - A queue of 3 captures, matched only at its head, is emptied of the real burst's capture by one false plateau event, and every later burst then misses.
+     - serious
+     - 4 captures, each entry matched anywhere in the queue by s_w, the match and older captures dropped.
+     - bench case search_edges; model capture queue
+     - specification changed; RTL not written yet
+   * - S4
+     - ``ev_valid`` stays high for a whole clk_h cycle, so a clk_dsp capture would take each event twice.
+     - minor
+     - The event is taken once, in the clk_dsp cycle that ends with a clk_h edge.
+     - RTL assertion on the capture
+     - specification changed; RTL not written yet
+   * - S5
+     - After an idle stretch of 2^22 symbols the beat counter wraps, and a stale capture can match a new s_w at the queue's head.
+     - minor
+     - Matching anywhere drops stale captures with the match, and a missed entry is reported.
+     - bench run after the idle stretch (not written yet)
+     - specification changed
+   * - S6
+     - A search without a capture fell back silently to s_w, so its misaligned payload left with a good report.
+     - minor
+     - The missed entry's fine vector goes to the estimator with the overrun flag (report status 3, ONU table unchanged), and ``dsp_status`` bit 3 is set.
+     - bench check of every report's status
+     - specification and interface changed; RTL not written yet
+   * - S7
+     - The delay chain from plateau end to effect beat was counted without the search.
+     - minor
+     - Recounted as 60 + 80 + 7 = 147 beats, within the lower bound of 160 beats (D = 1,280 symbols).
+     - RTL assertion that s_r is there before the effect beat
+     - specification changed
+   * - S8
+     - The search had no stated size. Evaluating 16 lags at once was estimated at 10,000 to 12,000 cells, against the ceiling of about 110,000 synthesized cells that sign-off fits and the frozen outline.
+     - serious
+     - Evaluate one lag per cycle (about 3,500 cells by estimate), to be confirmed by synthesis.
+     - trial synthesis of the search RTL
+     - open: no synthesis yet
+   * - S9
+     - The interface tables lacked the shared pilot memory and the write-back of s_r into the coarse-word queue.
+     - minor
+     - Shared-resources rows added: pilot memory order cross-correlator, ring, search; the write-back never meets a load of the same entry, since the head waits for its flag.
+     - bench runs ring and workload
+     - interface changed
+   * - S10 to S14
+     - The ring's bound with the search last in line (72.5 of 80 ns), the loop count (unchanged at 23 cycles), a phase step of 22.5 degrees a symbol at L = 8, back-to-back bursts at each Np, L and preamble, and each reset alone were worked through.
+     - none
+     - None needed.
+     - existing bench runs ring, resets and workload
+     - no change
+
+Findings of the closure work
+----------------------------
+
+Rows F1 to F8 come from reading what landed after the first full pass (README, run records, pending list, specification, bench, constraints and flow).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - At ``HYPOTHESES`` = 4 the bank covers s_w errors of -1 to +2 symbols while s_w spreads from about -5 to +7, so the model finds the pilot position on 0.505 of bursts at 10 dB and 0.711 at 20 dB (Np = 256).
+     - serious
+     - A pilot search on the input's sign bits ahead of the bank (rows S1 to S14), which places the pilots to the symbol, so 4 hypotheses suffice.
+     - model error budget; bench workload (unselected) and search_edges
+     - open: specification, model with the search (lags -6 to +9, before review) and its error budget landed; the model at the revised span and the RTL of the search are not written, and the bench runs that compare with the model's cases stand as listed misses
+   * - F2
+     - The bench drew each burst again until its pilots lay inside the bank, so the workload never met a miss.
+     - serious
+     - Bursts are drawn once, every payload is compared with the symbols sent, and a miss fails the run; a directed run puts the pilots at each edge of the span.
+     - bench runs workload and search_edges
+     - open: the unselected workload is written but not yet run or landed
+   * - F3
+     - 32 chains of 123 to 781 flops, one clock domain each, so the shift time is set by a chain 31% above the mean.
+     - minor
+     - Domains laid end to end in one order, chains balanced to within one flop, a ``DLLx1`` lockup latch where a chain passes from one clock tree to the next.
+     - scan shift simulation through every chain; shift-mode hold at every corner
+     - fixed in the layout of runs/scan_balanced.rst: 32 chains of 595 or 596 flops, 3 lockup latches, scan shift check passes, shift hold +7.2 ps at the fast corner in the flow report; shift hold at every sign-off corner not yet run
+   * - F4
+     - The flow had no ECO stage, which the deliverable names.
+     - minor
+     - A scripted ECO stage on the routed database: setup and hold repair with incremental routing, then the routing stage's checks, extraction and timing. It runs in every build, CI's included, and passes an unchanged database on when nothing needs mending.
+     - CI (``make ci`` builds through the ECO stage)
+     - fixed: the stage ran with nothing to mend on that layout, and a trial with margins of 25 and 10 ps added 2,443 buffers and met them (runs/scan_balanced.rst)
+   * - F5
+     - The outline was derived from the netlist, though RTL freeze fixes it.
+     - minor
+     - The floorplan takes 332.10 x 132.84 um as given, and the floorplan check holds the die to the specification's area and aspect and reports the utilization.
+     - ``make check-floorplan`` and ``make check-floorplan-bad``
+     - fixed: the check passes on the fixed outline (44,116 um2, 2.500:1, utilization 66.1% after routing, runs/scan_balanced.rst); the bad-die target that must fail was added with the fixed outline and not rerun since
+   * - F6
+     - The changed design had not been closed and no whole sign-off run was recorded.
+     - serious
+     - Rebuild with F1, F3 and F4 and close, then a recorded whole run from a clean checkout.
+     - ``make signoff`` with the record
+     - open: waits for F1
+   * - F7
+     - The README showed the placed trial netlist with no legend, and its table mixed three runs.
+     - minor
+     - The routed layout of the signed-off database with a colour legend, and the table from the recorded whole run.
+     - README
+     - open: waits for the signed-off database
+   * - F8
+     - The specification kept the planned unit sizes, which the units exceed 1.3 to 3 times.
+     - minor
+     - Measured sizes per unit, with the cause of each large difference.
+     - synthesis cell count by unit
+     - open: waits for the synthesis with the search

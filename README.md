@@ -51,7 +51,8 @@ Closed, with the run that shows it:
 Open:
 
 - the sizing parameter: `HYPOTHESES` = 4, the value nearest 85,000 cells, covers only 2 symbols either side of the coarse timing, which spreads from about 4 early to 7 late, so about a quarter of bursts at 20 dB miss their pilot position (see [runs/sizing_hypotheses.rst](runs/sizing_hypotheses.rst)); the units are larger than planned and none has been shrunk yet;
-- scan chains: one clock domain per chain leaves them uneven (123 to 781 flops), which the own scan shift check fails;
+- the pilot search: the specification and the reference model now place the pilots with a differential correlation of the input's sign bits ahead of the bank, so that 4 hypotheses suffice (see [doc/design_review.rst](doc/design_review.rst), rows S1 to S14 and F1), but the RTL does not have the search yet. The bench's cases come from the model with the search, so seven bench runs fail on their reports and mutants and coverage cannot run; all stand in [signoff/pending](signoff/pending);
+- scan chains are balanced (32 chains of 595 or 596 flops with three lockup latches) and the flow has an ECO stage, in the layout of [runs/scan_balanced.rst](runs/scan_balanced.rst); no whole sign-off run has been made on that layout;
 - the run table's figures are not yet in `runs/signoff.csv` (`--record`).
 
 ## Building and testing
