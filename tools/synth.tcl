@@ -28,6 +28,12 @@ set parameters {}
 foreach assignment $::env(DESIGN_PARAMETERS) { lappend parameters -parameter $assignment }
 read_rtl -top $top {*}$parameters $::env(DESIGN_FILES)
 
+# A measurement run keeps the units named in SYNTH_KEEP as modules, each built in place with the timing
+# of the whole design, so that their sizes can be read one by one. The flow's netlist is flat.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP)
+}
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
@@ -41,6 +47,10 @@ synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
 report_cell_usage > $out_dir/cells.txt
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    report_design_area > $out_dir/units.txt
+    stat > $out_dir/stat.txt
+}
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record $out_dir/registers.tsv
 write_netlist $::env(SYNTH_NETLIST)
