@@ -37,11 +37,11 @@ check-route: $(FLOW_BUILD)/eco.odb
 	python3 scripts/check_route.py --report $(FLOW_BUILD)/reports/eco.txt --drc $(FLOW_BUILD)/reports/eco_drc.rpt
 
 # The whole sign-off run and the own checks, from whatever the flow has to rebuild through the ECO stage
-# and the GDS. Outside CI.
+# and the GDS. Outside CI. The run records its main figures in runs/signoff.csv, which is committed.
 # The own checks run after sign-off whatever its verdict, and any failure fails the target.
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/golmud_cfo || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out build/signoff/golmud_cfo || status=1; \
 	$(MAKE) -k clock-report checks equivalence || status=1; \
 	exit $$status
 

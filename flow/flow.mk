@@ -23,7 +23,7 @@ export DESIGN_PARAMETERS = HYPOTHESES=$(HYPOTHESES)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan place cts route eco gds check-floorplan check-floorplan-bad clock-report pictures FORCE
+.PHONY: synth unit-sizes floorplan scan place cts route eco gds check-floorplan check-floorplan-bad clock-report pictures FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -147,6 +147,20 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/stamps/gds
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --cells $(GDS_CELLS) --abstract $(GDS_ABSTRACTS) \
 	    --out $@)
 
+# UNIT SIZES
+# A second synthesis of the same RTL and constraints that keeps each unit as a module, for the sizes in
+# the specification. The flow never reads its netlist.
+UNIT_SIZES_DIR ?= $(FLOW_BUILD)/unit_sizes
+UNITS ?= cfo_input cfo_autocorr cfo_search cfo_buffer cfo_derotator cfo_xcorr cfo_estimator cfo_gearbox cfo_ring
+unit-sizes: $(DESIGN_FILES) tools/synth.tcl flow/platform.tcl $(SDC_FUNC)
+	@mkdir -p $(UNIT_SIZES_DIR)
+	SYNTH_DIR=$(UNIT_SIZES_DIR) SYNTH_NETLIST=$(UNIT_SIZES_DIR)/units.v \
+	    SYNTH_KEEP="$(filter $(basename $(notdir $(DESIGN_FILES))),$(UNITS))" \
+	    $(synthesis_command) > $(UNIT_SIZES_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_SIZES_DIR)/synth.log; exit 1; }
+	@awk '/^=== /{unit=$$2} / cells$$/{printf "%-14s %7d cells %10.1f um2\n", unit, $$1, $$2}' $(UNIT_SIZES_DIR)/stat.txt \
+	    | tee $(UNIT_SIZES_DIR)/sizes.txt
+	@test -s $(UNIT_SIZES_DIR)/sizes.txt || { echo "unit-sizes: no module table in $(UNIT_SIZES_DIR)/stat.txt"; exit 1; }
+
 # CHECKS
 # The floorplan and the placed design are held to the locked outline, the placed design also to its
 # scan flops, and both to the rest.
@@ -183,11 +197,14 @@ clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 
 # PICTURES
 # The placement with each unit's registers in a colour, the congestion of the placement as OpenROAD's
-# own global router sees it (several minutes), and the routed layout. PICTURE_RESOLUTION is in um a pixel.
+# own global router sees it (several minutes), the routed layout, and the final layout after the ECO stage
+# with its units coloured, small enough for the README. PICTURE_RESOLUTION is in um a pixel.
 PICTURE_RESOLUTION ?= 0.25
 picture_command = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -no_splash -exit flow/picture.tcl
-pictures: $(FLOW_BUILD)/route.odb
+pictures: $(FLOW_BUILD)/eco.odb
 	@mkdir -p $(FLOW_BUILD)/reports
+	PICTURE_DEF=$(FLOW_BUILD)/eco.def PICTURE_VIEW=layout PICTURE_PNG=$(FLOW_BUILD)/reports/layout.png \
+	    $(let PICTURE_RESOLUTION,0.4,$(picture_command))
 	PICTURE_DEF=$(FLOW_BUILD)/place.def PICTURE_VIEW=layout PICTURE_PNG=$(FLOW_BUILD)/reports/place.png $(picture_command)
 	PICTURE_DEF=$(FLOW_BUILD)/place.def PICTURE_VIEW=congestion PICTURE_PNG=$(FLOW_BUILD)/reports/congestion.png $(picture_command)
 	PICTURE_DEF=$(FLOW_BUILD)/route.def PICTURE_VIEW=routing PICTURE_PNG=$(FLOW_BUILD)/reports/route.png $(picture_command)

@@ -11,11 +11,12 @@ proc draw_picture {} {
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    # The layout view gives each unit's registers a colour of their own. The congestion view is the heat
+    # The layout view gives each unit's cells a colour of their own. The viewer has eight highlight
+    # colours, so the input stage and the clock and reset cells stay grey. The congestion view is the heat
     # map of OpenROAD's own global router on the same placement.
     switch $view {
         layout {
-            foreach unit {u_input u_autocorr u_buffer u_derotator u_xcorr u_estimator u_gearbox u_ring} index {0 1 2 3 4 5 6 7} {
+            foreach unit {u_autocorr u_search u_buffer u_derotator u_xcorr u_estimator u_gearbox u_ring} index {0 1 2 3 4 5 6 7} {
                 select -type Inst -name "$unit*" -highlight $index
             }
         }

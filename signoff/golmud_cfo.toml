@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/route.def"
+def = "build/flow/eco.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
