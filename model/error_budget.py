@@ -17,7 +17,7 @@ OUTLIER_MHZ = 5.0
 OFFSETS_MHZ = [-350, -250, -150, -50, 50, 150, 250, 350]
 SLOT = 1
 SEARCH_LAGS = model.SEARCH_LAGS
-SWEEP_POINTS = [(256, 6), (256, 10), (256, 20), (128, 6)]
+SWEEP_SNRS = [snr for snr in SNRS if snr <= 20]
 
 
 # ONE BURST
@@ -25,7 +25,7 @@ SWEEP_POINTS = [(256, 6), (256, 10), (256, 20), (128, 6)]
 BEFORE = ("bank16", 16, False, False)
 BANK4 = ("bank4", 4, False, False)
 AFTER = ("search4", 4, True, True)
-SWEEP_HYPOTHESES = [4, 8, 12, 16, 20]
+SWEEP_HYPOTHESES = list(range(4, 21))
 SWEEP = tuple(("search%d" % h, h, True, False) for h in SWEEP_HYPOTHESES if h != 4)
 
 
@@ -224,19 +224,41 @@ def miss_table(results):
                   "other"], rows)
 
 
-def hypotheses_table(results):
+def hypotheses_table(results, pilots):
+    rows = []
+    names = [("16 no search", "bank16")] + [(h, "search%d" % h) for h in SWEEP_HYPOTHESES]
+    for label, name in names:
+        row = [label]
+        for snr in SWEEP_SNRS:
+            found = detected(results, snr=snr, pilots=pilots)
+            _, outliers = split([r[name + "_error"] for r in found])
+            row.append("%s / %d" % (hit_rate(found, name), outliers))
+        rows.append(row)
+    return table(["HYPOTHESES"] + ["%d dB" % snr for snr in SWEEP_SNRS], rows)
+
+
+def against_bank16(results, hypotheses):
+    """Points (Np, SNR) where the search at `hypotheses` hits less often or has more outliers than the bank of 16."""
+    worse = []
+    name = "search%d" % hypotheses
+    for pilots in (128, 256, 512):
+        for snr in SWEEP_SNRS:
+            found = detected(results, snr=snr, pilots=pilots)
+            hits = sum(r[name + "_hit"] for r in found) - sum(r["bank16_hit"] for r in found)
+            _, outliers = split([r[name + "_error"] for r in found])
+            _, before = split([r["bank16_error"] for r in found])
+            if hits < 0 or outliers > before:
+                worse.append((pilots, snr, hits, outliers - before))
+    return worse
+
+
+def comparison_table(results):
     rows = []
     for hypotheses in SWEEP_HYPOTHESES:
-        row = [hypotheses]
-        for pilots, snr in SWEEP_POINTS:
-            found = detected(results, snr=snr, pilots=pilots)
-            _, outliers = split([r["search%d_error" % hypotheses] for r in found])
-            row += [hit_rate(found, "search%d" % hypotheses), outliers]
-        rows.append(row)
-    header = ["HYPOTHESES"]
-    for pilots, snr in SWEEP_POINTS:
-        header += ["hit %d/%d dB" % (pilots, snr), "outliers %d/%d dB" % (pilots, snr)]
-    return table(header, rows)
+        worse = against_bank16(results, hypotheses)
+        points = ", ".join("%d/%d (%+d hits, %+d outliers)" % point for point in worse)
+        rows.append([hypotheses, len(worse), points or "none"])
+    return table(["HYPOTHESES", "points worse", "Np/SNR dB (hits and outliers against the bank of 16)"], rows)
 
 
 # PLAN
@@ -244,7 +266,7 @@ def plan(seed, trials):
     jobs = []
     for pilots, count in ((256, trials), (128, trials), (512, trials // 2)):
         for snr_index, snr in enumerate(SNRS):
-            evaluations = (BEFORE, BANK4, AFTER) + (SWEEP if (pilots, snr) in SWEEP_POINTS else ())
+            evaluations = (BEFORE, BANK4, AFTER) + (SWEEP if snr in SWEEP_SNRS else ())
             for offset_index, offset in enumerate(OFFSETS_MHZ):
                 for number in range(count):
                     jobs.append(([seed, pilots, snr_index, offset_index, number], snr, offset, pilots, 3, 5,
@@ -291,8 +313,14 @@ def main():
     print(decision_table(results))
     print("\nMissed pilot positions by cause, HYPOTHESES = 4 with search, all SNR values\n")
     print(miss_table(results))
-    print("\nHit rate and outliers against HYPOTHESES with search (Np/SNR)\n")
-    print(hypotheses_table(results))
+    for pilots in (128, 256, 512):
+        print("\nHit rate / outliers against HYPOTHESES with search, Np = %d\n" % pilots)
+        print(hypotheses_table(results, pilots))
+    print("\nPoints from 6 to 20 dB where the search does worse than 16 hypotheses without it\n")
+    print(comparison_table(results))
+    meeting = [h for h in SWEEP_HYPOTHESES if not against_bank16(results, h)]
+    print("\nSmallest HYPOTHESES no worse than 16 without search at every point: %s"
+          % (meeting[0] if meeting else "none"))
     print("\n%d bursts, seed %d" % (len(results), arguments.seed))
 
 

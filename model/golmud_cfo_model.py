@@ -23,9 +23,9 @@ FINE_ROTATIONS = 8
 DESCRIPTOR_QUEUE = 8
 OUTSTANDING_LIMIT = 16
 EVENT_QUEUE = 4
-SEARCH_LAGS = range(-6, 10)
+SEARCH_LAGS = range(-8, 12)
 SEARCH_STEPS = 31
-CAPTURE_QUEUE = 3
+CAPTURE_QUEUE = 4
 
 # REPORT STATUS
 STATUS_DONE = 0
@@ -33,12 +33,17 @@ STATUS_NO_BURST = 1
 STATUS_ERROR = 2
 STATUS_ABORTED = 3
 
+# DSP_STATUS BITS
+SEARCH_MISSED_BIT = 3
+
 # Latencies the specification leaves to the RTL. The model places each
 # action at the nominal value, and the case generator repeats every run at
 # the early and late values and refuses a case whose outputs change.
+# The late search is 60 beats for the coarse word and 80 for the search
+# itself after the plateau end, less the late event latency.
 EVENT_LATENCY_BEATS = {"early": 2, "nominal": 6, "late": 16}
 DONE_LATENCY_BEATS = {"early": 2, "nominal": 24, "late": 48}
-SEARCH_LATENCY_BEATS = {"early": 16, "nominal": 40, "late": 110}
+SEARCH_LATENCY_BEATS = {"early": 16, "nominal": 40, "late": 124}
 ACCEPT_LATENCY_TS = {"early": 0, "nominal": 0, "late": 2}
 
 
@@ -356,11 +361,27 @@ def capture_queue(captures, searches):
             if len(held) > CAPTURE_QUEUE:
                 held.pop(0)
             continue
-        held = [position for position in held if signed(position - s_w, INDEX_BITS) >= 0]
-        if held and held[0] == s_w:
-            held.pop(0)
+
+        # a match anywhere takes every older capture with it; no match leaves the queue alone
+        if s_w in held:
+            del held[: held.index(s_w) + 1]
             found[index] = True
     return found
+
+
+def capture_beats(events, latency):
+    """Beat at which each event's capture is complete, one event per clk_h cycle.
+
+    The event register holds an event for a whole clk_h cycle and the search
+    takes it once, so two events in one clk_h cycle would lose one."""
+    beats, previous = [], None
+    for event in events:
+        arrival = event.n_e // 8 + EVENT_LATENCY_BEATS[latency]
+        if previous is not None and arrival // 2 <= previous:
+            raise RuntimeError("two plateau events in clk_h cycle %d" % previous)
+        previous = arrival // 2
+        beats.append(max(arrival, (event.s_w + SEARCH_LAGS[-1] + SEARCH_STEPS) // 8 + 1))
+    return beats
 
 
 # CROSS-CORRELATOR
@@ -556,7 +577,7 @@ def pair_events(events, descriptors, retire_margin, last_timestamp):
 
 # TOP
 Burst = namedtuple("Burst", "descriptor_index event search s_r coarse theta_c e_c xcorr theta_f fine combined e_f "
-                            "b_end done_ts take_ts onu length")
+                            "b_end done_ts take_ts onu length missed")
 
 
 @dataclass
@@ -568,6 +589,7 @@ class StreamResult:
     actions: list = field(default_factory=list)
     plateau_count: int = 0
     dropped_plateaus: int = 0
+    dsp_status: int = 0
     payload_symbols: int = 0
     onu_table: dict = field(default_factory=dict)
 
@@ -593,8 +615,7 @@ def run_stream(valid, data, descriptors, pilot_memory, config, latency="nominal"
 
     # pilot search, one capture per plateau event
     pairs = [(ts, index, event_index) for ts, kind, index, event_index in actions if kind == "pair"]
-    captures = [(max(event.n_e // 8 + EVENT_LATENCY_BEATS[latency], (event.s_w + SEARCH_LAGS[-1] + SEARCH_STEPS) // 8 + 1),
-                 event.s_w) for event in events]
+    captures = list(zip(capture_beats(events, latency), [event.s_w for event in events]))
     searches, search_beat = [], -1
     for ts, _, event_index in pairs:
         search_beat = max(2 * ts + SEARCH_LATENCY_BEATS[latency], search_beat + 1)
@@ -614,6 +635,8 @@ def run_stream(valid, data, descriptors, pilot_memory, config, latency="nominal"
         words = pilot_sequence_words(pilot_memory, descriptor.slot, pilots)
         search = pilot_search(symbols, event.s_w, words) if has_capture else None
         s_r = search.s_r if search else event.s_w
+        if not has_capture:
+            result.dsp_status |= 1 << SEARCH_MISSED_BIT
 
         e_c = coarse_effect_beat(s_r, hypotheses, b_end)
         if loads and e_c <= loads[-1][0]:
@@ -623,17 +646,21 @@ def run_stream(valid, data, descriptors, pilot_memory, config, latency="nominal"
         loads.append((e_c, "coarse", coarse))
         _, samples7, _ = derotate(symbols, loads)
 
+        # A missed search sends its fine vector with the overrun flag, so no combined word comes back
+        # and the payload leaves with the coarse word alone.
         found = xcorr(samples7, s_r, pilots, words, hypotheses, first_symbol=8 * e_c)
-        fine, theta_f = fine_estimate(found.fv_re, found.fv_im, descriptor.pilots_code)
-        combined = combined_word(coarse, fine)
-        e_f = found.u // 8
-        loads.append((e_f, "combined", combined))
+        fine = theta_f = combined = e_f = None
+        if has_capture:
+            fine, theta_f = fine_estimate(found.fv_re, found.fv_im, descriptor.pilots_code)
+            combined = combined_word(coarse, fine)
+            e_f = found.u // 8
+            loads.append((e_f, "combined", combined))
         b_end = (found.u + 32 * descriptor.length - 1) // 8
 
         last_pilot_beat = (found.start + pilots - 1) // 8
         done_ts = (last_pilot_beat + config.delay // 8 + DONE_LATENCY_BEATS[latency]) // 2
         paired[index] = Burst(index, event, search, s_r, coarse, theta_c, e_c, found, theta_f, fine, combined,
-                              e_f, b_end, done_ts, ts, descriptor.onu, descriptor.length)
+                              e_f, b_end, done_ts, ts, descriptor.onu, descriptor.length, not has_capture)
 
     # payload
     _, _, soft = derotate(symbols, loads)
@@ -667,6 +694,9 @@ def run_stream(valid, data, descriptors, pilot_memory, config, latency="nominal"
             entry = previous[index]
             result.reports.append(encode_report(descriptor.onu, STATUS_NO_BURST, 0,
                                                 entry or 0, int(entry is not None)))
+        elif kind == "done" and paired[index].missed:
+            entry = previous[index]
+            result.reports.append(encode_report(descriptor.onu, STATUS_ABORTED, 0, entry or 0, int(entry is not None)))
         elif kind == "done":
             burst = paired[index]
             entry = previous[index]

@@ -118,31 +118,57 @@ def test_pilot_search():
     signs = model.pilot_signs(words)
     true_start = 50
 
+    assert len(model.SEARCH_LAGS) == 20 and model.SEARCH_LAGS[0] == -8 and model.SEARCH_LAGS[-1] == 11
+
     # edges and middle of the span, also with a whole quarter turn a symbol
-    for lag in (-6, -1, 0, 9):
+    for lag in (-8, -1, 0, 11):
         for quarter_turns in (0, 1):
             symbols = search_stream(rng, signs, true_start, quarter_turns=quarter_turns)
             found = model.pilot_search(symbols, true_start - lag, words)
             assert found.s_r == true_start and found.lag == lag, (lag, quarter_turns, found.lag)
-            assert found.metrics[lag + 6] == 62 and max(found.metrics[:lag + 6] + found.metrics[lag + 7:]) < 62
+            assert found.metrics[lag + 8] == 62 and max(found.metrics[:lag + 8] + found.metrics[lag + 9:]) < 62
 
     # one symbol past either edge cannot be reached
-    for lag in (-7, 10):
+    for lag in (-9, 12):
         symbols = search_stream(rng, signs, true_start)
         found = model.pilot_search(symbols, true_start - lag, words)
         assert found.s_r != true_start and max(found.metrics) < 62, (lag, found.metrics)
 
     # a constant input ties every lag, and the lowest lag wins
     found = model.pilot_search(np.zeros((120, 4), dtype=np.int64), 60, words)
-    assert len(set(found.metrics)) == 1 and found.s_r == 54
+    assert len(set(found.metrics)) == 1 and found.s_r == 52
 
 
 def test_capture_queue():
+    assert model.CAPTURE_QUEUE == 4
     captures = [(10, 100), (20, 200), (30, 300), (40, 400)]
-    assert model.capture_queue(captures, [(50, 100), (50, 200), (51, 300)]) == [False, True, True]
-    assert model.capture_queue(captures, [(25, 200), (45, 400)]) == [True, True]
-    assert model.capture_queue(captures, [(15, 150), (25, 200)]) == [False, True]
+    assert model.capture_queue(captures, [(50, 100), (50, 200), (51, 300), (52, 400)]) == [True] * 4
     assert model.capture_queue([(10, 100)], [(10, 100)]) == [True]
+
+    # a match behind the head takes the older captures with it
+    assert model.capture_queue(captures, [(50, 300), (51, 100), (52, 400)]) == [True, False, True]
+
+    # no match leaves the queue as it was
+    assert model.capture_queue(captures, [(15, 150), (25, 100), (45, 200)]) == [False, True, True]
+
+    # a capture into a full queue drops the oldest
+    captures.append((45, 500))
+    assert model.capture_queue(captures, [(50, 100), (51, 200), (52, 500)]) == [False, True, True]
+    assert model.capture_queue(captures, [(44, 100), (50, 500)]) == [True, True]
+
+
+def test_capture_beats():
+    event = model.PlateauEvent(800, 794, 0, 0, 700)
+    assert model.capture_beats([event], "early") == [(794 + 11 + 31) // 8 + 1]
+    assert model.capture_beats([event._replace(s_w=700)], "late") == [800 // 8 + 16]
+
+    # one event per clk_h cycle
+    try:
+        model.capture_beats([event, event._replace(n_e=815)], "nominal")
+    except RuntimeError:
+        pass
+    else:
+        raise AssertionError("two events in one clk_h cycle were taken")
 
 
 # WHOLE BURSTS
@@ -173,6 +199,46 @@ def test_clean_bursts():
             turned = received * np.conj(info.payload[polarization])
             residual = np.angle(turned * np.conj(turned.sum()))
             assert np.abs(residual).max() < 0.3, (offset_mhz, np.abs(residual).max())
+
+
+def test_missed_search():
+    """False plateau events after a burst push its capture out before the search at the late latency."""
+    rng = np.random.default_rng(5)
+    memory = generator.random_pilot_memory(rng)
+    stream = generator.Stream(rng)
+    stream.add_idle(91)
+    first = stream.add_burst(memory, repeats=4, pilots=128, slot=2, length=1, offset_hz=60e6, snr_db=80.0)
+    stream.add_idle(2000)
+    second = stream.add_burst(memory, repeats=4, pilots=128, slot=2, length=2, offset_hz=-90e6, snr_db=80.0)
+    for _ in range(4):
+        pattern = [generator.qpsk(rng, 16), generator.qpsk(rng, 16)]
+        stream.add(np.tile(pattern[0], 4), np.tile(pattern[1], 4))
+        stream.add(generator.qpsk(rng, 16), generator.qpsk(rng, 16))
+    stream.add_idle(2400)
+    valid, data = stream.beats()
+    descriptors = [(0, model.encode_descriptor(9, first.pilot_start // 16, 2, 2, 0, 1)),
+                   (first.pilot_start // 16 + 8, model.encode_descriptor(9, second.pilot_start // 16, 2, 2, 0, 2))]
+
+    nominal = model.run_stream(valid, data, descriptors, memory, model.Config())
+    late = model.run_stream(valid, data, descriptors, memory, model.Config(), latency="late")
+    assert len(late.events) == 6 and late.dropped_plateaus == 4
+    assert [burst.missed for burst in nominal.bursts] == [False, False] and nominal.dsp_status == 0
+    assert [burst.missed for burst in late.bursts] == [False, True]
+    assert late.dsp_status == 1 << model.SEARCH_MISSED_BIT
+
+    # the missed burst keeps s_w, reports aborted with the previous word, and leaves the table alone
+    missed = late.bursts[1]
+    assert missed.search is None and missed.s_r == missed.event.s_w and missed.combined is None
+    reports = [model.decode_report(value) for value in late.reports]
+    word = late.bursts[0].combined
+    assert reports[0]["status"] == model.STATUS_DONE and reports[0]["word"] == word
+    assert reports[1] == {"onu": 9, "status": model.STATUS_ABORTED, "word": 0, "previous": word,
+                          "previous_ok": 1, "hypothesis": 0}
+    assert late.onu_table == {9: word}
+
+    # its payload still leaves, derotated by the coarse word alone
+    assert len(late.fec_words) == 3 and [word[1:] for word in late.fec_words[1:]] == [(1, 0, 9), (0, 1, 9)]
+    assert late.fec_words[0] == nominal.fec_words[0] and late.fec_words[1:] != nominal.fec_words[1:]
 
 
 if __name__ == "__main__":
