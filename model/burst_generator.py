@@ -23,6 +23,13 @@ def qam16(rng, count):
     return levels[rng.integers(0, 4, count)] + 1j * levels[rng.integers(0, 4, count)]
 
 
+def levels(symbols, modulation):
+    """Constellation levels of sent symbols per component: -1 or 1 for QPSK, -3 to 3 odd for 16-QAM."""
+    step = LEVEL if modulation == "qpsk" else LEVEL / math.sqrt(5.0)
+    values = np.asarray(symbols, dtype=complex) / step
+    return np.rint(values.real).astype(np.int64), np.rint(values.imag).astype(np.int64)
+
+
 def noise_sigma(snr_db):
     """Per-component noise deviation for a symbol SNR (Es/N0) in dB."""
     return LEVEL / math.sqrt(10.0 ** (snr_db / 10.0))
@@ -43,6 +50,7 @@ class BurstInfo:
     lag: int
     repeats: int
     payload: tuple = ()
+    modulation: str = "qpsk"
 
 
 @dataclass
@@ -111,7 +119,7 @@ class Stream:
 
         pilot_start = first + lag * repeats
         info = BurstInfo(first, pilot_start, pilot_start + pilots + GAP_SYMBOLS, self.length,
-                         offset_hz, phase_x, phase_y, pilots, slot, length, lag, repeats, tuple(payload))
+                         offset_hz, phase_x, phase_y, pilots, slot, length, lag, repeats, tuple(payload), modulation)
         self.bursts.append(info)
         return info
 

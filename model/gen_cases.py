@@ -14,6 +14,7 @@ MHZ = 1e6
 CONFIG_FIELDS = [
     "dsp_config", "delay", "h_config", "hypotheses", "input_lines", "descriptors", "fec_words",
     "reports", "plateau_count", "dropped_plateaus", "pilot_slots", "payload_symbols", "first_beat_line",
+    "payload_lines",
 ]
 
 
@@ -31,6 +32,8 @@ class Case:
         self.onu_history = []
         self.expected_pairs = 0
         self.bounded_loads = 0
+        self.sent = {}
+        self.expected_misses = set()
 
     def pick_onu(self, candidates, info):
         """An ONU whose table entry is not written close to this burst's pairing.
@@ -51,6 +54,8 @@ class Case:
         code = {128: 0, 256: 1, 512: 2}[info.pilots] if pilots_code is None else pilots_code
         value = model.encode_descriptor(onu, start, tolerance, info.slot, code, info.length)
         offer = max(self.last_offer + 1, start - tolerance - lead, 0)
+        if paired:
+            self.sent[len(self.descriptors)] = info
         self.descriptors.append((offer, value))
         self.last_offer = offer
         self.expected_pairs += int(paired)
@@ -225,13 +230,23 @@ def long_plateau():
     return case
 
 
-def plateau_error(stream, info):
-    """s_w minus the true pilot start of the burst just added, or None without a plateau near it."""
-    trial = copy.deepcopy(stream)
+def placement(case, info):
+    """s_w minus the true pilot start of the burst just added, and whether the bank around s_r holds the
+    true start; (None, False) without a plateau near it."""
+    trial = copy.deepcopy(case.stream)
     valid, data = trial.beats()
-    events, _ = model.autocorr(model.zero_invalid(valid, data), 16, 5, 64)
-    near = [event.s_w - info.pilot_start for event in events if abs(event.s_w - info.pilot_start) < 32]
-    return near[0] if near else None
+    symbols = model.zero_invalid(valid, data)
+    events, _ = model.autocorr(symbols, 16, 5, 64)
+    near = [event.s_w for event in events if abs(event.s_w - info.pilot_start) < 32]
+    if not near:
+        return None, False
+    words = model.pilot_sequence_words(case.pilot_memory, info.slot, info.pilots)
+    earliest = model.earliest_start(model.pilot_search(symbols, near[0], words).s_r, case.config.hypotheses)
+    return near[0] - info.pilot_start, earliest <= info.pilot_start < earliest + case.config.hypotheses
+
+
+LATE_LEVEL = 80.0
+EARLY_TAIL = 8
 
 
 def search_edges():
@@ -241,20 +256,23 @@ def search_edges():
     stream.add_idle(37)
 
     # A louder preamble ends the plateau late and a broken tail ends it early.
+    # Past the span a draw is kept only when the bank around s_r misses too.
     targets = [
-        (6, dict(preamble_level=80.0), "s_w 6 late, pilots found at the lowest lag (-6)"),
-        (-9, dict(broken_tail=8), "s_w 9 early, pilots found at the highest lag (+9)"),
-        (7, dict(preamble_level=80.0), "s_w 7 late, one past the span, so s_r and the bank miss the pilots"),
-        (-10, dict(broken_tail=8), "s_w 10 early, one past the span, so s_r and the bank miss the pilots"),
+        (8, dict(preamble_level=LATE_LEVEL), "s_w 8 late, pilots found at the lowest lag (-8)"),
+        (-11, dict(broken_tail=EARLY_TAIL), "s_w 11 early, pilots found at the highest lag (+11)"),
+        (9, dict(preamble_level=LATE_LEVEL), "s_w 9 late, one past the span, so s_r and the bank miss the pilots"),
+        (-12, dict(broken_tail=EARLY_TAIL), "s_w 12 early, one past the span, so s_r and the bank miss the pilots"),
     ]
+    case.expected_misses = {2, 3}
     for index, (target, settings, note) in enumerate(targets):
+        wanted = (target, index not in case.expected_misses)
         for attempt in range(1000):
             parts, bursts = len(stream.x), len(stream.bursts)
             stream.rng = np.random.default_rng([1012, index, attempt])
             info = case.burst(repeats=4, pilots=256, slot=index + 2, length=2,
                               offset_hz=stream.rng.uniform(-300, 300) * MHZ, snr_db=20.0, **settings)
             stream.add_idle(int(stream.rng.integers(0, 24)))
-            if plateau_error(stream, info) == target:
+            if placement(case, info) == wanted:
                 break
             del stream.x[parts:], stream.y[parts:], stream.silent[parts:], stream.bursts[bursts:]
         else:
@@ -317,7 +335,54 @@ def run_checked(case, valid, data):
         other = results[latency]
         if other.fec_words != nominal.fec_words or other.reports != nominal.reports:
             raise RuntimeError("%s: outputs depend on latency (%s)" % (case.name, latency))
+    misses = {burst.descriptor_index for burst in nominal.bursts
+              if burst.xcorr.start != case.sent[burst.descriptor_index].pilot_start}
+    if misses != case.expected_misses:
+        raise RuntimeError("%s: pilots missed in bursts %s, expected in %s"
+                           % (case.name, sorted(misses), sorted(case.expected_misses)))
+    if nominal.dsp_status:
+        raise RuntimeError("%s: dsp_status 0x%x, no case expects a missed search" % (case.name, nominal.dsp_status))
     return nominal
+
+
+def payload_match(result, burst, sent_x, sent_y):
+    """Smaller of the two polarizations' normalized correlations of the forwarded payload with the sent one."""
+    first = sum(other.length for other in result.bursts[: result.bursts.index(burst)])
+    soft = np.concatenate([model.unpack_symbols(word) for word, _, _, _ in result.fec_words[first : first + burst.length]])
+    match = []
+    for polarization, sent in enumerate((sent_x, sent_y)):
+        received = soft[:, 2 * polarization] + 1j * soft[:, 2 * polarization + 1]
+        energy = np.sqrt(np.sum(np.abs(received) ** 2) * np.sum(np.abs(sent) ** 2))
+        match.append(np.abs(np.sum(received * np.conj(sent))) / energy if energy else 0.0)
+    return min(match)
+
+
+def payload_lines(case, result):
+    """Sent payload of every forwarded burst, one line per FEC word in output order.
+
+    Lane j of a line holds X I, X Q, Y I and Y Q as 4-bit levels from bit 16j,
+    and bit 512 marks a burst whose pilots the case puts out of the search's reach."""
+    lines = []
+    for burst in result.bursts:
+        info = case.sent[burst.descriptor_index]
+        x_re, x_im = generator.levels(info.payload[0], info.modulation)
+        y_re, y_im = generator.levels(info.payload[1], info.modulation)
+        components = np.stack([x_re, x_im, y_re, y_im], axis=1).reshape(-1)
+        out_of_reach = int(burst.descriptor_index in case.expected_misses)
+        if (payload_match(result, burst, x_re + 1j * x_im, y_re + 1j * y_im) < 0.9) != bool(out_of_reach):
+            raise RuntimeError("%s: forwarded payload of burst %d against the sent symbols does not agree with "
+                               "its pilots being %s" % (case.name, burst.descriptor_index,
+                                                        "out of reach" if out_of_reach else "found"))
+        for word in range(burst.length):
+            line = out_of_reach << 512
+            for position, level in enumerate(components[128 * word : 128 * word + 128]):
+                line |= (int(level) & 0xF) << (4 * position)
+            lines.append(line)
+    return lines
+
+
+def megahertz(word):
+    return "-" if word is None else "%.2f" % (model.word_to_hz(word) / MHZ)
 
 
 def summary(case, result):
@@ -327,10 +392,10 @@ def summary(case, result):
     for burst in result.bursts:
         true = min(by_first, key=lambda start: abs(start - burst.event.s_w))
         info = by_first[true]
-        lines.append("%5d  %3d  %6d  %10d  %d  %d  %d  %d  %d  %d  %d  %.1f  %.2f  %.2f" % (
+        lines.append("%5d  %3d  %6d  %10d  %d  %d  %d  %d  %d  %d  %s  %.1f  %s  %s" % (
             burst.descriptor_index, burst.onu, info.pilots, true, burst.event.s_w, burst.s_r, burst.xcorr.chosen,
-            burst.xcorr.start, burst.xcorr.u, burst.e_c, burst.e_f, info.offset_hz / MHZ,
-            model.word_to_hz(burst.coarse) / MHZ, model.word_to_hz(burst.combined) / MHZ))
+            burst.xcorr.start, burst.xcorr.u, burst.e_c, "-" if burst.e_f is None else burst.e_f,
+            info.offset_hz / MHZ, megahertz(burst.coarse), megahertz(burst.combined)))
     for note in case.notes:
         lines.append("note: " + note)
     return "\n".join(lines) + "\n"
@@ -347,10 +412,11 @@ def write_case(case, folder):
             for word in range(model.PILOTS[descriptor.pilots_code] // 8):
                 slots |= 1 << (model.pilot_word_address(descriptor.slot, word) // 16)
     lines = input_lines(valid, data)
+    payload = payload_lines(case, result)
     values = [
         config.dsp_config_register(), config.delay_register(), config.h_config_register(), config.hypotheses,
         len(lines), len(case.descriptors), len(result.fec_words), len(result.reports), result.plateau_count,
-        result.dropped_plateaus, slots, result.payload_symbols, 1,
+        result.dropped_plateaus, slots, result.payload_symbols, 1, len(payload),
     ]
     fec = [onu << 776 | eob << 769 | sob << 768 | word for word, sob, eob, onu in result.fec_words]
     descriptors = [(offer & 0xFFFFFFFF) << 64 | value for offer, value in case.descriptors]
@@ -361,6 +427,7 @@ def write_case(case, folder):
         "fec": hex_lines(fec, 196),
         "reports": hex_lines(result.reports, 16),
         "config": hex_lines(values, 8),
+        "payload": hex_lines(payload, 129),
     }
     for kind, text in files.items():
         with open(os.path.join(folder, "%s_%s.hex" % (case.name, kind)), "w") as handle:
