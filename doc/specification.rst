@@ -47,7 +47,7 @@ unit                module             clock       function
 ==================  =================  ==========  ============================================================
 input stage         ``cfo_input``      clk_dsp     input register, zeroing of invalid beats, 4-bit copy, word gathering
 autocorrelator      ``cfo_autocorr``   clk_dsp     lag products, sliding sums, plateau runs, coarse vector
-pilot search        ``cfo_search``     clk_dsp     sign history, captures, pilot reads, differential correlation over 16 lags
+pilot search        ``cfo_search``     clk_dsp     sign history, captures, pilot reads, differential correlation over 20 lags
 burst buffer        ``cfo_buffer``     clk_dsp     16 macros, write and read slots, read bus register
 derotator           ``cfo_derotator``  clk_dsp     NCO, tables, 16 complex multipliers, rounding, word loader
 cross-correlator    ``cfo_xcorr``      clk_dsp     pilot memory, hypothesis bank, early peak decision, fine vector
@@ -300,19 +300,22 @@ The figures come from the reference model (``model/``), whose run and settings a
 - The early decision sees no C2 at Np = 128, since n_d falls at the end of the first half. The model measured no loss of hit rate against a full-length decision at Np = 128 from 6 to 20 dB.
 - The coarse range is reduced by the 4-bit truncation and the shortest preamble: with 48 preamble symbols at L = 16 the estimate aliases near ±350 MHz, and Np = 512 (fine range ±23 MHz) needs a preamble of at least 64 symbols.
 
-With the pilot search, the value of ``HYPOTHESES`` gives these hit rates and outlier counts (combined errors beyond 5 MHz) at Np = 256, over about 800 bursts a point, in the model's error budget run at commit e063a26 (seed 2024, 100 trials per SNR and offset):
+With the pilot search, each value of ``HYPOTHESES`` gives the hit rates and outlier counts (combined errors beyond 5 MHz) below, as hit / outliers, over 766 to 800 detected bursts a point at Np = 128 and 256 and 394 to 400 at Np = 512. They come from the model's error budget run at commit f1a7772 (seed 2024, 100 trials per SNR and offset, 50 at Np = 512, T = 5, 48-symbol preamble). The first row is the bank of 16 hypotheses around s_w without the search, on the same bursts.
 
-==========  ===========  ================  ============  =================  ============  =================
-HYPOTHESES  hit at 6 dB  outliers at 6 dB  hit at 10 dB  outliers at 10 dB  hit at 20 dB  outliers at 20 dB
-==========  ===========  ================  ============  =================  ============  =================
-4           0.987        12                0.990         8                  1.000         0
-8           0.988        11                0.990         8                  1.000         0
-12          0.988        11                0.990         8                  1.000         0
-16          0.990        10                0.990         8                  1.000         0
-20          0.990        10                0.990         8                  1.000         0
-==========  ===========  ================  ============  =================  ============  =================
+=================  ===========  ============  ============  ===========  ============  ============  ===========  ============  ============
+HYPOTHESES         128 at 6 dB  128 at 10 dB  128 at 20 dB  256 at 6 dB  256 at 10 dB  256 at 20 dB  512 at 6 dB  512 at 10 dB  512 at 20 dB
+=================  ===========  ============  ============  ===========  ============  ============  ===========  ============  ============
+16 without search  0.970 / 23   0.995 / 4     1.000 / 0     0.985 / 14   0.990 / 8     1.000 / 0     0.975 / 31   0.990 / 13    1.000 / 1
+4                  0.982 / 16   0.996 / 4     1.000 / 0     0.990 / 10   0.990 / 8     1.000 / 0     0.985 / 29   0.990 / 13    1.000 / 1
+5 to 10            0.982 / 16   0.995 / 4     1.000 / 0     0.990 / 10   0.990 / 8     1.000 / 0     0.985 / 29   0.990 / 13    1.000 / 1
+11                 0.983 / 15   0.995 / 4     1.000 / 0     0.990 / 10   0.990 / 8     1.000 / 0     0.985 / 29   0.990 / 13    1.000 / 1
+12 to 14           0.982 / 15   0.995 / 4     1.000 / 0     0.990 / 10   0.990 / 8     1.000 / 0     0.985 / 29   0.990 / 13    1.000 / 1
+15 to 20           0.982 / 15   0.995 / 4     1.000 / 0     0.991 / 9    0.990 / 8     1.000 / 0     0.985 / 29   0.990 / 13    1.000 / 1
+=================  ===========  ============  ============  ===========  ============  ============  ===========  ============  ============
 
-Values above 4 gain little, because the misses that remain come from aliased coarse words and from plateau ends out of the search's reach.
+At 8, 12, 14 and 16 dB every value from 4 to 20 gives the same figures as 4, except at Np = 512 and 8 dB, where 5 to 12 have 18 outliers instead of 19.
+
+``HYPOTHESES`` = 4 is no worse than the bank of 16 without the search at every Np (128, 256 and 512) and every SNR from 6 to 20 dB, in hit rate and in outliers, and so is every larger value. At Np = 256 it gives 0.990 at 10 dB and 1.000 at 16 and 20 dB. Values above 4 move the figures by at most one burst a point, either way, because the misses that remain come from aliased coarse words and from plateau ends out of the search's reach.
 
 The measured tables are in the run record of the model (``runs/model_error_budget.rst``).
 
