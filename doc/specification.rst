@@ -84,7 +84,7 @@ Sliding sums over 16 symbols follow, P[n] = p[n-15] + ... + p[n] and E[n] = e[n-
 
 with the threshold T (register ``threshold``, 1 to 7, 5 by default) and the power floor Rmin (register ``min_power``, 64 by default). A run is a maximal sequence of consecutive symbols that meet the condition. When a run of at least 16 symbols ends at n_e (the first symbol that fails), the autocorrelator emits a plateau event with:
 
-- the pilot start estimate s_w = n_e - (16 - 2T), which would be exact if the products after the preamble summed to zero; with random pilots it lands a few symbols either side (at T = 5, from 4 early to 7 late without noise, and from 9 early to 6 late at 6 dB), which the pilot search covers;
+- the pilot start estimate s_w = n_e - (16 - 2T), which would be exact if the products after the preamble summed to zero; with random pilots it lands a few symbols either side (at T = 5, within 6 symbols without noise, and from 13 early to 7 late from 6 to 20 dB in the error budget run at commit f1a7772), which the pilot search covers from 11 early to 8 late;
 - the coarse vector A, the sum of p[m] over the run, in 24-bit signed parts (wrapping; preambles of up to 4,096 symbols cannot wrap it);
 - the lag code of the burst.
 
@@ -99,7 +99,7 @@ For each symbol n and polarization the quadrant index is q(n) = 0, 1, 2 or 3 for
 
     S(l) = sum over k = 1 to 31 and over X, Y of j^((d(c + k) - g(k)) mod 4)
 
-is a complex sum of units (1, j, -1, -j) with integer parts from -62 to 62. Its metric is \|Re S\| + \|Im S\|. The lag with the largest metric wins, the lowest lag on a tie, and the searched position is s_r = s_w + l*. The span of -8 to +11 holds the old 16-hypothesis bank's span of -8 to +7 and the late plateau ends seen at 6 dB (up to 11 symbols). It covers the spread of s_w for thresholds T = 3 to 6. T = 1, 2 and 7 remain accepted by the register, but their plateau estimate can fall outside the span (T = 1 and 2 run on into the pilots, T = 7 misses weak bursts), so acquisition is specified for T = 3 to 6 only.
+is a complex sum of units (1, j, -1, -j) with integer parts from -62 to 62. Its metric is \|Re S\| + \|Im S\|. The lag with the largest metric wins, the lowest lag on a tie, and the searched position is s_r = s_w + l*. The span of -8 to +11 holds the old 16-hypothesis bank's span of -8 to +7 and reaches plateau ends from 11 symbols early to 8 late. In the error budget run only three plateau ends fell outside it, 12 or 13 symbols early at 6 dB. It covers the spread of s_w for thresholds T = 3 to 6. T = 1, 2 and 7 remain accepted by the register, but their plateau estimate can fall outside the span (T = 1 and 2 run on into the pilots, T = 7 misses weak bursts), so acquisition is specified for T = 3 to 6 only.
 
 The search runs in three steps:
 
