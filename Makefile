@@ -5,6 +5,7 @@ SIGNOFF_CONFIG := signoff/golmud_cfo.toml
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 
