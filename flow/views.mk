@@ -7,6 +7,7 @@ VIEWS_RUN      ?= build/signoff/golmud_cfo
 VIEWS_MODES    ?= func shift
 VIEWS_CORNERS  ?= SS TT FF
 VIEWS_INSTANCE ?= u_$(DESIGN_TOP)
+VIEWS_THREADS  ?= 4
 # About 1% of the clk_dsp period. The model takes the slew at its input pins and the flat block the
 # port's own net, which moved the scan inputs' setup slack by up to 5.5 ps.
 VIEWS_CHECK_TOLERANCE ?= 7.0
@@ -19,7 +20,7 @@ VIEWS_DEF   := $(FLOW_BUILD)/$(VIEWS_STAGE).def
 VIEWS_SPEF  := $(VIEWS_DIR)/$(DESIGN_TOP).spef
 VIEWS_NAMES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 VIEWS_LIBS  := $(foreach name,$(VIEWS_NAMES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(name).lib)
-VIEWS_SDCS  := $(foreach name,$(VIEWS_NAMES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(name).sdc)
+VIEWS_SDCS  := $(foreach name,$(VIEWS_NAMES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(name).sdc $(VIEWS_DIR)/model/$(DESIGN_TOP)_$(name).sdc)
 VIEWS_CHECK := $(FLOW_BUILD)/views_check
 
 # $(call views_mode,NAME), $(call views_corner,NAME) and $(call views_sdc,NAME) for a name such as func_SS.
@@ -27,8 +28,9 @@ views_mode = $(word 1,$(subst _, ,$(1)))
 views_corner = $(word 2,$(subst _, ,$(1)))
 views_sdc = $(if $(filter shift,$(call views_mode,$(1))),$(SDC_SHIFT),$(SDC_FUNC))
 
-# $(call views_session,SCRIPT,LOG): one layout session at the flow's thread count, its log kept.
-views_session = $(call layout_command,$(1)) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+# $(call views_session,SCRIPT,LOG): one layout session at the views' thread count, its log kept.
+views_layout = $(let FLOW_THREADS,$(VIEWS_THREADS),$(call layout_command,$(1)))
+views_session = $(call views_layout,$(1)) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 .PHONY: views views-layout views-gds views-lef views-lib views-netlist views-spef views-sdc views-pins \
 	views-check views-check-bad clock-pairs clock-pairs-bad
@@ -143,7 +145,7 @@ views-check: $(foreach name,$(VIEWS_NAMES),$(foreach side,flat committed model,$
 	set -o pipefail; $(call views_compare,$(VIEWS_CHECK),$(VIEWS_NAMES)) | tee $(VIEWS_CHECK)/result.txt
 
 # A copy of the func SS model whose o_fec arcs are all 30 ps slower must fail the comparison on the
-# o_fec group, and on nothing else.
+# o_fec group, and on nothing else. The layout check must fail on a sign-off run of another layout.
 VIEWS_BAD := $(VIEWS_CHECK)/bad
 views-check-bad: $(VIEWS_CHECK)/flat_func_SS.txt $(VIEWS_CHECK)/committed_func_SS.txt \
 	    $(VIEWS_DIR)/$(DESIGN_TOP)_func_SS.lib $(VIEWS_DIR)/model/$(DESIGN_TOP)_func_SS.sdc $(VIEWS_CHECK)/test_top.v \
@@ -156,6 +158,11 @@ views-check-bad: $(VIEWS_CHECK)/flat_func_SS.txt $(VIEWS_CHECK)/committed_func_S
 	set -o pipefail; ! $(call views_compare,$(VIEWS_BAD),func_SS) | tee $(VIEWS_BAD)/result.txt
 	grep -Eq '^FAIL +func_SS +o_fec +setup ' $(VIEWS_BAD)/result.txt
 	test "$$(grep -E '^FAIL +func_SS ' $(VIEWS_BAD)/result.txt | grep -Evc '^FAIL +func_SS +o_fec ')" = 0
+	@# A sign-off run that judged the placed layout in place of the ECO stage must stop the views.
+	@mkdir -p $(VIEWS_BAD)/run/layout
+	cp $(FLOW_BUILD)/place.def $(VIEWS_BAD)/run/layout/final.def
+	! $(MAKE) --no-print-directory views-layout VIEWS_RUN=$(VIEWS_BAD)/run VIEWS_DIR=$(VIEWS_BAD)/views > $(VIEWS_BAD)/layout.txt 2>&1
+	grep -q 'judged another layout' $(VIEWS_BAD)/layout.txt
 
 # CLOCK PAIRS
 # Worst setup and hold slack of every ordered pair of clocks, each mode at each corner, one corner a
@@ -168,7 +175,7 @@ clock-pairs: $(VIEWS_INPUT) $(VIEWS_SPEF) scripts/clock_pairs.tcl
 	    mode=$${name%_*}; sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
 	    PAIRS_MODE=$$mode PAIRS_CORNER=$${name#*_} PAIRS_SDC=$$sdc PAIRS_INPUT=$(VIEWS_INPUT) PAIRS_SPEF=$(VIEWS_SPEF) \
 	        PAIRS_TABLE=$(CLOCK_PAIRS_DIR)/$$name.txt \
-	        $(call layout_command,scripts/clock_pairs.tcl) > $(CLOCK_PAIRS_DIR)/$$name.log 2>&1 || status=1; \
+	        $(call views_layout,scripts/clock_pairs.tcl) > $(CLOCK_PAIRS_DIR)/$$name.log 2>&1 || status=1; \
 	    if [ -s $(CLOCK_PAIRS_DIR)/$$name.txt ]; then cat $(CLOCK_PAIRS_DIR)/$$name.txt; \
 	    else echo "CLOCK PAIRS FAIL $$name: no table, see $(CLOCK_PAIRS_DIR)/$$name.log"; status=1; fi; \
 	    echo; \
@@ -182,7 +189,7 @@ clock-pairs-bad: $(VIEWS_INPUT) $(VIEWS_SPEF) scripts/clock_pairs.tcl $(SDC_FUNC
 	@mkdir -p $(CLOCK_PAIRS_BAD)
 	{ cat $(SDC_FUNC); echo 'set_false_path -from [get_clocks clk_dsp] -to [get_clocks clk_h]'; } > $(CLOCK_PAIRS_BAD)/func.sdc
 	! PAIRS_MODE=func PAIRS_CORNER=SS PAIRS_SDC=$(CLOCK_PAIRS_BAD)/func.sdc PAIRS_INPUT=$(VIEWS_INPUT) PAIRS_SPEF=$(VIEWS_SPEF) \
-	    PAIRS_TABLE=$(CLOCK_PAIRS_BAD)/func_SS.txt $(call layout_command,scripts/clock_pairs.tcl) > $(CLOCK_PAIRS_BAD)/func_SS.log 2>&1
+	    PAIRS_TABLE=$(CLOCK_PAIRS_BAD)/func_SS.txt $(call views_layout,scripts/clock_pairs.tcl) > $(CLOCK_PAIRS_BAD)/func_SS.log 2>&1
 	grep '^FAIL\|^CLOCK PAIRS' $(CLOCK_PAIRS_BAD)/func_SS.txt
 	grep -q '^FAIL clk_dsp/clk_h setup: no path reported' $(CLOCK_PAIRS_BAD)/func_SS.txt
 	grep -q '^FAIL clk_dsp/clk_h hold: no path reported' $(CLOCK_PAIRS_BAD)/func_SS.txt

@@ -41,6 +41,7 @@ def text(slack):
 
 failures = 0
 misses = 0
+passes = 0
 compared = 0
 print(f"{'verdict':7s} {'name':9s} {'group':8s} {'check':5s} {'flat':>9s} {'model':>9s} {'diff':>7s} {'committed':>10s}")
 for name in args.names:
@@ -79,6 +80,8 @@ for name in args.names:
             failures += 1
         if verdict == "MISS":
             misses += 1
+        if verdict == "PASS":
+            passes += 1
         print(f"{verdict:7s} {name:9s} {group:8s} {check:5s} {text(flat[0] if flat else None):>9s} "
               f"{text(model[0] if model else None):>9s} {diff:>7s} {text(committed):>10s} {detail}".rstrip())
 
@@ -87,4 +90,4 @@ if compared == 0:
 if failures:
     print(f"VIEWS CHECK FAIL: {failures} of {compared} comparisons, tolerance {args.tolerance} ps")
     sys.exit(1)
-print(f"VIEWS CHECK PASS: {compared} comparisons within {args.tolerance} ps, {misses} listed misses")
+print(f"VIEWS CHECK PASS: {passes} of {compared} comparisons within {args.tolerance} ps, {misses} listed misses")

@@ -42,7 +42,7 @@ def read_budgets(path):
 
 
 def commands(text):
-    """Top-level commands with continuations joined; each is (text, depth at its start)."""
+    """Commands with continuations joined; each is (text, brace depth before it, brace depth after it)."""
     joined = []
     pending = ""
     depth = 0
@@ -56,7 +56,7 @@ def commands(text):
         start = depth
         if not line.lstrip().startswith("#"):
             depth += line.count("{") - line.count("}")
-        joined.append((line, start or depth))
+        joined.append((line, start, depth))
     return joined
 
 
@@ -110,13 +110,15 @@ def handoff(text, delays, widths):
     out = []
     placed = set()
     dropped = False
-    for line, depth in commands(text):
+    for line, before, after in commands(text):
         code = line.strip()
         if not code and dropped:
             continue
         dropped = False
-        if depth or code.startswith("proc ") or code.startswith("source ") or code.startswith("foreach ") \
-                or code.startswith("dict for ") or re.match(r"set outside ", code):
+        # Only the helper's procs and loops are left out; constraints in any other block would be lost.
+        if not before and after and not re.match(r"(proc|foreach|dict for) ", code):
+            fail(f"a block that this script cannot turn into numbers: {code}")
+        if before or after or code.startswith("source ") or re.match(r"set outside ", code):
             dropped = True
             if code.startswith("foreach port [get_ports"):
                 rows = [row for row in delays if row["port"] not in placed
