@@ -1,0 +1,165 @@
+golmud_cfo integration notes
+============================
+
+golmud_cfo is a flat hard block of 332.10 x 132.84 um on ASAP7, one per upstream port on the DSP spine, between the adaptive equalizer and the FEC decoder. It runs on clk_dsp (1.475 GHz) from the spine, makes clk_h and clk_q (clk_dsp divided by 2 and 4) inside itself, and has clk_ring (200 MHz) for the register ring and clk_scan for scan shift. It holds 16 ``fakeram_256x64`` and two ``fakeram7_256x32`` memories. Signals are routed up to M7, and M8 and M9 carry the supply mesh.
+
+Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from views built with commit 968a7a4 of the views scripts on the ECO-stage layout of the flow at commit b839fc4 (the balanced scan chains, ``HYPOTHESES`` = 4). No sign-off run has been made on that layout, and its figures are to be replaced by those of the signed-off layout.
+
+Views
+-----
+
+``make views`` builds every view into ``build/flow/views`` from the committed files. Each view also has a target of its own.
+
+================================  ==========================================  ==================
+view                              file                                        target
+================================  ==========================================  ==================
+layout as signed off              ``golmud_cfo.gds``, a copy of the flow's    ``views-gds``
+                                  ``final.gds``
+abstract                          ``golmud_cfo.lef``                          ``views-lef``
+timing model, mode by corner      ``golmud_cfo_MODE_CORNER.lib`` (func and    ``views-lib``
+                                  shift at SS, TT and FF)
+netlist                           ``golmud_cfo.v`` (logic only),              ``views-netlist``
+                                  ``golmud_cfo.physical.v`` (with taps,
+                                  fillers and supply connections)
+parasitics                        ``golmud_cfo.spef``                         ``views-spef``
+constraints, mode by corner       ``golmud_cfo_MODE_CORNER.sdc``, and         ``views-sdc``
+                                  ``model/golmud_cfo_MODE_CORNER.sdc`` for a
+                                  top around the timing model
+pin order                         ``pin_order.txt``                           ``views-pins``
+================================  ==========================================  ==================
+
+``layout.txt`` names the DEF that the views came from with its digest. When a sign-off run is at hand in ``build/signoff/golmud_cfo``, the target fails unless that run's DEF equals the ECO-stage DEF (comment lines aside), and the file says which was used.
+
+- The LEF gives the outline, every signal pin on M5 at its place on the die edge, the supply pins on M9 as drawn, the M8 mesh as obstruction shapes, and M1 to M7 blocked over the whole block.
+- Each timing model is written in a session with one corner loaded, from the hand-off SDC without ``set_driving_cell``. With several corners loaded the fast view took the slow clock-to-output, and a driving cell on the clock port would be counted into every arc.
+- ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+- The hand-off SDC names no path or helper of the build machine. Each port budget is written as a number that holds its clock's latency, and every exception keeps its comment.
+
+Pins
+----
+
+Both long edges carry their pins on M5, spread a whole number of tracks apart and centred on the die. The order is ``flow/pin_order.txt``, copied into the views.
+
+=====  =====  =========  ================================================================================
+edge   pins   pitch      order from the west end
+=====  =====  =========  ================================================================================
+south  1,041  0.288 um   input lane k followed by output lanes 4k to 4k + 3, for k = 0 to 3, then the
+                         middle group (i_eq_valid, i_eq_sync, o_fec_valid, o_fec_sob, o_fec_eob,
+                         rst_dsp_n, rst_h_n, rst_q_n, clk_dsp, o_fec_onu), then lanes 4 to 7 alike
+north  219    1.488 um   scan group 0, MAC descriptor link, scan group 1, clk_scan, test_mode, scan_en,
+                         clk_ring, rst_ring_n, ring in and out, scan group 2, MAC report link, scan group 3
+=====  =====  =========  ================================================================================
+
+clk_dsp is the 521st south pin and enters at x = 166.04 um, the middle of the south edge. The clock mux that roots the tree stands just inside it, with the two divider clock gates north of the mux.
+
+Clocks
+------
+
+Insertion delay is the mean arrival of the rising edge at a clock's registers, counted from the clk_dsp pin with the port's driving cell, midway between early and late. Skew spans registers and memory clock pins. The figures come from ``make clock-report`` and the views' SDC sessions on the layout named above.
+
+==========  ======  ============  ======  ======  ===========  ===========
+clock       target  SS mean (ps)  TT      FF      SS skew      FF skew
+==========  ======  ============  ======  ======  ===========  ===========
+clk_dsp     380     381.8         284.0   227.7   41.3         32.8
+clk_h       450     452.9         335.0   267.8   32.5         22.2
+clk_q       450     453.1         334.6   267.1   7.3          7.1
+clk_ring            419.1         310.0   245.8   1.2          1.9
+clk_scan            477.5         350.4   276.9
+==========  ======  ============  ======  ======  ===========  ===========
+
+clk_scan is measured in shift mode over all 19,070 registers. The largest difference between a clk_dsp register and a clk_h or clk_q register that it exchanges data with is 55.9 ps at SS and 30.1 ps at FF, over 4,833 pairs, against 60 ps.
+
+The spine neighbours must have the same insertion delays, because every port budget counts from this block's mean arrival.
+
+Divided clocks and the strobe
+-----------------------------
+
+The MAC link (``i_mac_*``, ``o_mac_*``) runs on clk_h and the FEC output (``o_fec_*``) on clk_q. Both clocks rise on the clk_dsp edge after the one that samples ``i_eq_sync`` high. The spine sends the strobe to every block in the same cycle, and the MAC and the FEC decoder must set the phase of their own divided clocks from the same strobe, so that their edges fall on ours. The rules for a later strobe, and the idle ports before the first one, are in the interface specification (section *Clocks and the strobe*).
+
+The timing model has one clock pin for clk_dsp, clk_h and clk_q. Its arcs for the MAC and FEC ports count from that pin and hold the divided clocks' latency. A top gives them their real clock and phase with two generated clocks on the spine clock that reaches the block's clk_dsp pin, with the divider's edges, and cuts the two other clocks at each port's pin. In the model SDC of the test top these lines read:
+
+::
+
+    create_generated_clock -name clk_h -source [get_ports clk_dsp] -master_clock clk_dsp -edges {1 2 5} -add [get_ports clk_dsp]
+    create_generated_clock -name clk_q -source [get_ports clk_dsp] -master_clock clk_dsp -edges {1 2 9} -add [get_ports clk_dsp]
+    set_false_path -from [get_clocks {clk_dsp clk_h}] -through [get_pins {u_golmud_cfo/o_fec_data[*] ...}]
+
+In a chip top, clk_h and clk_q should be the very clocks of the MAC and the FEC decoder. A generated clock placed on the block's clk_dsp pin itself stopped clk_dsp at that pin in our timer, so that the clk_dsp ports were not timed at all.
+
+``make views-check`` shows that this times the ports at their real clock: through the model, the worst setup and hold slack of ``o_fec`` and ``o_mac`` lies within 0.6 ps of flat timing of the routed block in both modes at all three corners, and that of ``i_mac`` within 3.9 ps (for example ``o_fec`` setup 848.4 ps against 848.1 ps at SS). Timed at clk_dsp instead, the FEC outputs would have one clk_dsp period in place of four.
+
+Every path between clk_dsp, clk_h and clk_q inside the block is timed at the real ratio, with no exception between them. ``make clock-pairs`` gives the worst setup and hold slack of every ordered pair of clocks, in both modes at every corner, with the endpoint of each worst path and the time between the launching and the capturing edge. It fails on a negative pair, on a listed pair with no path reported, and on a pair that is timed but not listed. On the layout above every pair is positive, the least being clk_dsp to clk_dsp hold at FF (3.7 ps) and setup at SS (15.3 ps). clk_h and clk_q meet only where a scan chain passes through a lockup latch, and clk_ring meets clk_dsp and clk_h only through the ring node's handshakes, whose paths the constraints bound at one clk_dsp period.
+
+Resets
+------
+
+Each domain has its own asynchronous, active-low reset, asserted at once and released through that domain's reset synchronizer. No port accepts a transfer while the logic behind it is in reset.
+
+==============  =====================================================================================
+reset           alone it clears
+==============  =====================================================================================
+``rst_dsp_n``   the clk_dsp logic and configuration, and bursts in flight are reported with status 3
+``rst_h_n``     the estimator's queues, configuration and ONU valid bits, and their reports are lost
+``rst_q_n``     the FEC output registers, so that a payload in progress is cut
+``rst_ring_n``  the ring node alone
+==============  =====================================================================================
+
+All three of ``rst_dsp_n``, ``rst_h_n`` and ``rst_q_n`` together return the block to its power-up state, which waits for a strobe. The full rules are in the interface specification (section *Ready and valid around resets*).
+
+The constraints bound each reset from its pin to the first synchronizer stage by one clk_dsp period, ignoring clock latency. Flat timing leaves 594.8 ps of that period at SS, 619.9 ps at TT and 633.1 ps at FF, which is what the top's reset wiring up to the pin may take. The timing model cannot carry this bound, because its reset arcs hold the block's own clock latency, which the bound ignores: through the model the slack reads 223 to 426 ps too high. The top must time the resets against the flat figures above.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at this block's registers, as the neighbours' trees match ours. The hand-off SDC writes each one as a number that already holds the clock latency (``-source_latency_included -network_latency_included``), taken at the register that sign-off's port timing refers to: for an input its late arrival with the latest budget and its early arrival with the earliest, for an output the other way round.
+
+==============  ========  =========  ===================  ====================================
+ports           clock     direction  budget (ps)          hand-off value at SS, max / min (ps)
+==============  ========  =========  ===================  ====================================
+``i_eq_*``      clk_dsp   in         270                  696.81 / 370.55
+``o_fec_*``     clk_q     out        1,220                799.93 / -483.16
+``i_mac_*``     clk_h     in         680                  1,169.90 / 424.94
+``o_mac_*``     clk_h     out        680                  255.06 / -489.90
+``i_ring_*``    clk_ring  in         2,500                2,945.44 / 392.89
+``o_ring_*``    clk_ring  out        2,500                2,107.11 / -445.44
+scan ports      chain's   both       half its period
+``rst_*``       none      in         one clk_dsp period
+shift mode      clk_scan  both       5,000
+==============  ========  =========  ===================  ====================================
+
+Each ``scan_in`` and ``scan_out`` port is timed on the clock of the chain part that it meets. Flat timing under the hand-off SDC equals flat timing under the committed SDC on every input group, and reads up to 55 ps less slack on the output groups, because the committed constraint also credits the clock path that an output's register shares with the reference register.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and an M8 and M9 mesh of 1.6 um straps at 21.6 um. The supply pins ``VDD`` and ``VSS`` are the M9 straps, which run north to south over the core and alternate between the two nets. The top joins them on M9 or above, and must not route over the block below M8.
+
+The first whole sign-off run (run record *First whole sign-off run*, commit 8465b5b, the layout of the first full pass) measured 148.2 mW on the bench's sustained workload at the signed-off period, 92.3 mW of it the memories' stated power, and a static IR drop of 2.78% (19.5 mV). The layout named above has had no power or IR run. The drops of the block and of the chip's grid add, so the chip's grid must deliver the block's M9 pins within the part of the 3% limit that the block leaves.
+
+Memories
+--------
+
+The memories have one typical timing view, which is read at every corner with twice the cell derate (10%). Every figure on a path through a memory is therefore an estimate, and so are the timing models' arcs wherever a boundary path passes a memory. The GDS holds each memory as its outline and pin labels only (run record *GDS: the memories' abstract against the DRC deck*), so the chip's GDS merge must supply the layouts of ``fakeram_256x64`` and ``fakeram7_256x32`` under those names. The DRC and LVS decks never looked inside them.
+
+Checks of the views
+-------------------
+
+``make views-check`` times the block through its Liberty model and LEF in a test top, with the model SDC, and compares each port group's worst setup and hold slack with flat timing of the routed block under the hand-off SDC, in both modes at every corner. The tolerance is ``VIEWS_CHECK_TOLERANCE``, 7 ps, about 1% of the clk_dsp period. Flat timing under the committed SDC is shown beside them and not judged. On the layout above 114 of the 120 comparisons pass, and the other six are the resets. The largest difference was 5.45 ps, on the scan inputs' setup at TT, where the model takes the slew at its pin and the flat block the port's own net. The reset comparison is a listed miss (``VIEWS_CHECK_KNOWN``), and the check fails if it ever passes. ``make views-check-bad`` adds 30 ps to every ``o_fec`` arc of the func SS model, and the check fails on the ``o_fec`` group alone (setup -31.3 ps, hold +28.3 ps). The same target gives ``views-layout`` a sign-off run whose DEF is the placed layout's, and the views stop there. ``make clock-pairs-bad`` adds a false path from clk_dsp to clk_h, and the pair check fails on that pair alone.
+
+Sign-off can judge a part of the views. With the LEF and Liberty committed and listed under ``[[rebuilt]]``, it checks that they equal the ones just built (Liberty within 1% or 0.5 ps). With a test top configured as in the sign-off help on levels, holding this block as a hardened macro with its LEF, GDS and Liberty, it checks that the LEF, Liberty and model agree on pins, that each view was written with one corner loaded, and the merged GDS in DRC and LVS. It does not judge the Liberty against the layout, flat timing across the levels, or whether the levels' budgets match, which is what ``make views-check`` covers.
+
+Not checked
+-----------
+
+- No sign-off run has judged the layout that these views come from.
+- The LEF has not been read by a router at a top, and no top has merged the GDS or run DRC and LVS with it. The physical netlist has not been used in an LVS run.
+- The timing models are compared by each port group's worst setup and hold slack only. Pin capacitances, transition and capacitance limits, pulse-width and clock-tree arcs were not compared with the layout.
+- The reset bound is outside the timing model, as above.
+- Power and IR drop were not measured on this layout.
+
+Open items
+----------
+
+- The views and every figure here are to be built again, with the same targets, from the signed-off layout, once the RTL has the pilot search.
+- The chip's GDS merge needs the memories' layouts.
+- The resets are timed from the flat figures, outside the timing model.

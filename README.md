@@ -6,7 +6,7 @@ golmud_cfo is the upstream burst carrier-frequency acquisition block of a cohere
 
 *The placed trial netlist, cells highlighted by unit: the buffer memories along the north edge, the pilot memory and ONU table in the middle band, the wide interfaces on the south edge.*
 
-The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
+The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the hand-off views, are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
@@ -69,6 +69,9 @@ It runs the reference model's self-test, `signoff run signoff/golmud_cfo.toml --
 | `make checks` | the own checks: scan shift through every chain, four-state reset simulation, utilization and SLVT share |
 | `make checks-bad` | the same checks on faulty inputs, each of which must fail |
 | `make cases` | writes the bench's cases again with `model/gen_cases.py` and compares them with `tests/cases` |
+| `make views` | the hand-off views from the ECO stage into `build/flow/views`: GDS, LEF, a Liberty model for each mode and corner, netlists, SPEF, SDC and pin order; each also has a target of its own |
+| `make views-check`, `make views-check-bad` | the timing models against flat timing of the routed block, port group by port group; the same on a model with wrong arcs, which must fail |
+| `make clock-pairs`, `make clock-pairs-bad` | worst setup and hold slack of every ordered pair of clocks, both modes, every corner; the same with a pair cut by a false path, which must fail |
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS signs the block off), Verilator, OpenROAD and KLayout, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step. Everything that names those tools is kept in `tools/`.
 
