@@ -32,6 +32,7 @@
     "rtl/cfo_ring_h.sv",
     "rtl/cfo_ring_node.sv",
     "rtl/cfo_ring_target.sv",
+    "rtl/cfo_search.sv",
     "rtl/cfo_sram_256x32.sv",
     "rtl/cfo_sram_256x64.sv",
     "rtl/cfo_sync.sv",

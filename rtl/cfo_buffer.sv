@@ -16,7 +16,7 @@ module cfo_buffer (
   // after the read cycle.
   localparam int LABEL_OFFSET = 6;
 
-  logic [8:0]  delay_words;               // D clamped to 32..256
+  logic [8:0]  delay_words;               // D clamped to 80..256
   logic [9:0]  label_lag;                 // 2D + 5, taken from the beat time one cycle early
   logic [8:0]  write_word;
   logic [8:0]  read_word;
@@ -34,8 +34,8 @@ module cfo_buffer (
   // DELAY
 
   always_ff @(posedge clk_dsp) begin
-    if (cfg_delay < 9'd32) begin
-      delay_words <= 9'd32;
+    if (cfg_delay < 9'd80) begin
+      delay_words <= 9'd80;
     end
     else if (cfg_delay > 9'd256) begin
       delay_words <= 9'd256;

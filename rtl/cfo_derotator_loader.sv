@@ -21,6 +21,14 @@ module cfo_derotator_loader #(
   input  logic        dec_valid,
   input  logic [22:0] dec_start,
   input  logic [11:0] dec_length,
+  output logic        sq_valid,
+  output logic [3:0]  sq_index,
+  output logic [22:0] sq_pos,
+  output logic [3:0]  sq_slot,
+  input  logic        sq_done,
+  input  logic [3:0]  sq_done_index,
+  input  logic [22:0] sq_done_pos,
+  input  logic        sq_missed,
   output logic        coarse_load,
   output logic [23:0] coarse_word,
   output logic [23:0] coarse_times3,
@@ -40,6 +48,7 @@ module cfo_derotator_loader #(
   output logic [7:0]  bs_onu,
   output logic [3:0]  bs_tag,
   output logic        bs_orphan,
+  output logic        bs_missed,
   output logic        combined_late
 );
 
@@ -64,6 +73,8 @@ module cfo_derotator_loader #(
   logic [7:0]       entry_onu [DEPTH];
   logic [3:0]       entry_tag [DEPTH];
   logic [DEPTH-1:0] entry_orphan;
+  logic [DEPTH-1:0] entry_searched;
+  logic [DEPTH-1:0] entry_missed;
   logic [3:0]       write_index;
   logic [3:0]       read_index;
   logic [4:0]       count;
@@ -75,10 +86,19 @@ module cfo_derotator_loader #(
   assign pop = coarse_load;
   assign mark_orphan = h_phase && reset_h;
 
+  // The pilot search writes s_r over s_w. A push meets a write-back on one entry only when 16
+  // entries wait unsearched, which would already overflow the queue.
+  always_ff @(posedge clk_dsp) begin
+    if (push) begin
+      entry_pos[write_index] <= cw_pos;
+    end else if (sq_done) begin
+      entry_pos[sq_done_index] <= sq_done_pos;
+    end
+  end
+
   always_ff @(posedge clk_dsp) begin
     if (push) begin
       entry_word[write_index] <= cw_word;
-      entry_pos[write_index] <= cw_pos;
       entry_pilots[write_index] <= cw_pilots;
       entry_slot[write_index] <= cw_slot;
       entry_length[write_index] <= cw_length;
@@ -93,6 +113,8 @@ module cfo_derotator_loader #(
       read_index <= '0;
       count <= '0;
       entry_orphan <= '0;
+      entry_searched <= '0;
+      entry_missed <= '0;
     end else begin
       if (push) begin
         write_index <= write_index + 4'd1;
@@ -107,23 +129,55 @@ module cfo_derotator_loader #(
         end else if (mark_orphan) begin
           entry_orphan[index] <= 1'b1;
         end
+        if (push && write_index == 4'(index)) begin
+          entry_searched[index] <= 1'b0;
+          entry_missed[index] <= 1'b0;
+        end else if (sq_done && sq_done_index == 4'(index)) begin
+          entry_searched[index] <= 1'b1;
+          entry_missed[index] <= sq_missed;
+        end
       end
     end
   end
+
+  // PILOT SEARCH
+
+  // The search takes the entries in queue order, oldest unsearched first.
+  logic [3:0] search_index;
+  logic [4:0] unsearched;
+
+  always_ff @(posedge clk_dsp) begin
+    if (reset_dsp) begin
+      search_index <= '0;
+      unsearched <= '0;
+    end else begin
+      if (sq_done) begin
+        search_index <= search_index + 4'd1;
+      end
+      unsearched <= unsearched + 5'(push) - 5'(sq_done);
+    end
+  end
+
+  assign sq_valid = unsearched != '0 && !reset_dsp;
+  assign sq_index = search_index;
+  assign sq_pos = entry_pos[search_index];
+  assign sq_slot = entry_slot[search_index];
 
   // HEAD OF THE QUEUE
 
   logic [23:0] head_word;
   logic [19:0] head_effect;
   logic [19:0] head_start;
+  logic        head_searched;
   logic [1:0]  head_age;
 
-  // floor((s_w - HYPOTHESES - 8) / 8) - 3
+  // floor((s_r - HYPOTHESES - 8) / 8) - 3, taken once the entry is searched or missed
   assign head_start = 20'((entry_pos[read_index] - 23'(HYPOTHESES + 32)) >> 3);
 
   always_ff @(posedge clk_dsp) begin
     head_word <= entry_word[read_index];
     head_effect <= head_start;
+    head_searched <= entry_searched[read_index];
     coarse_times3 <= head_word + {head_word[22:0], 1'b0};
     coarse_times5 <= head_word + {head_word[21:0], 2'b00};
     coarse_times7 <= {head_word[20:0], 3'b000} - head_word;
@@ -196,6 +250,7 @@ module cfo_derotator_loader #(
     end else begin
       coarse_due <= count != '0
                     && head_age != '0
+                    && head_searched
                     && !coarse_due
                     && reached(rd_beat_time, head_effect)
                     && (!bound_valid || bound_reached);
@@ -226,6 +281,7 @@ module cfo_derotator_loader #(
       bs_onu <= entry_onu[read_index];
       bs_tag <= entry_tag[read_index];
       bs_orphan <= entry_orphan[read_index] || reset_h;
+      bs_missed <= entry_missed[read_index];
     end
   end
 
@@ -296,13 +352,14 @@ module cfo_derotator_loader #(
   // LOOP CHECK
 
   // Bookkeeping for the assertions only. A burst is checked when its decision comes after its
-  // own coarse load and it is neither orphan nor loaded over an undecided burst (overrun). A
-  // clk_h reset orphans the burst in progress and ends every check, since no combined word
-  // follows it.
+  // own coarse load and it is neither orphan, missed by the pilot search nor loaded over an
+  // undecided burst (overrun). A clk_h reset orphans the burst in progress and ends every check,
+  // since no combined word follows it.
   logic        check_loaded;
   logic        check_decided;
   logic        check_orphan;
   logic        check_overrun;
+  logic        check_missed;
   logic [3:0]  check_tag;
   logic        check_armed;
   logic        check_awaiting;
@@ -322,6 +379,7 @@ module cfo_derotator_loader #(
       check_decided <= 1'b0;
       check_orphan <= 1'b0;
       check_overrun <= 1'b0;
+      check_missed <= 1'b0;
       check_tag <= '0;
       check_armed <= 1'b0;
       check_awaiting <= 1'b0;
@@ -332,13 +390,14 @@ module cfo_derotator_loader #(
         check_decided <= 1'b0;
         check_orphan <= entry_orphan[read_index] || reset_h;
         check_overrun <= check_loaded && !check_decided;
+        check_missed <= entry_missed[read_index];
         check_tag <= entry_tag[read_index];
       end else if (reset_h) begin
         check_orphan <= 1'b1;
       end
       if (decision_new) begin
         check_decided <= 1'b1;
-        if (check_loaded && !check_decided && !check_orphan && !check_overrun && !reset_h) begin
+        if (check_loaded && !check_decided && !check_orphan && !check_overrun && !check_missed && !reset_h) begin
           check_armed <= 1'b1;
           check_awaiting <= 1'b1;
           check_deadline <= last_pilot_beat + (last_pilot_beat[0] ? 20'd21 : 20'd22);
@@ -367,6 +426,18 @@ module cfo_derotator_loader #(
     @(posedge clk_dsp) disable iff (reset_dsp !== 1'b0)
     check_awaiting && fine_due |-> fine_load && fine_tag == check_tag
   ) else $error("combined word did not load at its effect beat");
+
+  // s_r lies at most 8 symbols before s_w, so the effect beat of a searched entry is at most
+  // one beat before the one that its s_w gives.
+  search_before_effect_beat: assert property (
+    @(posedge clk_dsp) disable iff (reset_dsp !== 1'b0)
+    count != '0 && head_age != '0 && !head_searched |-> !reached(rd_beat_time, head_effect - 20'd1)
+  ) else $error("pilot search of the head entry not done before its effect beat");
+
+  search_write_back: assert property (
+    @(posedge clk_dsp) disable iff (reset_dsp !== 1'b0)
+    sq_done |-> unsearched != '0 && sq_done_index == search_index && !entry_searched[sq_done_index]
+  ) else $error("pilot search wrote back an entry other than the oldest unsearched one");
 
   coarse_queue_room: assert property (
     @(posedge clk_dsp) disable iff (reset_dsp !== 1'b0)

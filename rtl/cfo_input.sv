@@ -1,4 +1,4 @@
-// Equalizer input register, 4-bit copy for the autocorrelator and word gathering for the buffer.
+// Equalizer input register with its copies for the autocorrelator, the pilot search and the buffer.
 module cfo_input (
   input  logic         clk_dsp,
   input  logic         reset_dsp_input,
@@ -7,6 +7,7 @@ module cfo_input (
   input  logic         beat_parity_next,  // beat_time[0] in the next cycle
   output logic [255:0] in_beat,
   output logic [127:0] in_beat4,
+  output logic [31:0]  in_signs,
   output logic [511:0] wr_word,
   output logic         wr_valid
 );
@@ -30,6 +31,14 @@ module cfo_input (
   always_comb begin
     for (int field = 0; field < 32; field++) begin
       in_beat4[4 * field +: 4] = in_beat[8 * field + 4 +: 4];
+    end
+  end
+
+  // SIGN BITS
+
+  always_comb begin
+    for (int field = 0; field < 32; field++) begin
+      in_signs[field] = in_beat[8 * field + 7];
     end
   end
 

@@ -13,6 +13,7 @@ module cfo_resets (
   output logic hq_reset,   // clk_dsp: rst_h_n and rst_q_n both asserted
   output logic reset_dsp_input,
   output logic reset_dsp_autocorr,
+  output logic reset_dsp_search,
   output logic reset_dsp_buffer,
   output logic reset_dsp_derotator,
   output logic reset_dsp_xcorr,
@@ -66,6 +67,7 @@ module cfo_resets (
     dsp_root <= dsp_synced;
     reset_dsp_input <= dsp_root;
     reset_dsp_autocorr <= dsp_root;
+    reset_dsp_search <= dsp_root;
     reset_dsp_buffer <= dsp_root;
     reset_dsp_derotator <= dsp_root;
     reset_dsp_xcorr <= dsp_root;

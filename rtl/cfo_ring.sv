@@ -30,6 +30,7 @@ module cfo_ring (
   input  logic        strobe_error,
   input  logic        combined_late,
   input  logic        xcorr_overrun,
+  input  logic        search_missed,
   input  logic        plateau_event,
   input  logic        dropped_plateau,
   input  logic        event_overflow
@@ -138,6 +139,7 @@ module cfo_ring (
     .strobe_error     (strobe_error),
     .combined_late    (combined_late),
     .xcorr_overrun    (xcorr_overrun),
+    .search_missed    (search_missed),
     .plateau_event    (plateau_event)
   );
 

@@ -22,6 +22,7 @@ module cfo_ring_dsp (
   input  logic        strobe_error,
   input  logic        combined_late,
   input  logic        xcorr_overrun,
+  input  logic        search_missed,
   input  logic        plateau_event
 );
 
@@ -55,15 +56,15 @@ module cfo_ring_dsp (
   // STATUS PULSES
 
   // The pulses come from units across the die, so they are registered here first.
-  logic [2:0] error_pulses;    // xcorr_overrun, combined_late, strobe_error
+  logic [3:0] error_pulses;    // search_missed, xcorr_overrun, combined_late, strobe_error
   logic       plateau_pulse;
 
   always_ff @(posedge clk_dsp) begin
     if (reset_dsp_ring) begin
-      error_pulses <= 3'd0;
+      error_pulses <= 4'd0;
       plateau_pulse <= 1'b0;
     end else begin
-      error_pulses <= {xcorr_overrun, combined_late, strobe_error};
+      error_pulses <= {search_missed, xcorr_overrun, combined_late, strobe_error};
       plateau_pulse <= plateau_event;
     end
   end
@@ -74,19 +75,19 @@ module cfo_ring_dsp (
   logic [2:0]  threshold;
   logic [11:0] min_power;
   logic [8:0]  delay;
-  logic [2:0]  status;         // strobe_error, combined_late, xcorr_overrun
+  logic [3:0]  status;         // strobe_error, combined_late, xcorr_overrun, search_missed
   logic [15:0] plateau_count;
-  logic [2:0]  status_clear;
+  logic [3:0]  status_clear;
 
-  assign status_clear = register_write && register_index == 2'd2 ? register_wdata[2:0] : 3'd0;
+  assign status_clear = register_write && register_index == 2'd2 ? register_wdata[3:0] : 4'd0;
 
   always_ff @(posedge clk_dsp) begin
     if (reset_dsp_ring) begin
       lag_code <= 2'd1;
       threshold <= 3'd5;
       min_power <= 12'd64;
-      delay <= 9'd64;
-      status <= 3'd0;
+      delay <= 9'd80;
+      status <= 4'd0;
       plateau_count <= 16'd0;
     end else begin
       if (register_write && register_index == 2'd0) begin
@@ -108,7 +109,7 @@ module cfo_ring_dsp (
     case (register_index)
       2'd0: register_rdata = {12'd0, min_power, 1'b0, threshold, 2'd0, lag_code};
       2'd1: register_rdata = {23'd0, delay};
-      2'd2: register_rdata = {29'd0, status};
+      2'd2: register_rdata = {28'd0, status};
       default: register_rdata = {16'd0, plateau_count};
     endcase
   end

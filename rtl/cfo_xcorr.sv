@@ -15,6 +15,7 @@ module cfo_xcorr #(
   input  logic [7:0]   bs_onu,
   input  logic [3:0]   bs_tag,
   input  logic         bs_orphan,
+  input  logic         bs_missed,
   input  logic [223:0] xc_sample,
   input  logic [19:0]  xc_beat,
   input  logic         pilot_ring_req,
@@ -23,6 +24,10 @@ module cfo_xcorr #(
   input  logic [31:0]  pilot_ring_wdata,
   output logic         pilot_ring_ack,
   output logic [31:0]  pilot_ring_rdata,
+  input  logic         search_pilot_req,
+  input  logic [7:0]   search_pilot_addr,
+  output logic         search_pilot_grant,
+  output logic [31:0]  search_pilot_rdata,   // word of a grant two cycles earlier
   output logic         dec_valid,
   output logic [22:0]  dec_start,
   output logic [11:0]  dec_length,
@@ -78,6 +83,7 @@ module cfo_xcorr #(
   logic [2:0]  shift;
   logic [3:0]  slot;
   logic        burst_orphan;
+  logic        burst_missed;
   logic [22:0] first_symbol;
   logic [11:0] burst_length;
   logic [7:0]  burst_onu;
@@ -116,6 +122,7 @@ module cfo_xcorr #(
 
   always_ff @(posedge clk_dsp) begin
     if (start_accepted) begin
+      burst_missed <= bs_missed;
       first_symbol <= bs_pos - 23'(HALF);
       burst_length <= bs_length;
       burst_onu <= bs_onu;
@@ -146,8 +153,10 @@ module cfo_xcorr #(
   // PILOT MEMORY
 
   // A ring access takes a cycle in which the pilots do not read. It is held off while its
-  // acknowledge is out, since the request is still high in that cycle.
+  // acknowledge is out, since the request is still high in that cycle. The pilot search takes
+  // a cycle that neither uses.
   logic        ring_start;
+  logic        search_start;
   logic        ring_issued;
   logic        ring_returning;
   logic        ring_ack;
@@ -162,6 +171,8 @@ module cfo_xcorr #(
   logic [31:0] memory_rdata;
 
   assign ring_start = pilot_ring_req && !read_now && !ring_issued && !ring_returning && !ring_ack;
+  assign search_start = search_pilot_req && !read_now && !ring_start && !reset_dsp_xcorr;
+  assign search_pilot_grant = search_start;
 
   always_ff @(posedge clk_dsp) begin
     if (reset_dsp_xcorr) begin
@@ -173,7 +184,7 @@ module cfo_xcorr #(
       ring_returning <= 1'b0;
       ring_ack <= 1'b0;
     end else begin
-      memory_enable <= read_now || ring_start;
+      memory_enable <= read_now || ring_start || search_start;
       memory_write <= ring_start && pilot_ring_write;
       read_issued <= read_now;
       read_returning <= read_issued;
@@ -184,7 +195,13 @@ module cfo_xcorr #(
   end
 
   always_ff @(posedge clk_dsp) begin
-    memory_address <= read_now ? read_address : pilot_ring_addr;
+    if (read_now) begin
+      memory_address <= read_address;
+    end else if (ring_start) begin
+      memory_address <= pilot_ring_addr;
+    end else begin
+      memory_address <= search_pilot_addr;
+    end
     memory_wdata <= pilot_ring_wdata;
     issued_class <= read_class;
     returning_class <= issued_class;
@@ -192,6 +209,8 @@ module cfo_xcorr #(
       pilot_ring_rdata <= memory_rdata;
     end
   end
+
+  assign search_pilot_rdata = memory_rdata;
 
   assign pilot_ring_ack = ring_ack && !reset_dsp_xcorr;
 
@@ -390,6 +409,7 @@ module cfo_xcorr #(
 
   logic [1:0] fine_stage;
   logic       vector_orphan;
+  logic       vector_missed;
   logic       vector_pending;
   logic [3:0] vector_tag;
   logic [4:0] vector_hypothesis;
@@ -417,6 +437,7 @@ module cfo_xcorr #(
   always_ff @(posedge clk_dsp) begin
     if (final_step) begin
       vector_tag <= burst_tag;
+      vector_missed <= burst_missed;
       vector_hypothesis <= winner;
     end
   end
@@ -463,7 +484,9 @@ module cfo_xcorr #(
 
   // FINE VECTOR OUTPUT
 
-  // These registers change only at clk_h edges, and the fields are zero without a valid.
+  // These registers change only at clk_h edges, and the fields are zero without a valid. The
+  // vector of a burst that the pilot search missed goes with the overrun flag, so the estimator
+  // reports it aborted.
   logic fv_pending;
 
   always_ff @(posedge clk_dsp) begin
@@ -480,7 +503,7 @@ module cfo_xcorr #(
         fv_re <= vector_re;
         fv_im <= vector_im;
         fv_tag <= vector_tag;
-        fv_overrun <= 1'b0;
+        fv_overrun <= vector_missed;
         fv_hypothesis <= vector_hypothesis;
       end else begin
         fv_re <= '0;

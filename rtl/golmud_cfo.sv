@@ -49,6 +49,7 @@ module golmud_cfo #(
   logic        hq_reset;
   logic        reset_dsp_input;
   logic        reset_dsp_autocorr;
+  logic        reset_dsp_search;
   logic        reset_dsp_buffer;
   logic        reset_dsp_derotator;
   logic        reset_dsp_xcorr;
@@ -96,6 +97,7 @@ module golmud_cfo #(
     .hq_reset            (hq_reset),
     .reset_dsp_input     (reset_dsp_input),
     .reset_dsp_autocorr  (reset_dsp_autocorr),
+    .reset_dsp_search    (reset_dsp_search),
     .reset_dsp_buffer    (reset_dsp_buffer),
     .reset_dsp_derotator (reset_dsp_derotator),
     .reset_dsp_xcorr     (reset_dsp_xcorr),
@@ -114,6 +116,7 @@ module golmud_cfo #(
 
   logic [255:0] in_beat;
   logic [127:0] in_beat4;
+  logic [31:0]  in_signs;
   logic [511:0] wr_word;
   logic         wr_valid;
   logic [255:0] rd_beat;
@@ -124,6 +127,20 @@ module golmud_cfo #(
   logic [23:0]  ev_vec_re;
   logic [23:0]  ev_vec_im;
   logic [1:0]   ev_lag;
+
+  logic         sq_valid;
+  logic [3:0]   sq_index;
+  logic [22:0]  sq_pos;
+  logic [3:0]   sq_slot;
+  logic         sq_done;
+  logic [3:0]   sq_done_index;
+  logic [22:0]  sq_done_pos;
+  logic         sq_missed;
+
+  logic         search_pilot_req;
+  logic [7:0]   search_pilot_addr;
+  logic         search_pilot_grant;
+  logic [31:0]  search_pilot_rdata;
 
   logic         cw_valid;
   logic [23:0]  cw_word;
@@ -147,6 +164,7 @@ module golmud_cfo #(
   logic [7:0]   bs_onu;
   logic [3:0]   bs_tag;
   logic         bs_orphan;
+  logic         bs_missed;
 
   logic [223:0] xc_sample;
   logic [19:0]  xc_beat;
@@ -189,6 +207,7 @@ module golmud_cfo #(
 
   logic         combined_late;
   logic         xcorr_overrun;
+  logic         search_missed;
   logic         plateau_event;
   logic         dropped_plateau;
   logic         event_overflow;
@@ -203,6 +222,7 @@ module golmud_cfo #(
     .beat_parity_next (beat_parity_next),
     .in_beat          (in_beat),
     .in_beat4         (in_beat4),
+    .in_signs         (in_signs),
     .wr_word          (wr_word),
     .wr_valid         (wr_valid)
   );
@@ -224,6 +244,31 @@ module golmud_cfo #(
     .ev_vec_im          (ev_vec_im),
     .ev_lag             (ev_lag),
     .plateau_event      (plateau_event)
+  );
+
+  // PILOT SEARCH
+
+  cfo_search u_search (
+    .clk_dsp            (clock_dsp),
+    .reset_dsp_search   (reset_dsp_search),
+    .h_phase            (h_phase),
+    .beat_time          (beat_time),
+    .in_signs           (in_signs),
+    .ev_valid           (ev_valid),
+    .ev_pos             (ev_pos),
+    .sq_valid           (sq_valid),
+    .sq_index           (sq_index),
+    .sq_pos             (sq_pos),
+    .sq_slot            (sq_slot),
+    .sq_done            (sq_done),
+    .sq_done_index      (sq_done_index),
+    .sq_done_pos        (sq_done_pos),
+    .sq_missed          (sq_missed),
+    .search_pilot_req   (search_pilot_req),
+    .search_pilot_addr  (search_pilot_addr),
+    .search_pilot_grant (search_pilot_grant),
+    .search_pilot_rdata (search_pilot_rdata),
+    .search_missed      (search_missed)
   );
 
   // BURST BUFFER
@@ -264,6 +309,14 @@ module golmud_cfo #(
     .dec_valid           (dec_valid),
     .dec_start           (dec_start),
     .dec_length          (dec_length),
+    .sq_valid            (sq_valid),
+    .sq_index            (sq_index),
+    .sq_pos              (sq_pos),
+    .sq_slot             (sq_slot),
+    .sq_done             (sq_done),
+    .sq_done_index       (sq_done_index),
+    .sq_done_pos         (sq_done_pos),
+    .sq_missed           (sq_missed),
     .bs_valid            (bs_valid),
     .bs_beat             (bs_beat),
     .bs_pos              (bs_pos),
@@ -273,6 +326,7 @@ module golmud_cfo #(
     .bs_onu              (bs_onu),
     .bs_tag              (bs_tag),
     .bs_orphan           (bs_orphan),
+    .bs_missed           (bs_missed),
     .xc_sample           (xc_sample),
     .xc_beat             (xc_beat),
     .soft_sample         (soft_sample),
@@ -285,39 +339,44 @@ module golmud_cfo #(
   cfo_xcorr #(
     .HYPOTHESES (HYPOTHESES)
   ) u_xcorr (
-    .clk_dsp          (clock_dsp),
-    .reset_dsp_xcorr  (reset_dsp_xcorr),
-    .reset_h_xcorr    (reset_h_xcorr),
-    .h_phase          (h_phase),
-    .bs_valid         (bs_valid),
-    .bs_beat          (bs_beat),
-    .bs_pos           (bs_pos),
-    .bs_pilots        (bs_pilots),
-    .bs_slot          (bs_slot),
-    .bs_length        (bs_length),
-    .bs_onu           (bs_onu),
-    .bs_tag           (bs_tag),
-    .bs_orphan        (bs_orphan),
-    .xc_sample        (xc_sample),
-    .xc_beat          (xc_beat),
-    .pilot_ring_req   (pilot_ring_req),
-    .pilot_ring_write (pilot_ring_write),
-    .pilot_ring_addr  (pilot_ring_addr),
-    .pilot_ring_wdata (pilot_ring_wdata),
-    .pilot_ring_ack   (pilot_ring_ack),
-    .pilot_ring_rdata (pilot_ring_rdata),
-    .dec_valid        (dec_valid),
-    .dec_start        (dec_start),
-    .dec_length       (dec_length),
-    .dec_onu          (dec_onu),
-    .dec_hypothesis   (dec_hypothesis),
-    .fv_valid         (fv_valid),
-    .fv_re            (fv_re),
-    .fv_im            (fv_im),
-    .fv_tag           (fv_tag),
-    .fv_overrun       (fv_overrun),
-    .fv_hypothesis    (fv_hypothesis),
-    .xcorr_overrun    (xcorr_overrun)
+    .clk_dsp            (clock_dsp),
+    .reset_dsp_xcorr    (reset_dsp_xcorr),
+    .reset_h_xcorr      (reset_h_xcorr),
+    .h_phase            (h_phase),
+    .bs_valid           (bs_valid),
+    .bs_beat            (bs_beat),
+    .bs_pos             (bs_pos),
+    .bs_pilots          (bs_pilots),
+    .bs_slot            (bs_slot),
+    .bs_length          (bs_length),
+    .bs_onu             (bs_onu),
+    .bs_tag             (bs_tag),
+    .bs_orphan          (bs_orphan),
+    .bs_missed          (bs_missed),
+    .xc_sample          (xc_sample),
+    .xc_beat            (xc_beat),
+    .pilot_ring_req     (pilot_ring_req),
+    .pilot_ring_write   (pilot_ring_write),
+    .pilot_ring_addr    (pilot_ring_addr),
+    .pilot_ring_wdata   (pilot_ring_wdata),
+    .pilot_ring_ack     (pilot_ring_ack),
+    .pilot_ring_rdata   (pilot_ring_rdata),
+    .search_pilot_req   (search_pilot_req),
+    .search_pilot_addr  (search_pilot_addr),
+    .search_pilot_grant (search_pilot_grant),
+    .search_pilot_rdata (search_pilot_rdata),
+    .dec_valid          (dec_valid),
+    .dec_start          (dec_start),
+    .dec_length         (dec_length),
+    .dec_onu            (dec_onu),
+    .dec_hypothesis     (dec_hypothesis),
+    .fv_valid           (fv_valid),
+    .fv_re              (fv_re),
+    .fv_im              (fv_im),
+    .fv_tag             (fv_tag),
+    .fv_overrun         (fv_overrun),
+    .fv_hypothesis      (fv_hypothesis),
+    .xcorr_overrun      (xcorr_overrun)
   );
 
   // ESTIMATOR
@@ -420,6 +479,7 @@ module golmud_cfo #(
     .strobe_error      (strobe_error),
     .combined_late     (combined_late),
     .xcorr_overrun     (xcorr_overrun),
+    .search_missed     (search_missed),
     .plateau_event     (plateau_event),
     .dropped_plateau   (dropped_plateau),
     .event_overflow    (event_overflow)
