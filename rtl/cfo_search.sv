@@ -143,12 +143,12 @@ module cfo_search (
       end
     end
 
+    // Beat 0 enters the ring fill_delay cycles after the take and is in the last slot 8 cycles
+    // later, when turn has come back to its value at entry.
     always_ff @(posedge clk_dsp) begin
       if (take && tail == 2'(entry)) begin
         capture_pos[entry] <= ev_pos;
-      end
-      if (capture_timer[entry] == 4'd8) begin
-        capture_phase[entry] <= turn;
+        capture_phase[entry] <= turn + fill_delay[2:0];
       end
     end
 
