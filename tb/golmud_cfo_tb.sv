@@ -6,6 +6,11 @@ module golmud_cfo_tb;
   localparam real SYMBOL_RATE = 11.8e9;
   localparam real PI = 3.14159265358979;
   localparam real RING_PERIOD_NS = 5.0;
+  localparam real SNR_DB = 20.0;
+  localparam real NOISE_PER_AMPLITUDE = 10.0 ** (-SNR_DB / 20.0);  // noise over signal RMS, per component
+  localparam int  SEARCH_FIRST_LAG = -8;
+  localparam int  SEARCH_LAST_LAG = 11;
+  localparam int  SEARCH_STEPS = 31;
   localparam int  ALLOW_H = 16;             // clk_dsp cycles for a reset to reach or leave a port
   localparam int  ALLOW_Q = 32;
   localparam int  ALLOW_RING = 8;           // clk_ring cycles
@@ -99,6 +104,7 @@ module golmud_cfo_tb;
   bit    keep_going = 1'b0;
   bit    verbose = 1'b0;
   int    watchdog_cycles = 20000;
+  int    payload_shift = 0;                 // moves the expected payload, to show the checks failing
 
   // CASES FROM THE REFERENCE MODEL
   localparam int CASE_LINES = 16384;
@@ -342,7 +348,7 @@ module golmud_cfo_tb;
   // REGISTER SHADOW
   int          onus_in_use [$];
   logic [31:0] shadow_dsp_config = 32'h0000_4051;
-  logic [31:0] shadow_delay = 32'd64;
+  logic [31:0] shadow_delay = 32'd80;
   logic [31:0] shadow_h_config = 32'd8;
 
   // HASHES FOR REPEATABLE STIMULUS
@@ -364,6 +370,16 @@ module golmud_cfo_tb;
 
   function automatic real uniform(int unsigned a, int unsigned b, int unsigned c);
     return real'(hash(a, b, c)) / 4294967296.0;
+  endfunction
+
+  // One draw of unit variance for each key, by Box-Muller on two hashes.
+  function automatic real gaussian(int unsigned key, int unsigned position);
+    real u1;
+    real u2;
+
+    u1 = (real'(hash(key, 32'h6a05, position)) + 0.5) / 4294967296.0;
+    u2 = uniform(key, 32'h6a06, position);
+    return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
   endfunction
 
   function automatic int round_real(real value);
@@ -416,6 +432,9 @@ module golmud_cfo_tb;
     real amp;
     int  seed;
     int  predicted_sw;
+    int  predicted_sr;
+    int  expected_hypothesis; // -1 when the bank around s_r misses the pilots
+    int  expected_u;          // first payload symbol that the decision must give
     int  desc;
     bit  payload_required;
     bit  payload_allowed;
@@ -541,6 +560,7 @@ module golmud_cfo_tb;
     real dyr;
     real dyi;
     real amp;
+    real sigma;
 
     rel = a - bursts[index].a0;
     signs = burst_signs(index, rel);
@@ -553,10 +573,11 @@ module golmud_cfo_tb;
     dyr = signs[2] ? -1.0 : 1.0;
     dyi = signs[3] ? -1.0 : 1.0;
     amp = bursts[index].amp;
-    return {to_byte(amp * (dyr * $sin(angle_y) + dyi * $cos(angle_y))),
-            to_byte(amp * (dyr * $cos(angle_y) - dyi * $sin(angle_y))),
-            to_byte(amp * (dxr * $sin(angle_x) + dxi * $cos(angle_x))),
-            to_byte(amp * (dxr * $cos(angle_x) - dxi * $sin(angle_x)))};
+    sigma = amp * NOISE_PER_AMPLITUDE;
+    return {to_byte(amp * (dyr * $sin(angle_y) + dyi * $cos(angle_y)) + sigma * gaussian(bursts[index].seed, 4 * rel + 3)),
+            to_byte(amp * (dyr * $cos(angle_y) - dyi * $sin(angle_y)) + sigma * gaussian(bursts[index].seed, 4 * rel + 2)),
+            to_byte(amp * (dxr * $sin(angle_x) + dxi * $cos(angle_x)) + sigma * gaussian(bursts[index].seed, 4 * rel + 1)),
+            to_byte(amp * (dxr * $cos(angle_x) - dxi * $sin(angle_x)) + sigma * gaussian(bursts[index].seed, 4 * rel))};
   endfunction
 
   // EQUALIZER DRIVER
@@ -592,7 +613,6 @@ module golmud_cfo_tb;
   endtask
 
   // COARSE TIMING OF A BURST
-  // The bench keeps only bursts whose pilot start lies inside the hypothesis bank, so that a miss is a fault.
   function automatic logic [31:0] stream_symbol(int a);
     if (beat_invalid(a >>> 3)) begin
       return 32'd0;
@@ -701,34 +721,100 @@ module golmud_cfo_tb;
     return best;
   endfunction
 
-  // Draw the burst again until its pilots lie inside the bank with a symbol to spare, or at the
-  // bank's early end when the coarse timing must come early.
-  function automatic void settle_burst(int index, bit early = 1'b0);
-    int sw;
-    int offset;
-    int low;
-    int high;
+  // PILOT SEARCH AND BANK PREDICTION
+  function automatic int quadrant(bit negative_i, bit negative_q);
+    return (negative_i ^ negative_q) + 2 * negative_q;
+  endfunction
 
-    low = -(hypotheses / 2) + 1;
-    high = hypotheses / 2 - 2;
-    if (early) begin
-      low = hypotheses / 2 - 2;
-      high = hypotheses / 2 - 1;
-    end
-    for (int attempt = 0; attempt < 80; attempt++) begin
-      if (early) begin
-        bursts[index].corrupt = attempt % 9;
+  // s_r of the differential correlation around s_w, from the sign bits of the input.
+  function automatic int predict_sr(int index, int sw);
+    int          span;
+    int          steps_in [2][64];
+    int          steps_pilot [2][32];
+    int          previous [2];
+    int          now [2];
+    int          best_metric;
+    int          best_lag;
+    logic [31:0] sample;
+    logic [31:0] word;
+    logic [3:0]  signs;
+
+    span = SEARCH_LAST_LAG - SEARCH_FIRST_LAG + SEARCH_STEPS + 1;
+    for (int k = 0; k < 32; k++) begin
+      word = pilot_image[bursts[index].version][(16 * bursts[index].slot + k / 8) % 256];
+      signs = word[4 * (k % 8) +: 4];
+      for (int pol = 0; pol < 2; pol++) begin
+        now[pol] = quadrant(signs[2 * pol], signs[2 * pol + 1]);
+        if (k > 0) begin
+          steps_pilot[pol][k] = (now[pol] - previous[pol]) & 3;
+        end
+        previous[pol] = now[pol];
       end
-      sw = predict_sw(index);
-      offset = pilot_start(index) - sw;
-      if (offset >= low && offset <= high) begin
-        bursts[index].predicted_sw = sw;
-        return;
-      end
-      bursts[index].seed = hash(bursts[index].seed, 32'h5e77, attempt);
     end
+    for (int i = 0; i < span; i++) begin
+      sample = stream_symbol(sw + SEARCH_FIRST_LAG + i);
+      for (int pol = 0; pol < 2; pol++) begin
+        now[pol] = quadrant(sample[16 * pol + 7], sample[16 * pol + 15]);
+        if (i > 0) begin
+          steps_in[pol][i] = (now[pol] - previous[pol]) & 3;
+        end
+        previous[pol] = now[pol];
+      end
+    end
+
+    best_metric = -1;
+    best_lag = 0;
+    for (int lag = SEARCH_FIRST_LAG; lag <= SEARCH_LAST_LAG; lag++) begin
+      int sum_re;
+      int sum_im;
+      int metric;
+
+      sum_re = 0;
+      sum_im = 0;
+      for (int k = 1; k <= SEARCH_STEPS; k++) begin
+        for (int pol = 0; pol < 2; pol++) begin
+          case ((steps_in[pol][lag - SEARCH_FIRST_LAG + k] - steps_pilot[pol][k]) & 3)
+            0: sum_re++;
+            1: sum_im++;
+            2: sum_re--;
+            default: sum_im--;
+          endcase
+        end
+      end
+      metric = ((sum_re < 0) ? -sum_re : sum_re) + ((sum_im < 0) ? -sum_im : sum_im);
+      if (metric > best_metric) begin
+        best_metric = metric;
+        best_lag = lag;
+      end
+    end
+    return sw + best_lag;
+  endfunction
+
+  // What the design must do with a burst as drawn: s_w, s_r, the hypothesis that holds the
+  // pilots and the payload position that follows. A burst whose s_r is not on its pilots is a
+  // miss of the design and fails the run.
+  function automatic void plan_burst(int index);
+    int sw;
+    int sr;
+    int first;
+    int pilots;
+
+    pilots = pilot_start(index);
+    sw = predict_sw(index);
+    sr = (sw == -100000) ? sw : predict_sr(index, sw);
+    first = sr - hypotheses / 2;
     bursts[index].predicted_sw = sw;
-    check("stimulus_plan", 1'b0, $sformatf("burst %0d: no draw puts its pilots inside the bank (offset %0d)", index, offset));
+    bursts[index].predicted_sr = sr;
+    bursts[index].expected_hypothesis = (pilots >= first && pilots < first + hypotheses) ? pilots - first : -1;
+    bursts[index].expected_u = ((bursts[index].expected_hypothesis >= 0) ? pilots : sr) +
+                               pilots_of(bursts[index].np_code) + 192 + payload_shift;
+    if (verbose) begin
+      $display("[cycle %0d] burst %0d onu %0d: s_w %0d, s_r %0d against the pilots", cycle, index, bursts[index].onu,
+               sw - pilots, sr - pilots);
+    end
+    check("pilot_search", sr == pilots,
+          $sformatf("burst %0d onu %0d: s_w %0d and s_r %0d symbols from its pilots (search span %0d to %0d)",
+                    index, bursts[index].onu, sw - pilots, sr - pilots, SEARCH_FIRST_LAG, SEARCH_LAST_LAG));
   endfunction
 
   // DESCRIPTORS AND THE MAC
@@ -1010,6 +1096,9 @@ module golmud_cfo_tb;
         if (hypotheses <= 16) begin
           check("report_fields", hypothesis < hypotheses, $sformatf("hypothesis %0d out of range", hypothesis));
         end
+        check("report_hypothesis", hypothesis == (bursts[index].expected_hypothesis & 15),
+              $sformatf("onu %0d burst %0d reports hypothesis %0d, its pilots lie in hypothesis %0d around s_r %0d",
+                        onu, index, hypothesis, bursts[index].expected_hypothesis, frame_index(bursts[index].predicted_sr)));
       end
     end
   endtask
@@ -1069,7 +1158,7 @@ module golmud_cfo_tb;
     half_length = 16 * bursts[index].length;
     for (int lane = 0; lane < 32; lane++) begin
       position = 32 * word_index + lane;
-      a = payload_start(index) + position;
+      a = bursts[index].expected_u + position;
       beat = a >>> 3;
       for (int f = 0; f < 4; f++) begin
         o[f] = field6(data[24 * lane + 6 * f +: 6]);
@@ -1141,7 +1230,7 @@ module golmud_cfo_tb;
   function automatic bit plausible_delay(int index, int edge_index);
     int latency;
 
-    latency = edge_index - (payload_start(index) >>> 3);
+    latency = edge_index - (bursts[index].expected_u >>> 3);
     if (latency_min.exists(delay_epoch)) begin
       return latency >= latency_max[delay_epoch] - 8 && latency <= latency_min[delay_epoch] + 8;
     end
@@ -1223,7 +1312,7 @@ module golmud_cfo_tb;
     bursts[fec_current].words++;
     check_word(fec_current, j, o_fec_data);
 
-    first_beat = (payload_start(fec_current) + 32 * j) >>> 3;
+    first_beat = (bursts[fec_current].expected_u + 32 * j) >>> 3;
     latency = edge_index - first_beat;
     if (!latency_min.exists(delay_epoch)) begin
       latency_min[delay_epoch] = latency;
@@ -1700,7 +1789,7 @@ module golmud_cfo_tb;
 
   task automatic reset_shadow_dsp();
     shadow_dsp_config = 32'h0000_4051;
-    shadow_delay = 32'd64;
+    shadow_delay = 32'd80;
     lag_code_now = 1;
   endtask
 
@@ -1758,6 +1847,9 @@ module golmud_cfo_tb;
     b.amp = 40.0;
     b.desc = -1;
     b.predicted_sw = 0;
+    b.predicted_sr = 0;
+    b.expected_hypothesis = -1;
+    b.expected_u = 0;
     b.payload_required = 1'b0;
     b.payload_allowed = 1'b0;
     b.cut_allowed = 1'b0;
@@ -1782,6 +1874,7 @@ module golmud_cfo_tb;
     b.magnitude_sum = 0.0;
     b.magnitude_count = 0;
     bursts.push_back(b);
+    bursts[bursts.size() - 1].expected_u = payload_start(bursts.size() - 1) + payload_shift;
     stream_next = segment_end(bursts.size() - 1) + 1;
     return bursts.size() - 1;
   endfunction
@@ -1795,7 +1888,7 @@ module golmud_cfo_tb;
     bursts[index].payload_required = 1'b1;
     bursts[index].payload_allowed = 1'b1;
     bursts[index].residual_check = 1'b1;
-    settle_burst(index);
+    plan_burst(index);
     d = add_descriptor(index, 4, lead);
     return index;
   endfunction
@@ -1834,8 +1927,8 @@ module golmud_cfo_tb;
     int words;
 
     words = shadow_delay[8:0];
-    if (words < 32) begin
-      words = 32;
+    if (words < 80) begin
+      words = 80;
     end
     if (words > 256) begin
       words = 256;
@@ -2165,7 +2258,7 @@ module golmud_cfo_tb;
     check("case_report", case_rpt_next == case_rpt_count, $sformatf("case %s: %0d of %0d reports", name, case_rpt_next, case_rpt_count));
     expect_register("plateau_count", 16'h000c, 32'hffff, case_config[8]);
     expect_register("dropped_plateaus", 16'h1004, 32'hffff, case_config[9]);
-    expect_register("status_register", 16'h0008, 32'h7, 32'd0);
+    expect_register("status_register", 16'h0008, 32'hf, 32'd0);
     case_mode = 1'b0;
     case_first_edge = -1;
   endtask
@@ -2204,7 +2297,7 @@ module golmud_cfo_tb;
   // REGISTER CHECKS
   task automatic check_reset_values();
     expect_register("register_reset", 16'h0000, 32'h000f_ff73, 32'h0000_4051);
-    expect_register("register_reset", 16'h0004, 32'h0000_01ff, 32'd64);
+    expect_register("register_reset", 16'h0004, 32'h0000_01ff, 32'd80);
     expect_register("register_reset", 16'h0008, 32'h0000_0007, 32'd0);
     expect_register("register_reset", 16'h000c, 32'h0000_ffff, 32'd0);
     expect_register("register_reset", 16'h1000, 32'h0000_000f, 32'd8);
@@ -2268,7 +2361,7 @@ module golmud_cfo_tb;
     bursts[index].payload_allowed = 1'b1;
     bursts[index].residual_check = 1'b1;
     stream_next = segment_end(index) + 1;
-    settle_burst(index, corrupt > 0);
+    plan_burst(index);
     d = add_descriptor(index, 4, lead);
     return index;
   endfunction
@@ -2283,7 +2376,7 @@ module golmud_cfo_tb;
     bursts[index].payload_required = 1'b1;
     bursts[index].payload_allowed = 1'b1;
     bursts[index].residual_check = 1'b1;
-    settle_burst(index);
+    plan_burst(index);
     d = add_descriptor(index, 4, 48);
     return index;
   endfunction
@@ -2364,8 +2457,9 @@ module golmud_cfo_tb;
     require("payload_level");
   endtask
 
-  task automatic final_registers(int dropped, bit plateaus_known);
-    expect_register("status_register", 16'h0008, 32'h7, 32'd0);
+  // search_missed can be set by bursts whose entries outlive a clk_dsp reset, so tests with one leave it out.
+  task automatic final_registers(int dropped, bit plateaus_known, logic [31:0] dsp_status_mask = 32'hf);
+    expect_register("status_register", 16'h0008, dsp_status_mask, 32'd0);
     expect_register("status_register", 16'h1008, 32'h1, 32'd0);
     if (plateaus_known) begin
       expect_register("plateau_count", 16'h000c, 32'hffff, count_segments(SEG_BURST) + count_segments(SEG_FALSE));
@@ -2458,7 +2552,7 @@ module golmud_cfo_tb;
     check("first_cycle_after_reset", bursts[first].ended && bursts[first].words == bursts[first].length &&
           descs[bursts[first].desc].state == D_REPORTED && descs[bursts[first].desc].report[9:8] == 2'd0,
           "burst starting in the first cycle after the reset did not complete");
-    final_registers(-1, 1'b0);
+    final_registers(-1, 1'b0, 32'h7);
     reset_dsp_full_table();
     reset_dsp_sweep_held();
     close_test();
@@ -2518,7 +2612,7 @@ module golmud_cfo_tb;
     delay_epoch++;
     drain();
     check_aborted(host, first_desc, descs.size() - 1);
-    final_registers(-1, 1'b0);
+    final_registers(-1, 1'b0, 32'h7);
   endtask
 
   // Nine bursts in flight at a short clk_dsp reset, with error descriptors on every clk_h cycle
@@ -2559,7 +2653,7 @@ module golmud_cfo_tb;
     delay_epoch++;
     drain();
     check_aborted(host, first_desc, last_desc);
-    final_registers(-1, 1'b0);
+    final_registers(-1, 1'b0, 32'h7);
   endtask
 
   // RESET OF CLK_H ALONE
@@ -2904,7 +2998,7 @@ module golmud_cfo_tb;
 
     // no strobe: the clk_h and clk_q ports stay idle
     wait_ring_cycles(ALLOW_RING + 4);
-    expect_register("register_reset", 16'h0008, 32'h7, 32'd0);
+    expect_register("register_reset", 16'h0008, 32'hf, 32'd0);
     wait_cycles(300);
     idle_h_to = cycle;
     idle_q_to = cycle;
@@ -3111,6 +3205,7 @@ module golmud_cfo_tb;
     int onu_a;
     int onu_b;
     int low_epoch;
+    int growth;
 
     require_common();
     require("register_rw");
@@ -3135,6 +3230,7 @@ module golmud_cfo_tb;
     void'(add_burst(64, onu_b, 0, 2, -170.0, 8, 48));
     drain(40);
     low_epoch = delay_epoch;
+    growth = (4096 - shadow_delay_symbols()) / 8;
 
     set_delay(256);
     expect_register("register_rw", 16'h0004, 32'h1ff, 32'd256);
@@ -3143,9 +3239,10 @@ module golmud_cfo_tb;
     end
     drain();
     check("delay_change", latency_min.exists(low_epoch) && latency_min.exists(delay_epoch) &&
-          latency_min[delay_epoch] - latency_min[low_epoch] >= 384 - 4 && latency_min[delay_epoch] - latency_min[low_epoch] <= 384 + 4,
-          $sformatf("delay grew by %0d clk_dsp cycles for 3072 more symbols",
-                    latency_min.exists(delay_epoch) && latency_min.exists(low_epoch) ? latency_min[delay_epoch] - latency_min[low_epoch] : -1));
+          latency_min[delay_epoch] - latency_min[low_epoch] >= growth - 4 && latency_min[delay_epoch] - latency_min[low_epoch] <= growth + 4,
+          $sformatf("delay grew by %0d clk_dsp cycles, %0d expected",
+                    latency_min.exists(delay_epoch) && latency_min.exists(low_epoch) ? latency_min[delay_epoch] - latency_min[low_epoch] : -1,
+                    growth));
     overrun_at_tag_ten();
     final_registers(0, 1'b0);
     expect_register("plateau_count", 16'h000c, 32'hffff, count_segments(SEG_BURST) + 1);
@@ -3183,7 +3280,7 @@ module golmud_cfo_tb;
     drain();
     check("overrun_report", descs[d].state == D_REPORTED && descs[d].report[9:8] == 2'd3,
           $sformatf("descriptor of the refused burst reported %s", hex64(descs[d].report)));
-    expect_register("xcorr_overrun", 16'h0008, 32'h7, 32'h4);
+    expect_register("xcorr_overrun", 16'h0008, 32'hf, 32'h4);
     ring_write(16'h0008, 32'h4);
   endtask
 
@@ -3228,6 +3325,7 @@ module golmud_cfo_tb;
     if (hypotheses == 4) begin
       run_case("lag32");
       run_case("long_plateau");
+      run_case("search_edges");
     end
     close_test();
   endtask
@@ -3272,15 +3370,15 @@ module golmud_cfo_tb;
     ring_access(16'hfffc, 8'h02, 32'd0, EXPECT_REFUSE, ok);
 
     // writes, masks, sticky and read-only registers
-    expect_register("register_rw", 16'h0006, 32'h1ff, 32'd64);
+    expect_register("register_rw", 16'h0006, 32'h1ff, 32'd80);
     ring_write(16'h0000, 32'hfff0_a561);
     expect_register("register_rw", 16'h0000, 32'h000f_ff73, 32'h0000_a561);
     ring_write(16'h0004, 32'd300);
     expect_register("register_rw", 16'h0004, 32'h1ff, 32'd300);
     ring_write(16'h1000, 32'd12);
     expect_register("register_rw", 16'h1000, 32'hf, 32'd12);
-    ring_write(16'h0008, 32'h7);
-    expect_register("register_rw", 16'h0008, 32'h7, 32'd0);
+    ring_write(16'h0008, 32'hf);
+    expect_register("register_rw", 16'h0008, 32'hf, 32'd0);
     ring_write(16'h1008, 32'h1);
     expect_register("register_rw", 16'h1008, 32'h1, 32'd0);
     ring_write(16'h000c, 32'h1234);
@@ -3288,7 +3386,7 @@ module golmud_cfo_tb;
     ring_write(16'h1004, 32'h1234);
     expect_register("register_rw", 16'h1004, 32'hffff, 32'd0);
     ring_write(16'h0000, 32'h0000_4051);
-    ring_write(16'h0004, 32'd64);
+    ring_write(16'h0004, 32'd80);
     ring_write(16'h1000, 32'd8);
 
     // frames for other nodes and a no-operation command change nothing
@@ -3419,7 +3517,7 @@ module golmud_cfo_tb;
     bursts[index].phase_y = bursts[index].phase_x + PI / 4.0;
     bursts[index].payload_required = 1'b1;
     bursts[index].payload_allowed = 1'b1;
-    settle_burst(index);
+    plan_burst(index);
     void'(add_descriptor(index, 4, 48));
 
     // tail sent with i_eq_valid low, then nothing
@@ -3461,6 +3559,7 @@ module golmud_cfo_tb;
     void'($value$plusargs("hypotheses=%d", hypotheses));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_directory));
+    void'($value$plusargs("payload_shift=%d", payload_shift));
     keep_going = $test$plusargs("keep_going");
     verbose = $test$plusargs("verbose");
     make_pilot_images();
