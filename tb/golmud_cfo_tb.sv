@@ -115,6 +115,7 @@ module golmud_cfo_tb;
   logic [783:0] case_fec [CASE_WORDS];
   logic [63:0]  case_rpt [256];
   logic [31:0]  case_pilot [256];
+  logic [515:0] case_payload [CASE_WORDS];
   logic [31:0]  case_config [16];
   string        case_directory = "tests/cases";
   string        case_name = "";
@@ -128,6 +129,21 @@ module golmud_cfo_tb;
   int           case_rpt_next = 0;
   int           case_words_out = 0;
   int           case_symbols_sent = 0;
+
+  // A payload sent and forwarded at 20 dB correlates with its symbols at about 0.99 after the
+  // best constant phase (noise 0.995, 6-bit rounding 0.9996, a residual of 2.4 MHz over 8 words
+  // 0.995). One that is off by any number of symbols sees unrelated symbols, so over N symbols
+  // its correlation exceeds t with a chance of about exp(-N t^2), 1.5e-7 for t = 0.7 and the
+  // shortest payload (N = 32).
+  localparam real PAYLOAD_MATCH = 0.7;
+
+  int           payload_burst = 0;          // forwarded payloads of the case so far
+  int           payload_words = 0;
+  bit           payload_expect_miss = 1'b0;
+  real          payload_cross_re [2];
+  real          payload_cross_im [2];
+  real          payload_received [2];
+  real          payload_sent [2];
 
   // TIME AND PHASE
   int cycle = 0;                            // clk_dsp rising edges so far
@@ -811,6 +827,10 @@ module golmud_cfo_tb;
     if (verbose) begin
       $display("[cycle %0d] burst %0d onu %0d: s_w %0d, s_r %0d against the pilots", cycle, index, bursts[index].onu,
                sw - pilots, sr - pilots);
+    end
+    if (sw == -100000) begin
+      check("pilot_search", 1'b0, $sformatf("burst %0d onu %0d gives no plateau", index, bursts[index].onu));
+      return;
     end
     check("pilot_search", sr == pilots,
           $sformatf("burst %0d onu %0d: s_w %0d and s_r %0d symbols from its pilots (search span %0d to %0d)",
@@ -2078,7 +2098,8 @@ module golmud_cfo_tb;
     end
     if (!case_file_exists({base, "_input.hex"}) || !case_file_exists({base, "_pilots.hex"}) ||
         !case_file_exists({base, "_descriptors.hex"}) || !case_file_exists({base, "_fec.hex"}) ||
-        !case_file_exists({base, "_reports.hex"}) || !case_file_exists({base, "_config.hex"})) begin
+        !case_file_exists({base, "_reports.hex"}) || !case_file_exists({base, "_config.hex"}) ||
+        !case_file_exists({base, "_payload.hex"})) begin
       check("case_files", 1'b0, $sformatf("case %s is missing a file under %s", name, case_directory));
       ok = 1'b0;
       return;
@@ -2102,6 +2123,14 @@ module golmud_cfo_tb;
     end
     if (case_rpt_count > 0) begin
       $readmemh({base, "_reports.hex"}, case_rpt, 0, case_rpt_count - 1);
+    end
+    if (case_config[13] != case_fec_count) begin
+      check("case_files", 1'b0, $sformatf("case %s has %0d payload lines for %0d FEC words", name, case_config[13], case_fec_count));
+      ok = 1'b0;
+      return;
+    end
+    if (case_fec_count > 0) begin
+      $readmemh({base, "_payload.hex"}, case_payload, 0, case_fec_count - 1);
     end
     check("case_files", case_config[3] == hypotheses,
           $sformatf("case %s was made for %0d hypotheses, the bench runs %0d", name, case_config[3], hypotheses));
@@ -2143,12 +2172,75 @@ module golmud_cfo_tb;
       check("case_fec", 1'b0, $sformatf("case %s: FEC word beyond the %0d expected", case_name, case_fec_count));
       return;
     end
+    payload_step(case_fec_next);
     check("case_fec", observed === case_fec[case_fec_next],
           $sformatf("case %s: FEC word %0d differs (onu %h sob %b eob %b, expected onu %h sob %b eob %b, data %s)",
                     case_name, case_fec_next, o_fec_onu, o_fec_sob, o_fec_eob, case_fec[case_fec_next][783:776],
                     case_fec[case_fec_next][768], case_fec[case_fec_next][769],
                     (o_fec_data === case_fec[case_fec_next][767:0]) ? "equal" : "different"));
     case_fec_next++;
+  endtask
+
+  // Forwarded payloads against the symbols sent, one correlation per burst and polarization.
+  task automatic payload_step(int line);
+    int  received [4];
+    int  sent [4];
+    real lowest;
+
+    if (o_fec_sob === 1'b1) begin
+      payload_words = 0;
+      payload_expect_miss = case_payload[line][512];
+      for (int pol = 0; pol < 2; pol++) begin
+        payload_cross_re[pol] = 0.0;
+        payload_cross_im[pol] = 0.0;
+        payload_received[pol] = 0.0;
+        payload_sent[pol] = 0.0;
+      end
+    end
+    payload_words++;
+    for (int lane = 0; lane < 32; lane++) begin
+      for (int f = 0; f < 4; f++) begin
+        received[f] = field6(o_fec_data[24 * lane + 6 * f +: 6]);
+        sent[f] = $signed(case_payload[line][16 * lane + 4 * f +: 4]);
+      end
+      for (int pol = 0; pol < 2; pol++) begin
+        payload_cross_re[pol] += received[2 * pol] * sent[2 * pol] + received[2 * pol + 1] * sent[2 * pol + 1];
+        payload_cross_im[pol] += received[2 * pol + 1] * sent[2 * pol] - received[2 * pol] * sent[2 * pol + 1];
+        payload_received[pol] += received[2 * pol] * received[2 * pol] + received[2 * pol + 1] * received[2 * pol + 1];
+        payload_sent[pol] += sent[2 * pol] * sent[2 * pol] + sent[2 * pol + 1] * sent[2 * pol + 1];
+      end
+    end
+    if (o_fec_eob !== 1'b1) begin
+      return;
+    end
+
+    lowest = 1.0;
+    for (int pol = 0; pol < 2; pol++) begin
+      real value;
+
+      value = 0.0;
+      if (payload_received[pol] > 0.0 && payload_sent[pol] > 0.0) begin
+        value = $sqrt((payload_cross_re[pol] * payload_cross_re[pol] + payload_cross_im[pol] * payload_cross_im[pol]) /
+                      (payload_received[pol] * payload_sent[pol]));
+      end
+      if (value < lowest) begin
+        lowest = value;
+      end
+    end
+    if (verbose) begin
+      $display("[cycle %0d] case %s: payload %0d correlates at %0.4f", cycle, case_name, payload_burst, lowest);
+    end
+    if (payload_expect_miss) begin
+      $display("[cycle %0d] case %s: payload %0d (onu %h, %0d words) correlates at %0.3f, a miss that the case expects",
+               cycle, case_name, payload_burst, o_fec_onu, payload_words, lowest);
+      check("payload_match", lowest < PAYLOAD_MATCH, $sformatf("case %s: payload %0d matches although its pilots are out of reach",
+                                                               case_name, payload_burst));
+    end else begin
+      check("payload_match", lowest > PAYLOAD_MATCH,
+            $sformatf("case %s: payload %0d (onu %h, %0d words, FEC words %0d to %0d) correlates at %0.3f with the symbols sent, threshold %0.2f",
+                      case_name, payload_burst, o_fec_onu, payload_words, line - payload_words + 1, line, lowest, PAYLOAD_MATCH));
+    end
+    payload_burst++;
   endtask
 
   task automatic case_report(logic [63:0] report);
@@ -2237,6 +2329,7 @@ module golmud_cfo_tb;
     end
     case_fec_next = 0;
     case_rpt_next = 0;
+    payload_burst = 0;
     case_words_out = 0;
     case_symbols_sent = case_config[11];
     mac_hold_waive = 1'b0;
@@ -2485,6 +2578,7 @@ module golmud_cfo_tb;
     require("report_previous");
     require("case_fec");
     require("case_report");
+    require("payload_match");
     require("plateau_count");
     require("dropped_plateaus");
     require("status_register");
@@ -2850,6 +2944,7 @@ module golmud_cfo_tb;
     require("report_count");
     require("case_fec");
     require("case_report");
+    require("payload_match");
     require("idle_in_reset");
     require("register_rw");
     require("ring_swallow");
@@ -3071,6 +3166,7 @@ module golmud_cfo_tb;
     require("rpt_hold");
     require("case_fec");
     require("case_report");
+    require("payload_match");
     require("event_overflow");
     require("sticky_write_zero");
     watchdog_cycles = 90000;
@@ -3212,6 +3308,7 @@ module golmud_cfo_tb;
     require("delay_change");
     require("case_fec");
     require("case_report");
+    require("payload_match");
     require("overrun_report");
     require("xcorr_overrun");
     require("plateau_count");
@@ -3291,6 +3388,7 @@ module golmud_cfo_tb;
     if (hypotheses == 4 || hypotheses == 16) begin
       require("case_fec");
       require("case_report");
+      require("payload_match");
     end
     watchdog_cycles = 9000;
     open_test(16, 8'h01, 8'h02, 8'h03, 8'h04);
@@ -3454,6 +3552,7 @@ module golmud_cfo_tb;
     require("rpt_hold");
     require("case_fec");
     require("case_report");
+    require("payload_match");
     watchdog_cycles = 40000;
     power_up();
     run_case("xy_opposite");
@@ -3483,6 +3582,7 @@ module golmud_cfo_tb;
     require("fec_zero_symbols");
     require("case_fec");
     require("case_report");
+    require("payload_match");
     watchdog_cycles = 40000;
     power_up();
     run_case("np512");
