@@ -286,14 +286,14 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
      - At ``HYPOTHESES`` = 4 the bank covers s_w errors of -1 to +2 symbols while s_w spreads from about -5 to +7, so the model finds the pilot position on 0.505 of bursts at 10 dB and 0.711 at 20 dB (Np = 256).
      - serious
      - A pilot search on the input's sign bits ahead of the bank (rows S1 to S14), which places the pilots to the symbol, so 4 hypotheses suffice.
-     - model error budget; bench workload (unselected) and search_edges
-     - open: specification, model with the search (lags -6 to +9, before review) and its error budget landed; the model at the revised span and the RTL of the search are not written, and the bench runs that compare with the model's cases stand as listed misses
+     - model error budget; bench workload (unselected, payloads checked against the symbols sent) and the search_edges case in the cordic_meet run; RTL assertion ``search_before_effect_beat``
+     - fixed: the model's error budget run at f1a7772 gives, at 4 hypotheses with the search, 0.990 at 10 dB and 1.000 at 16 and 20 dB (Np = 256) and no point from 6 to 20 dB at any Np worse than the bank of 16 (runs/model_error_budget.rst); the RTL's search gives the model's s_r on all 94 searches of the cases, and all 12 bench runs pass with it; 5,183 cells, 107,731 in all
    * - F2
      - The bench drew each burst again until its pilots lay inside the bank, so the workload never met a miss.
      - serious
      - Bursts are drawn once, every payload is compared with the symbols sent, and a miss fails the run; a directed run puts the pilots at each edge of the span.
-     - bench runs workload and search_edges
-     - open: the unselected workload is written but not yet run or landed
+     - bench runs workload and cordic_meet (search_edges case); mutants and coverage rerun on the changed bench
+     - fixed: bursts are drawn once, the bench predicts s_r from the specification and a miss fails the run; every forwarded payload of a case must correlate above 0.7 with the symbols sent (0.9936 to 0.9954 measured in the workload), and the two bursts placed out of the search's reach must stay below it (0.156 and 0.079); the throughput figure (8.000) comes from the unselected workload
    * - F3
      - 32 chains of 123 to 781 flops, one clock domain each, so the shift time is set by a chain 31% above the mean.
      - minor
@@ -328,5 +328,24 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
      - The specification kept the planned unit sizes, which the units exceed 1.3 to 3 times.
      - minor
      - Measured sizes per unit, with the cause of each large difference.
-     - synthesis cell count by unit
-     - open: waits for the synthesis with the search
+     - ``make unit-sizes``
+     - fixed: the specification's units table gives the measured cells of each unit at 4 hypotheses beside the plan, with the causes of the large differences
+   * - F9
+     - A search that waits behind a whole cross-correlator sequence and a ring access ends about 98 clk_dsp cycles after its entry is written, not 80 as first specified, so the margin in the lower bound of D rests on the coarse word's measured latency (18 to 20 cycles).
+     - minor
+     - The specification states the measured figures and the margin (35 beats at D = 1,280 symbols). Forming two lags a cycle would give about 87 cycles for about 550 cells, which the cell limit does not leave.
+     - RTL assertion ``search_before_effect_beat`` in every bench run; a run with the reads held off 65 cycles fired it with a margin of -4 beats
+     - open: accepted as specified; a descriptor offered late within its tolerance eats into the margin, and no bench run offers one at the latest moment
+   * - F10
+     - A plateau event within 14 beats of a strobe that restarts the beat time gives a capture from a history that does not hold its symbols, and a match on a capture that is still filling is only asserted against.
+     - minor
+     - None in the RTL. The strobe comes once after reset, ahead of any burst.
+     - RTL assertion ``capture_complete_at_match``
+     - open: listed weakness, no bench run strobes during traffic
+   * - F11
+     - Four of the mutants survive the bench: two in ``cfo_search`` (the queue position of a match behind the head, and a search that finds no capture), because no case queues several captures or pushes a capture out so that a search misses; ``!dsp_in_reset`` in the estimator's pairing held at 1; bit 18 of the cross-correlator's 20-bit step count held at 0, which no run counts up to.
+     - minor
+     - A directed run with false plateau events between a burst's event and its search, as the model's self-test builds one.
+     - mutants check
+     - open: the mutants check passes its bars (whole run of the function group at the commit that adds this row), and the four survivors stand without a better test yet; the missed path is exercised by the model's self-test only
+

@@ -7,7 +7,7 @@ golmud_cfo acquires the carrier frequency offset of each upstream burst of one O
 - a pilot search, which places the pilots to the symbol by a differential correlation that does not depend on the frequency offset;
 - a fine estimate and the pilot position from the pilots, after the coarse correction, by a bank of timing hypotheses around the searched position.
 
-The burst is read back from the buffer at a fixed delay, derotated by an NCO, and its payload leaves through a gearbox at 32 symbols per clk_q cycle. Throughput is 8 symbols per clk_dsp cycle for every value of the sizing parameter ``HYPOTHESES`` (4 to 20, 16 planned).
+The burst is read back from the buffer at a fixed delay, derotated by an NCO, and its payload leaves through a gearbox at 32 symbols per clk_q cycle. Throughput is 8 symbols per clk_dsp cycle for every value of the sizing parameter ``HYPOTHESES`` (4 to 20, 4 shipped).
 
 The design is flat: one level, top module ``golmud_cfo``, on ASAP7 at 1.475 GHz, with 16 ``fakeram_256x64`` buffer macros and two ``fakeram7_256x32`` macros. Ports, registers and the formats seen at the ports are in the interface specification. This document covers the function, the pipeline, the floorplan, clocking, resets, scan and power.
 
@@ -42,22 +42,35 @@ The stream between bursts is idle and may hold noise or zeros. The equalizer mar
 Units and pipeline
 ------------------
 
-==================  =================  ==========  ============================================================
-unit                module             clock       function
-==================  =================  ==========  ============================================================
-input stage         ``cfo_input``      clk_dsp     input register, zeroing of invalid beats, 4-bit copy, word gathering
-autocorrelator      ``cfo_autocorr``   clk_dsp     lag products, sliding sums, plateau runs, coarse vector
-pilot search        ``cfo_search``     clk_dsp     sign history, captures, pilot reads, differential correlation over 20 lags
-burst buffer        ``cfo_buffer``     clk_dsp     16 macros, write and read slots, read bus register
-derotator           ``cfo_derotator``  clk_dsp     NCO, tables, 16 complex multipliers, rounding, word loader
-cross-correlator    ``cfo_xcorr``      clk_dsp     pilot memory, hypothesis bank, early peak decision, fine vector
-estimator           ``cfo_estimator``  clk_h       descriptors, pairing, CORDIC, words, ONU table, reports
-gearbox             ``cfo_gearbox``    clk_dsp,    payload alignment and packing into 768-bit words
+==================  =================  ==========  ===========================================================  ========  =======
+unit                module             clock       function                                                     cells     planned
+==================  =================  ==========  ===========================================================  ========  =======
+input stage         ``cfo_input``      clk_dsp     input register, zeroing of invalid beats, 4-bit copy,          2,487     2,000
+                                                   word gathering
+autocorrelator      ``cfo_autocorr``   clk_dsp     lag products, sliding sums, plateau runs, coarse vector        17,806    9,000
+pilot search        ``cfo_search``     clk_dsp     sign history, captures, pilot reads, differential             5,183     none
+                                                   correlation over 20 lags
+burst buffer        ``cfo_buffer``     clk_dsp     16 macros, write and read slots, read bus register             2,617     7,000
+derotator           ``cfo_derotator``  clk_dsp     NCO, tables, 16 complex multipliers, rounding, word loader     28,605    22,000
+cross-correlator    ``cfo_xcorr``      clk_dsp     pilot memory, hypothesis bank, early peak decision, fine      24,747    35,000
+                                                   vector                                                       at 4      at 16
+estimator           ``cfo_estimator``  clk_h       descriptors, pairing, CORDIC, words, ONU table, reports       17,042    5,000
+gearbox             ``cfo_gearbox``    clk_dsp,    payload alignment and packing into 768-bit words              7,906     4,000
                                        clk_q
-register ring node  ``cfo_ring``       clk_ring    ring frames, register and memory windows, handshakes
-clocks and resets   ``cfo_clocks``,    all         clock muxes, divider, clock gates, beat time, reset trees
+register ring node  ``cfo_ring``       clk_ring    ring frames, register and memory windows, handshakes          1,374     1,500
+clocks and resets   ``cfo_clocks``,    all         clock muxes, divider, clock gates, beat time, reset trees     234       500
                     ``cfo_resets``
-==================  =================  ==========  ============================================================
+==================  =================  ==========  ===========================================================  ========  =======
+
+The cells column is measured at ``HYPOTHESES`` = 4 by ``make unit-sizes``, a second synthesis of the same RTL and constraints that keeps each unit as a module built in place (108,001 cells in all, against 107,731 for the flat netlist that the flow uses). The planned column is the first estimate, 85,000 cells at 16 hypotheses. The units exceed it for these reasons:
+
+- Registers cost more than planned. The kit has no flip-flop with an enable, so every queue and staging register that holds its value has a multiplexer in front of each bit, and every flip-flop that synthesis keeps with its stored polarity has an inverter behind it. This accounts for most of the excess of the estimator (descriptor and report queues, the CORDIC's staging), the gearbox (768-bit packing registers) and the autocorrelator (the lag delay line and the running sums, which also carry a synchronous reset).
+- The cross-correlator has about 10,000 cells that do not scale with the bank (the fine vector's complex products, 6,800, and the beat alignment, 2,200), and a hypothesis costs about 2,650 cells against 2,200 planned.
+- The derotator's 16 complex multipliers on 8-bit samples and the per-symbol phase additions are larger than estimated.
+- The pilot search was added after the plan. 2,110 of its cells are flip-flops (sign history, the four captures of 51 symbols, pilot words and sums), and the rest is mostly the correlation over 20 lags and the compare.
+- The buffer is smaller than planned, because its estimate held the memories' input hold cells, which the layout adds and synthesis does not.
+
+The layout adds clock tree, hold and repair buffers, taps and the scan lockup latches (about 123,000 instances after routing).
 
 Kit cells and macros stand only in the wrappers ``cfo_sram_256x64``, ``cfo_sram_256x32``, ``cfo_clock_gate``, ``cfo_clock_mux``, ``cfo_sync`` (two-flop synchronizer) and ``cfo_reset_sync``.
 
@@ -109,7 +122,7 @@ The search runs in three steps:
 
 An entry with no capture of its own s_w (after a clk_dsp reset, or when false plateau events have pushed its capture out of the queue) keeps s_w and is marked missed. Its burst is still correlated around s_w and its payload leaves, but its fine vector goes to the estimator with the overrun flag, so the report has status 3 (aborted) and the ONU table keeps its word, and bit 3 of ``dsp_status`` (``search_missed``) is set. At T = 3 to 6 a real burst needs at most 3 captures at once (bursts come at least 49 beats apart and a capture lives at most about 150 beats), so a miss needs a false plateau event between a burst's event and its search.
 
-The entry at the head of the coarse-word queue loads only once it is searched or missed. The search of an entry ends at most about 80 clk_dsp cycles after the entry is written (4 reads after at most 64 busy beats and one ring access, then the sums and the compare), so with D of at least 1,280 symbols (see the burst buffer) the searched position is always there before the entry's effect beat, and an RTL assertion checks this. Captures and the search are cleared by the clk_dsp reset.
+The entry at the head of the coarse-word queue loads only once it is searched or missed. The search forms one lag a cycle, so an entry's search ends at most about 98 clk_dsp cycles after the entry is written (4 reads after at most 64 busy beats and one ring access, then 20 lags and the compare). The RTL took 97 cycles with its reads held off that long on purpose, and at most 67 in the bench's runs. With D of at least 1,280 symbols (see the burst buffer) the searched position is there before the entry's effect beat, and an RTL assertion (``search_before_effect_beat``) checks this on every entry. Captures and the search are cleared by the clk_dsp reset.
 
 Burst buffer
 ~~~~~~~~~~~~
@@ -119,7 +132,7 @@ The buffer holds 512 words of 512 bits (8,192 symbols, 694 ns) in two banks of e
 - Write: in the cycle after beat 2w + 1 leaves the input register (an even beat time), word w is written, every second cycle without exception.
 - Read: the read pointer is D symbols behind the write pointer. Register ``delay`` gives D in words of 16 symbols, 80 to 256 (1,280 to 4,096 symbols, 1,280 by default); other values are clamped into that range. The read word goes to a read register, its two beats leave one after the other, and a read bus register carries each beat across the middle band to the derotator.
 
-The read side labels every beat with its input beat time, so D never enters any arithmetic below. D must exceed the latency of a coarse word (about 60 clk_dsp cycles, 480 symbols, from the end of a plateau to the coarse queue) plus that of the pilot search (at most about 80 cycles), plus the distance from the coarse effect beat back to the plateau end (up to 55 symbols, 7 beats, at T = 1 and 20 hypotheses). The lower bound of 1,280 symbols (160 beats) covers these 147 beats with 13 to spare. The largest D (4,096 symbols) sets the depth of the coarse-word queue. The macro inputs get hold cells, since the macro clock pins are placed at most about 20 ps early in the clock tree.
+The read side labels every beat with its input beat time, so D never enters any arithmetic below. D must exceed the latency of a coarse word from the plateau event to the coarse queue (18 to 20 clk_dsp cycles in the bench's runs of the RTL, with the descriptor offered ahead of the burst), plus that of the pilot search (at most about 98 cycles), plus the distance from the coarse effect beat back to the plateau end (up to 55 symbols, 7 beats, at T = 1 and 20 hypotheses). The lower bound of 1,280 symbols (160 beats) covers these 125 beats with 35 to spare. A descriptor that arrives late within its tolerance delays the coarse word and eats into this margin, which the assertion above watches. The largest D (4,096 symbols) sets the depth of the coarse-word queue. The macro inputs get hold cells, since the macro clock pins are placed at most about 20 ps early in the clock tree.
 
 Derotator
 ~~~~~~~~~
@@ -338,11 +351,11 @@ signal                            from, to                    content
 ``rd_beat_time[19:0]``            buffer to derotator         input beat time of ``rd_beat``
 ``ev_*``                          autocorrelator to estimator ``ev_valid``, ``ev_pos`` (s_w), ``ev_vec_re``, ``ev_vec_im`` (24 bits), ``ev_lag``; the pilot search reads ``ev_valid`` and ``ev_pos`` in clk_dsp
 ``in_signs[31:0]``                input to pilot search       sign bits of the beat, lane k in bits 4k+3:4k (X I, X Q, Y I, Y Q)
-``sq_*``                          derotator to pilot search   oldest unsearched queue entry: ``sq_valid``, ``sq_index``, ``sq_pos``, ``sq_slot``; back ``sq_done``, ``sq_index``, ``sq_pos`` (s_r), ``sq_missed``
-``search_pilot_*``                pilot search to xcorr       ``req``, ``addr[7:0]``; back ``grant``, ``rdata[31:0]`` one cycle after the grant
+``sq_*``                          derotator to pilot search   oldest unsearched queue entry: ``sq_valid``, ``sq_index``, ``sq_pos``, ``sq_slot``; back ``sq_done``, ``sq_done_index``, ``sq_done_pos`` (s_r), ``sq_missed``
+``search_pilot_*``                pilot search to xcorr       ``req``, ``addr[7:0]``; back ``grant`` in the cycle of the request, ``rdata[31:0]`` two cycles after the grant
 ``cw_*``                          estimator to derotator      coarse word: ``cw_valid``, ``cw_word``, ``cw_pos``, ``cw_pilots``, ``cw_slot``, ``cw_length``, ``cw_onu``, ``cw_tag``
 ``fw_*``                          estimator to derotator      combined word: ``fw_valid``, ``fw_word``, ``fw_tag``
-``bs_*``                          derotator to xcorr          burst start at a coarse load: ``bs_valid``, ``bs_beat``, ``bs_pos``, ``bs_pilots``, ``bs_slot``, ``bs_length``, ``bs_onu``, ``bs_tag``, ``bs_orphan``
+``bs_*``                          derotator to xcorr          burst start at a coarse load: ``bs_valid``, ``bs_beat``, ``bs_pos``, ``bs_pilots``, ``bs_slot``, ``bs_length``, ``bs_onu``, ``bs_tag``, ``bs_orphan``, ``bs_missed``
 ``xc_sample[223:0]``              derotator to xcorr          y >>> 10 for lane k, fields X I, X Q, Y I, Y Q of 7 bits from bit 28k
 ``xc_beat[19:0]``                 derotator to xcorr          beat time of ``xc_sample``
 ``dec_*``                         xcorr to derotator, gearbox ``dec_valid``, ``dec_start`` (u), ``dec_length``, ``dec_onu``, ``dec_hypothesis``
