@@ -345,7 +345,6 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
    * - F11
      - Four of the mutants survive the bench: two in ``cfo_search`` (the queue position of a match behind the head, and a search that finds no capture), because no case queues several captures or pushes a capture out so that a search misses; ``!dsp_in_reset`` in the estimator's pairing held at 1; bit 18 of the cross-correlator's 20-bit step count held at 0, which no run counts up to.
      - minor
-     - A directed run with false plateau events between a burst's event and its search, as the model's self-test builds one.
-     - mutants check
-     - open: the mutants check passes its bars (whole run of the function group at the commit that adds this row), and the four survivors stand without a better test yet; the missed path is exercised by the model's self-test only
-
+     - The pairing run now ends with three bursts behind one, two and three false plateau events that have no descriptor, so each burst's capture is found one, two and three places behind the oldest capture. Every one of them must report status 0, and ``dropped_plateaus`` must rise by six. No directed run yet makes a search miss, or holds an event in the estimator's queue while clk_dsp resets.
+     - bench run pairing (check ``capture_behind_head``); mutants check
+     - partly fixed: with the position of a match three places behind the head flipped in a copy of the RTL, the pairing run fails in the simulator at the new bursts (a status 3 report that no descriptor expects). Flipped one or two places behind the head, it already failed in earlier parts of that run. The whole function group had not finished at the commit that changes this row. The missed search, the pairing in reset and the step count stay open, and the missed path is exercised by the model's self-test only.

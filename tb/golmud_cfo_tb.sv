@@ -3169,6 +3169,7 @@ module golmud_cfo_tb;
     require("payload_match");
     require("event_overflow");
     require("sticky_write_zero");
+    require("capture_behind_head");
     watchdog_cycles = 90000;
     power_up();
     run_case("r4");
@@ -3237,7 +3238,33 @@ module golmud_cfo_tb;
     retire_behind_errors();
     event_queue_overflow();
     forgotten_window();
+    captures_behind_head();
     close_test();
+  endtask
+
+  // False plateaus without a descriptor leave captures that no search claims, so the capture of
+  // the burst after them is found 1, 2 and then 3 places behind the oldest one.
+  task automatic captures_behind_head();
+    logic [31:0] dropped_before;
+    bit          ok;
+    int          index [3];
+
+    ring_read(16'h1004, dropped_before, ok);
+    stream_next = 8 * (cycle + 100);
+    for (int k = 1; k <= 3; k++) begin
+      for (int i = 0; i < k; i++) begin
+        void'(add_false_plateau((i == 0) ? 128 : 16, 48));
+      end
+      index[k - 1] = add_burst(96, pick_onu(k), 0, 2, pick_frequency(60 + k, 250.0), k, 48);
+    end
+    drain();
+    for (int k = 1; k <= 3; k++) begin
+      check("capture_behind_head", descs[bursts[index[k - 1]].desc].state == D_REPORTED &&
+            descs[bursts[index[k - 1]].desc].report[9:8] == 2'd0,
+            $sformatf("burst behind %0d unclaimed captures reported %s", k, hex64(descs[bursts[index[k - 1]].desc].report)));
+    end
+    expect_register("dropped_plateaus", 16'h1004, 32'hffff, dropped_before + 6);
+    expect_register("status_register", 16'h0008, 32'hf, 32'd0);
   endtask
 
   // The last accepted window is forgotten 2^14 clk_h cycles after it ends, so a descriptor behind
