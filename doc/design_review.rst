@@ -347,4 +347,4 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
      - minor
      - The pairing run now ends with three bursts behind one, two and three false plateau events that have no descriptor, so each burst's capture is found one, two and three places behind the oldest capture. Every one of them must report status 0, and ``dropped_plateaus`` must rise by six. No directed run yet makes a search miss, or holds an event in the estimator's queue while clk_dsp resets.
      - bench run pairing (check ``capture_behind_head``); mutants check
-     - partly fixed: with the position of a match three places behind the head flipped in a copy of the RTL, the pairing run fails in the simulator at the new bursts (a status 3 report that no descriptor expects). Flipped one or two places behind the head, it already failed in earlier parts of that run. The whole function group had not finished at the commit that changes this row. The missed search, the pairing in reset and the step count stay open, and the missed path is exercised by the model's self-test only.
+     - partly fixed: with the position of a match three places behind the head flipped in a copy of the RTL, the pairing run fails in the simulator at the new bursts (a status 3 report that no descriptor expects). Flipped one or two places behind the head, it already failed in earlier parts of that run. The function group at commit 3a3ab6a (lock, design, bench, coverage and mutants) passes, and that mutant no longer survives. Three survivors stay: the missed search, which the model's self-test alone exercises, the pairing in a clk_dsp reset, and the step count. The step count's mutant changes the value that the register holds while the cross-correlator is idle, which is reloaded at the next burst start before any use, so no bench run is expected to reach it.
