@@ -79,6 +79,26 @@ puts [format "ring clock mux at %.1f %.1f um, the middle of %d clock pins" [micr
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_chains.tcl
+
+# PORT BUFFERS AFTER PLACEMENT
+# With the pilot search in the netlist, the timing-driven placement removed the port buffer of
+# i_eq_valid without a message (and resized others), and sign-off's electrical check wants a buffer
+# between every port and the logic. Every data input that does not drive a single buffer gets one here,
+# and the input buffers are kept from the later repairs. The scan inputs reach their chains as the stitching left them, and test_mode and
+# scan_en have their buffers from above.
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $port in {clk_dsp clk_ring clk_scan test_mode scan_en}
+        || [string match scan_in* $port]} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set stem [regsub -all {[][]} $port _]
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_driver \
+            -buffer_name ${stem}_buffer -net_name ${stem}_buffered
+        puts "port buffer added on $port"
+    }
+    [[lindex [[$bterm getNet] getITerms] 0] getInst] setDoNotTouch 1
+}
 write_stage global
 
 # ELECTRICAL REPAIR
