@@ -299,19 +299,19 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
      - minor
      - Domains laid end to end in one order, chains balanced to within one flop, a ``DLLx1`` lockup latch where a chain passes from one clock tree to the next.
      - scan shift simulation through every chain; shift-mode hold at every corner
-     - fixed in the layout of runs/scan_balanced.rst: 32 chains of 595 or 596 flops, 3 lockup latches, scan shift check passes, shift hold +7.2 ps at the fast corner in the flow report; shift hold at every sign-off corner not yet run
+     - fixed: with the pilot search, 32 chains of 663 or 664 flops and 3 lockup latches; the scan shift check passes through every chain and sign-off's ``slack`` passes shift-mode hold at SS, TT and FF (whole run at bb70fc1, runs/signoff_search.rst)
    * - F4
      - The flow had no ECO stage, which the deliverable names.
      - minor
      - A scripted ECO stage on the routed database: setup and hold repair with incremental routing, then the routing stage's checks, extraction and timing. It runs in every build, CI's included, and passes an unchanged database on when nothing needs mending.
      - CI (``make ci`` builds through the ECO stage)
-     - fixed: the stage ran with nothing to mend on that layout, and a trial with margins of 25 and 10 ps added 2,443 buffers and met them (runs/scan_balanced.rst)
+     - fixed: the stage runs in every build and CI's; on the layouts with the pilot search it found nothing to mend and passed the database on unchanged, and a trial with margins of 25 and 10 ps added 2,443 buffers and met them (runs/scan_balanced.rst)
    * - F5
      - The outline was derived from the netlist, though RTL freeze fixes it.
      - minor
      - The floorplan takes 332.10 x 132.84 um as given, and the floorplan check holds the die to the specification's area and aspect and reports the utilization.
      - ``make check-floorplan`` and ``make check-floorplan-bad``
-     - fixed: the check passes on the fixed outline (44,116 um2, 2.500:1, utilization 66.1% after routing, runs/scan_balanced.rst); the bad-die target that must fail was added with the fixed outline and not rerun since
+     - fixed: the check passes on the fixed outline (44,116 um2, 2.500:1) with the pilot search in the design, and ``make check-floorplan-bad`` at commit 6f9e894 shows it failing on a die over the area (45,562.5 um2) and on one at 2.40:1; the design grew from 68.9% to about 71% routed utilization and still routes with no router violation
    * - F6
      - The changed design had not been closed and no whole sign-off run was recorded.
      - serious
