@@ -3,7 +3,7 @@ golmud_cfo integration notes
 
 golmud_cfo is a flat hard block of 332.10 x 132.84 um on ASAP7, one per upstream port on the DSP spine, between the adaptive equalizer and the FEC decoder. It runs on clk_dsp (1.475 GHz) from the spine, makes clk_h and clk_q (clk_dsp divided by 2 and 4) inside itself, and has clk_ring (200 MHz) for the register ring and clk_scan for scan shift. It holds 16 ``fakeram_256x64`` and two ``fakeram7_256x32`` memories. Signals are routed up to M7, and M8 and M9 carry the supply mesh.
 
-Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from views built with commit 968a7a4 of the views scripts on the ECO-stage layout of the flow at commit b839fc4 (the balanced scan chains, ``HYPOTHESES`` = 4). No sign-off run has been made on that layout, and its figures are to be replaced by those of the signed-off layout.
+Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of that layout had not ended when these notes were written.
 
 Views
 -----
@@ -55,19 +55,18 @@ clk_dsp is the 521st south pin and enters at x = 166.04 um, the middle of the so
 Clocks
 ------
 
-Insertion delay is the mean arrival of the rising edge at a clock's registers, counted from the clk_dsp pin with the port's driving cell, midway between early and late. Skew spans registers and memory clock pins. The figures come from ``make clock-report`` and the views' SDC sessions on the layout named above.
+Insertion delay is the mean arrival of the rising edge at a clock's registers, counted from the clk_dsp pin with the port's driving cell, midway between early and late. Skew spans registers and memory clock pins. The figures come from ``make clock-report`` on the layout named above.
 
-==========  ======  ============  ======  ======  ===========  ===========
-clock       target  SS mean (ps)  TT      FF      SS skew      FF skew
-==========  ======  ============  ======  ======  ===========  ===========
-clk_dsp     380     381.8         284.0   227.7   41.3         32.8
-clk_h       450     452.9         335.0   267.8   32.5         22.2
-clk_q       450     453.1         334.6   267.1   7.3          7.1
-clk_ring            419.1         310.0   245.8   1.2          1.9
-clk_scan            477.5         350.4   276.9
-==========  ======  ============  ======  ======  ===========  ===========
+==========  ======  ============  ===========  ===========
+clock       target  SS mean (ps)  SS skew      FF skew
+==========  ======  ============  ===========  ===========
+clk_dsp     380     379.4         40.5         31.0
+clk_h       450     449.0         34.2         30.4
+clk_q       450     444.0         6.2          6.0
+clk_ring                          1.6          3.4
+==========  ======  ============  ===========  ===========
 
-clk_scan is measured in shift mode over all 19,070 registers. The largest difference between a clk_dsp register and a clk_h or clk_q register that it exchanges data with is 55.9 ps at SS and 30.1 ps at FF, over 4,833 pairs, against 60 ps.
+The largest difference between a clk_dsp register and a clk_h or clk_q register that it exchanges data with is 49.3 ps at SS and 28.2 ps at FF, over 4,870 pairs, against 60 ps.
 
 The spine neighbours must have the same insertion delays, because every port budget counts from this block's mean arrival.
 
@@ -86,9 +85,9 @@ The timing model has one clock pin for clk_dsp, clk_h and clk_q. Its arcs for th
 
 In a chip top, clk_h and clk_q should be the very clocks of the MAC and the FEC decoder. A generated clock placed on the block's clk_dsp pin itself stopped clk_dsp at that pin in our timer, so that the clk_dsp ports were not timed at all.
 
-``make views-check`` shows that this times the ports at their real clock: through the model, the worst setup and hold slack of ``o_fec`` and ``o_mac`` lies within 0.6 ps of flat timing of the routed block in both modes at all three corners, and that of ``i_mac`` within 3.9 ps (for example ``o_fec`` setup 848.4 ps against 848.1 ps at SS). Timed at clk_dsp instead, the FEC outputs would have one clk_dsp period in place of four.
+``make views-check`` shows that this times the ports at their real clock: through the model, the worst setup and hold slack of ``o_fec`` and ``o_mac`` lies within 1.1 ps of flat timing of the routed block in both modes at all three corners, and that of ``i_mac`` within 3.9 ps (for example ``o_fec`` setup 874.89 ps against 874.96 ps at SS). Timed at clk_dsp instead, the FEC outputs would have one clk_dsp period in place of four.
 
-Every path between clk_dsp, clk_h and clk_q inside the block is timed at the real ratio, with no exception between them. ``make clock-pairs`` gives the worst setup and hold slack of every ordered pair of clocks, in both modes at every corner, with the endpoint of each worst path and the time between the launching and the capturing edge. It fails on a negative pair, on a listed pair with no path reported, and on a pair that is timed but not listed. On the layout above every pair is positive, the least being clk_dsp to clk_dsp hold at FF (3.7 ps) and setup at SS (15.3 ps). clk_h and clk_q meet only where a scan chain passes through a lockup latch, and clk_ring meets clk_dsp and clk_h only through the ring node's handshakes, whose paths the constraints bound at one clk_dsp period.
+Every path between clk_dsp, clk_h and clk_q inside the block is timed at the real ratio, with no exception between them. ``make clock-pairs`` gives the worst setup and hold slack of every ordered pair of clocks, in both modes at every corner, with the endpoint of each worst path and the time between the launching and the capturing edge. It fails on a negative pair, on a listed pair with no path reported, and on a pair that is timed but not listed. On the layout above every pair is positive, the least being clk_dsp to clk_dsp hold at FF (7.0 ps, at ``u_input/in_beat[160]``) and setup at SS (11.0 ps, at a hypothesis metric register of the cross-correlator). clk_h and clk_q meet only where a scan chain passes through a lockup latch, and clk_ring meets clk_dsp and clk_h only through the ring node's handshakes, whose paths the constraints bound at one clk_dsp period.
 
 Resets
 ------
@@ -106,7 +105,7 @@ reset           alone it clears
 
 All three of ``rst_dsp_n``, ``rst_h_n`` and ``rst_q_n`` together return the block to its power-up state, which waits for a strobe. The full rules are in the interface specification (section *Ready and valid around resets*).
 
-The constraints bound each reset from its pin to the first synchronizer stage by one clk_dsp period, ignoring clock latency. Flat timing leaves 594.8 ps of that period at SS, 619.9 ps at TT and 633.1 ps at FF, which is what the top's reset wiring up to the pin may take. The timing model cannot carry this bound, because its reset arcs hold the block's own clock latency, which the bound ignores: through the model the slack reads 223 to 426 ps too high. The top must time the resets against the flat figures above.
+The constraints bound each reset from its pin to the first synchronizer stage by one clk_dsp period, ignoring clock latency. Flat timing leaves 642.6 ps of that period at SS, 650.6 ps at TT and 657.4 ps at FF, which is what the top's reset wiring up to the pin may take. The timing model cannot carry this bound, because its reset arcs hold the block's own clock latency, which the bound ignores: through the model the slack reads 224 to 430 ps too high. The top must time the resets against the flat figures above.
 
 Port budgets
 ------------
@@ -116,12 +115,12 @@ Each budget counts from the mean clock arrival at this block's registers, as the
 ==============  ========  =========  ===================  ====================================
 ports           clock     direction  budget (ps)          hand-off value at SS, max / min (ps)
 ==============  ========  =========  ===================  ====================================
-``i_eq_*``      clk_dsp   in         270                  696.81 / 370.55
-``o_fec_*``     clk_q     out        1,220                799.93 / -483.16
-``i_mac_*``     clk_h     in         680                  1,169.90 / 424.94
-``o_mac_*``     clk_h     out        680                  255.06 / -489.90
-``i_ring_*``    clk_ring  in         2,500                2,945.44 / 392.89
-``o_ring_*``    clk_ring  out        2,500                2,107.11 / -445.44
+``i_eq_*``      clk_dsp   in         270                  670.19 / 351.24
+``o_fec_*``     clk_q     out        1,220                806.80 / -472.98
+``i_mac_*``     clk_h     in         680                  1,164.84 / 422.28
+``o_mac_*``     clk_h     out        680                  257.72 / -484.84
+``i_ring_*``    clk_ring  in         2,500                2,939.00 / 387.17
+``o_ring_*``    clk_ring  out        2,500                2,112.83 / -439.00
 scan ports      chain's   both       half its period
 ``rst_*``       none      in         one clk_dsp period
 shift mode      clk_scan  both       5,000
@@ -134,7 +133,7 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and an M8 and M9 mesh of 1.6 um straps at 21.6 um. The supply pins ``VDD`` and ``VSS`` are the M9 straps, which run north to south over the core and alternate between the two nets. The top joins them on M9 or above, and must not route over the block below M8.
 
-The first whole sign-off run (run record *First whole sign-off run*, commit 8465b5b, the layout of the first full pass) measured 148.2 mW on the bench's sustained workload at the signed-off period, 92.3 mW of it the memories' stated power, and a static IR drop of 2.78% (19.5 mV). The layout named above has had no power or IR run. The drops of the block and of the chip's grid add, so the chip's grid must deliver the block's M9 pins within the part of the 3% limit that the block leaves.
+The whole sign-off run of commit bb70fc1 (run record *Whole sign-off run with the pilot search*), whose layout differs from the one above only by two restored port buffers, measured 149.6 mW on the bench's workload at TT at the signed-off period, with the memories at their stated power, and a static IR drop of 2.11% on VDD and 2.78% (19.4 mV) on VSS. The drops of the block and of the chip's grid add, so the chip's grid must deliver the block's M9 pins within the part of the 3% limit that the block leaves.
 
 Memories
 --------
@@ -144,22 +143,22 @@ The memories have one typical timing view, which is read at every corner with tw
 Checks of the views
 -------------------
 
-``make views-check`` times the block through its Liberty model and LEF in a test top, with the model SDC, and compares each port group's worst setup and hold slack with flat timing of the routed block under the hand-off SDC, in both modes at every corner. The tolerance is ``VIEWS_CHECK_TOLERANCE``, 7 ps, about 1% of the clk_dsp period. Flat timing under the committed SDC is shown beside them and not judged. On the layout above 114 of the 120 comparisons pass, and the other six are the resets. The largest difference was 5.45 ps, on the scan inputs' setup at TT, where the model takes the slew at its pin and the flat block the port's own net. The reset comparison is a listed miss (``VIEWS_CHECK_KNOWN``), and the check fails if it ever passes. ``make views-check-bad`` adds 30 ps to every ``o_fec`` arc of the func SS model, and the check fails on the ``o_fec`` group alone (setup -31.3 ps, hold +28.3 ps). The same target gives ``views-layout`` a sign-off run whose DEF is the placed layout's, and the views stop there. ``make clock-pairs-bad`` adds a false path from clk_dsp to clk_h, and the pair check fails on that pair alone.
+``make views-check`` times the block through its Liberty model and LEF in a test top, with the model SDC, and compares each port group's worst setup and hold slack with flat timing of the routed block under the hand-off SDC, in both modes at every corner. The tolerance is ``VIEWS_CHECK_TOLERANCE``, 7 ps, about 1% of the clk_dsp period. Flat timing under the committed SDC is shown beside them and not judged. On the layout above 114 of the 120 comparisons pass, and the other six are the resets. The largest difference was 3.86 ps, on ``i_mac`` setup in shift mode at FF. On the layout before the pilot search a scan input's setup at TT differed by 5.45 ps, where the model takes the slew at its pin and the flat block the port's own net. The reset comparison is a listed miss (``VIEWS_CHECK_KNOWN``), and the check fails if it ever passes. ``make views-check-bad`` adds 30 ps to every ``o_fec`` arc of the func SS model, and the check fails on the ``o_fec`` group alone (setup -31.3 ps, hold +28.3 ps). The same target gives ``views-layout`` a sign-off run whose DEF is the placed layout's, and the views stop there. ``make clock-pairs-bad`` adds a false path from clk_dsp to clk_h, and the pair check fails on that pair alone.
 
 Sign-off can judge a part of the views. With the LEF and Liberty committed and listed under ``[[rebuilt]]``, it checks that they equal the ones just built (Liberty within 1% or 0.5 ps). With a test top configured as in the sign-off help on levels, holding this block as a hardened macro with its LEF, GDS and Liberty, it checks that the LEF, Liberty and model agree on pins, that each view was written with one corner loaded, and the merged GDS in DRC and LVS. It does not judge the Liberty against the layout, flat timing across the levels, or whether the levels' budgets match, which is what ``make views-check`` covers.
 
 Not checked
 -----------
 
-- No sign-off run has judged the layout that these views come from.
+- The whole sign-off run of the layout that these views come from had not ended when these notes were written.
 - The LEF has not been read by a router at a top, and no top has merged the GDS or run DRC and LVS with it. The physical netlist has not been used in an LVS run.
 - The timing models are compared by each port group's worst setup and hold slack only. Pin capacitances, transition and capacitance limits, pulse-width and clock-tree arcs were not compared with the layout.
 - The reset bound is outside the timing model, as above.
-- Power and IR drop were not measured on this layout.
+- Power and IR drop are quoted from the run of bb70fc1, not measured on this layout.
 
 Open items
 ----------
 
-- The views and every figure here are to be built again, with the same targets, from the signed-off layout, once the RTL has the pilot search.
+- The views are to be built again with the same targets once a whole sign-off run of their layout has passed; the commands need no edit.
 - The chip's GDS merge needs the memories' layouts.
 - The resets are timed from the flat figures, outside the timing model.

@@ -11,3 +11,4 @@ signoff_first,8465b5b,signoff,19.2,0.0,4.7,0,0,17501,118681,whole sign-off run: 
 scan_balanced,102d5f0 rtl unchanged,eco,15.3,0.0,7.2,0,0,not read,122303 instances,32 chains of 595 to 596 with 3 lockup latches; ECO stage found nothing to mend; trial with margins 25 and 10 ps added 2443 buffers and met them
 views_first,968a7a4 on the layout of b839fc4,views,15.3,0.0,3.7,-,-,17650.0,119127,timing models within 7.0 ps of flat timing on 114 of 120 port group comparisons; reset bound a listed miss; every clock pair positive in both modes at SS TT FF
 signoff_search,bb70fc1,signoff,19.0,0.0,5.8,1 track,0,18621,107179 synthesized,whole sign-off run: 27 checks pass; electrical failed on the port buffer of i_eq_valid removed by global placement; record failed on a stale pending row
+views_search,6f9e894,views,11.0,0.0,7.0,-,0,-,-,views check 114 of 120 within 7 ps with the 6 reset comparisons listed; every clock pair positive in both modes at three corners
