@@ -317,13 +317,13 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
      - serious
      - Rebuild with F1, F3 and F4 and close, then a recorded whole run from a clean checkout.
      - ``make signoff`` with the record
-     - open: waits for F1
+     - open: the changed design closes in the flow with every margin kept (setup +11.0 ps, hold +7.3 ps, no router violation, the ECO stage with nothing to mend); the whole run of bb70fc1 passed 27 checks and failed on a port buffer that global placement had removed and on a stale pending row (runs/signoff_search.rst), both mended at 6f9e894 and e89bf1a; the recorded whole run of the mended commit had not ended when this row was written
    * - F7
      - The README showed the placed trial netlist with no legend, and its table mixed three runs.
      - minor
      - The routed layout of the signed-off database with a colour legend, and the table from the recorded whole run.
      - README
-     - open: waits for the signed-off database
+     - fixed in form: the README shows the routed layout of 6f9e894 with its colours named, and its table comes from the whole run of bb70fc1, naming it; both move to the run that passes once it ends
    * - F8
      - The specification kept the planned unit sizes, which the units exceed 1.3 to 3 times.
      - minor
