@@ -317,7 +317,7 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
      - serious
      - Rebuild with F1, F3 and F4 and close, then a recorded whole run from a clean checkout.
      - ``make signoff`` with the record
-     - open: the changed design closes in the flow with every margin kept (setup +11.0 ps, hold +7.3 ps, no router violation, the ECO stage with nothing to mend); the whole run of bb70fc1 passed 27 checks and failed on a port buffer that global placement had removed and on a stale pending row (runs/signoff_search.rst), both mended at 6f9e894 and e89bf1a; the recorded whole run of the mended commit had not ended when this row was written
+     - open: the changed design closes in the flow with every margin kept (setup +11.0 ps, hold +7.3 ps, no router violation, the ECO stage with nothing to mend); the whole run of bb70fc1 passed 27 checks and failed on a port buffer that global placement had removed and on a stale pending row (runs/signoff_search.rst), both mended at 6f9e894 and e89bf1a; the whole run of e89bf1a had passed 17 checks, electrical and slack among them, and not ended when this row was written, so it is not recorded
    * - F7
      - The README showed the placed trial netlist with no legend, and its table mixed three runs.
      - minor

@@ -39,7 +39,7 @@ Every figure below comes from the whole sign-off run of commit bb70fc1 (whose pl
 
 ## Closed and open
 
-The block is **not yet signed off**. The whole run of commit bb70fc1 passed 27 checks and failed two: `electrical`, because the timing-driven global placement had removed the port buffer of `i_eq_valid`, and `record`, on a pending row that the run itself made stale. Both are mended (commits 6f9e894 and e89bf1a, [runs/signoff_search.rst](runs/signoff_search.rst)), CI passed on 6f9e894, and the whole run of the mended commit with `--record` was still running when this README was written; its verdict and figures replace those above once it ends. The own checks after the run of bb70fc1 passed.
+The block is **not yet signed off**. The whole run of commit bb70fc1 passed 27 checks and failed two: `electrical`, because the timing-driven global placement had removed the port buffer of `i_eq_valid`, and `record`, on a pending row that the run itself made stale. Both are mended (commits 6f9e894 and e89bf1a, [runs/signoff_search.rst](runs/signoff_search.rst)), CI passed on 6f9e894. The whole run of the mended commit with `--record` (clean clone of e89bf1a, the same design as 6f9e894) had passed 17 checks when this README was written, all it had reached: lock, size, design, structure, grid, equiv, placement, lvs, crossings, macros, coverage, bench, power, electrical (13 of 13, the port buffers included), parasitics, slack (42 of 42) and corners. Routing, rtl, ir, gatesim, the constraint checks, drc, mutants and record had not ended, so that run is not recorded; its verdict and figures are to replace those above. The own checks after the run of bb70fc1 passed.
 
 Closed, with the run that shows it:
 
