@@ -49,11 +49,13 @@ log [format "input %s: worst setup %.1f ps, worst hold %.1f ps, margins %s and %
 
 # NOTHING TO MEND
 # The routed database is passed on as it is, with its parasitics and router report, so that the
-# output equals the input byte for byte.
+# output equals the input byte for byte. The copies get the current date, because a copy that kept the
+# input's date would be older than the stage's stamp and make would redo the stage on every call.
 if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin} {
     foreach {from to} [list $input $build/eco.odb [file rootname $input].def $build/eco.def \
                            $input_spef $build/eco.spef $input_drc $build/reports/eco_drc.rpt] {
         file copy -force $from $to
+        file mtime $to [clock seconds]
     }
     log "nothing to mend: no cell, net or wire changed, eco.odb, eco.def and eco.spef are copies of the input"
     report_stage eco
