@@ -40,9 +40,12 @@ check-route: $(FLOW_BUILD)/eco.odb
 # The whole sign-off run and the own checks, from whatever the flow has to rebuild through the ECO stage
 # and the GDS. Outside CI. The run records its main figures in runs/signoff.csv, which is committed.
 # The own checks run after sign-off whatever its verdict, and any failure fails the target.
+# SIGNOFF_FLAGS=--release applies the release bars, under which any open item fails.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out build/signoff/golmud_cfo || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record $(SIGNOFF_FLAGS) --out build/signoff/golmud_cfo || status=1; \
 	$(MAKE) -k clock-report checks equivalence || status=1; \
 	exit $$status
 
