@@ -105,6 +105,7 @@ module golmud_cfo_tb;
   bit    verbose = 1'b0;
   int    watchdog_cycles = 20000;
   int    payload_shift = 0;                 // moves the expected payload, to show the checks failing
+  int    missed_plateaus = 4;               // false plateaus behind the burst whose search must miss
 
   // CASES FROM THE REFERENCE MODEL
   localparam int CASE_LINES = 16384;
@@ -2608,7 +2609,8 @@ module golmud_cfo_tb;
     require("memory_kept");
     require("first_cycle_after_reset");
     require("aborted_after_reset");
-    watchdog_cycles = 24000;
+    require("reset_pulse_report");
+    watchdog_cycles = 30000;
     open_test(16, 8'h21, 8'h42, 8'h63, 8'h84);
     ring_write(16'h0000, (shadow_dsp_config & ~32'h000f_ff00) | (32'd48 << 8));
     expect_register("register_rw", 16'h0000, 32'h000f_ff73, shadow_dsp_config);
@@ -2649,6 +2651,7 @@ module golmud_cfo_tb;
     final_registers(-1, 1'b0, 32'h7);
     reset_dsp_full_table();
     reset_dsp_sweep_held();
+    reset_pulse_sweep();
     close_test();
   endtask
 
@@ -2748,6 +2751,59 @@ module golmud_cfo_tb;
     drain();
     check_aborted(host, first_desc, last_desc);
     final_registers(-1, 1'b0, 32'h7);
+  endtask
+
+  // A burst's plateau event waits in the event queue behind a descriptor that cannot retire,
+  // because error reports take the report port on every clk_h cycle. One-cycle clk_dsp reset
+  // pulses land at 12 offsets from the last error descriptor, so that they meet the event
+  // before, while and after it pairs. A descriptor not yet paired must stay queued through the
+  // reset, so each one gets exactly one report: no burst when the event was lost and aborted
+  // when the burst had paired, and both must occur.
+  task automatic reset_pulse_sweep();
+    int index;
+    int start;
+    int d;
+    int last;
+    int pulse;
+    int outcome [4];
+
+    outcome = '{0, 0, 0, 0};
+    for (int offset = 0; offset < 12; offset++) begin
+      stream_next = 8 * (cycle + 100);
+      index = new_burst(128, pick_onu(offset), 0, 1, pick_frequency(80 + offset, 250.0), offset % 4);
+      start = start_timestamp(index);
+      void'(add_descriptor_raw(descriptor_word(pick_onu(offset + 1), start - 40, 0, 0, 0, 1), -1, start - 70, ST_NOBURST, 1'b1));
+      void'(add_descriptor_raw(descriptor_word(pick_onu(offset + 2), start - 30, 0, 0, 0, 1), -1, start - 69, ST_NOBURST, 1'b1));
+      d = add_descriptor(index, 4, 68);
+      descs[d].status_mask = ST_NOBURST | ST_ABORT;
+      for (int ts = start - 36; ts <= start + 16; ts++) begin
+        last = add_error_descriptor(onus_in_use[ts & 3], 0, 64'h3 << 36, ts, 1'b0);
+      end
+
+      while (descs[last].state == D_WAIT) begin
+        @(negedge clk_dsp);
+      end
+      pulse = descs[last].accept_edge + offset;
+      wait_until_cycle(pulse - 1);
+      rst_dsp_n = 1'b0;
+      fec_waive_until = pulse + 400;
+      wait_cycles(1);
+      rst_dsp_n = 1'b1;
+      reset_shadow_dsp();
+      delay_epoch++;
+      while (descs[d].state != D_REPORTED && cycle < pulse + 400) begin
+        @(negedge clk_dsp);
+      end
+      check("reset_pulse_report", descs[d].state == D_REPORTED,
+            $sformatf("descriptor %0d has no report after a clk_dsp reset pulse %0d cycles after the last error descriptor", d, offset));
+      outcome[descs[d].report[9:8]]++;
+      if (verbose) begin
+        $display("[cycle %0d] reset pulse %0d cycles after the last error descriptor: report %s", cycle, offset, hex64(descs[d].report));
+      end
+    end
+    drain();
+    check("reset_pulse_report", outcome[1] > 0 && outcome[3] > 0,
+          $sformatf("pulses gave %0d no-burst and %0d aborted reports, so none met the pairing", outcome[1], outcome[3]));
   endtask
 
   // RESET OF CLK_H ALONE
@@ -3170,6 +3226,8 @@ module golmud_cfo_tb;
     require("event_overflow");
     require("sticky_write_zero");
     require("capture_behind_head");
+    require("search_missed");
+    require("onu_word_kept");
     watchdog_cycles = 90000;
     power_up();
     run_case("r4");
@@ -3239,7 +3297,91 @@ module golmud_cfo_tb;
     event_queue_overflow();
     forgotten_window();
     captures_behind_head();
+    missed_search();
     close_test();
+  endtask
+
+  // A burst whose plateau places the hypothesis bank over its pilots, so that its payload
+  // still leaves in place when its search misses and the bank stays around s_w.
+  function automatic int add_burst_around_plateau(int gap, int onu, real freq_mhz);
+    int first;
+    int index;
+    int place;
+
+    first = stream_next;
+    for (int extra = 0; extra < 16; extra++) begin
+      index = new_burst(gap, onu, 0, 1, freq_mhz, extra);
+      place = pilot_start(index) - predict_sw(index) + hypotheses / 2;
+      if (place >= 0 && place < hypotheses) begin
+        bursts[index].predicted_sw = predict_sw(index);
+        bursts[index].predicted_sr = bursts[index].predicted_sw;
+        bursts[index].expected_hypothesis = place;
+        bursts[index].payload_required = 1'b1;
+        bursts[index].payload_allowed = 1'b1;
+        return index;
+      end
+      void'(bursts.pop_back());
+      stream_next = first;
+    end
+    check("missed_plan", 1'b0, "no preamble length puts the bank over the pilots");
+    return index;
+  endfunction
+
+  // Error descriptors on every clk_h cycle keep the no-burst report of an earlier descriptor
+  // from the report port, so the next descriptor cannot retire and the burst's plateau event
+  // waits behind it. Four false plateaus meanwhile push the burst's capture out of the queue,
+  // and its search must then miss. The coarse word comes about 90 clk_h cycles late, so the
+  // largest delay is set to keep the search ahead of the effect beat.
+  task automatic missed_search();
+    logic [31:0] entry_before;
+    logic [31:0] entry_after;
+    logic [31:0] count_before;
+    logic [31:0] dropped_before;
+    logic [63:0] report;
+    bit          ok;
+    int          onu;
+    int          index;
+    int          start;
+    int          d;
+
+    set_delay(256);
+    onu = pick_onu(2);
+    ring_read(16'h1400 + 4 * onu, entry_before, ok);
+    ring_read(16'h000c, count_before, ok);
+    ring_read(16'h1004, dropped_before, ok);
+    stream_next = 8 * (cycle + 100);
+    index = add_burst_around_plateau(128, onu, pick_frequency(70, 250.0));
+    for (int i = 0; i < missed_plateaus; i++) begin
+      void'(add_false_plateau(16, 48));
+    end
+    start = start_timestamp(index);
+
+    void'(add_descriptor_raw(descriptor_word(pick_onu(0), start - 40, 0, 0, 0, 1), -1, start - 70, ST_NOBURST, 1'b1));
+    void'(add_descriptor_raw(descriptor_word(pick_onu(1), start - 30, 0, 0, 0, 1), -1, start - 69, ST_NOBURST, 1'b1));
+    d = add_descriptor(index, 4, 68);
+    descs[d].status_mask = ST_DONE | ST_ABORT;
+    for (int ts = start - 36; ts <= start + 56; ts++) begin
+      void'(add_error_descriptor(onus_in_use[ts & 3], 0, 64'h3 << 36, ts, 1'b0));
+    end
+    drain();
+
+    report = descs[d].report;
+    check("search_missed", descs[d].state == D_REPORTED && report[9:8] == 2'd3,
+          $sformatf("burst whose capture was pushed out reported %s", hex64(report)));
+    check("onu_word_kept", report[58] == entry_before[24] && report[57:34] == entry_before[23:0],
+          $sformatf("report %s does not carry the ONU table entry %h", hex64(report), entry_before));
+    ring_read(16'h1400 + 4 * onu, entry_after, ok);
+    check("onu_word_kept", ok && entry_after[24:0] == entry_before[24:0],
+          $sformatf("ONU %0d entry %h became %h after an aborted burst", onu, entry_before, entry_after));
+    expect_register("search_missed", 16'h0008, 32'hf, 32'h8);
+    ring_write(16'h0008, 32'h7);
+    expect_register("sticky_write_zero", 16'h0008, 32'hf, 32'h8);
+    ring_write(16'h0008, 32'h8);
+    expect_register("status_register", 16'h0008, 32'hf, 32'h0);
+    expect_register("plateau_count", 16'h000c, 32'hffff, count_before + 1 + missed_plateaus);
+    expect_register("dropped_plateaus", 16'h1004, 32'hffff, dropped_before + 3);
+    expect_register("event_overflow", 16'h1008, 32'h1, 32'h1);
+    ring_write(16'h1008, 32'h1);
   endtask
 
   // False plateaus without a descriptor leave captures that no search claims, so the capture of
@@ -3687,6 +3829,7 @@ module golmud_cfo_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_directory));
     void'($value$plusargs("payload_shift=%d", payload_shift));
+    void'($value$plusargs("missed_plateaus=%d", missed_plateaus));
     keep_going = $test$plusargs("keep_going");
     verbose = $test$plusargs("verbose");
     make_pilot_images();
