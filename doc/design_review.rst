@@ -345,6 +345,6 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
    * - F11
      - Four of the mutants survive the bench: two in ``cfo_search`` (the queue position of a match behind the head, and a search that finds no capture), because no case queues several captures or pushes a capture out so that a search misses; ``!dsp_in_reset`` in the estimator's pairing held at 1; bit 18 of the cross-correlator's 20-bit step count held at 0, which no run counts up to.
      - minor
-     - The pairing run now ends with three bursts behind one, two and three false plateau events that have no descriptor, so each burst's capture is found one, two and three places behind the oldest capture. Every one of them must report status 0, and ``dropped_plateaus`` must rise by six. No directed run yet makes a search miss, or holds an event in the estimator's queue while clk_dsp resets.
-     - bench run pairing (check ``capture_behind_head``); mutants check
-     - partly fixed: with the position of a match three places behind the head flipped in a copy of the RTL, the pairing run fails in the simulator at the new bursts (a status 3 report that no descriptor expects). Flipped one or two places behind the head, it already failed in earlier parts of that run. The function group at commit 3a3ab6a (lock, design, bench, coverage and mutants) passes, and that mutant no longer survives. Three survivors stay: the missed search, which the model's self-test alone exercises, the pairing in a clk_dsp reset, and the step count. The step count's mutant changes the value that the register holds while the cross-correlator is idle, which is reloaded at the next burst start before any use, so no bench run is expected to reach it.
+     - The pairing run ends with three bursts behind one, two and three false plateau events that have no descriptor, so each burst's capture is found one, two and three places behind the oldest capture, and every one must report status 0 while ``dropped_plateaus`` rises by six. It then holds a burst's plateau event behind a descriptor that cannot retire while error reports take the report port on every clk_h cycle, and four false plateaus push the burst's capture out of the queue. That search must miss: the report has status 3 and the ONU table entry as its previous word, the entry stays, ``search_missed`` is set and cleared only by a write of 1, and the payload still leaves. The reset_dsp run ends with one-cycle clk_dsp reset pulses at 12 offsets from the end of such a hold, and each descriptor must get exactly one report, no burst or aborted, with both outcomes seen.
+     - bench run pairing (checks ``capture_behind_head``, ``search_missed``, ``onu_word_kept``) and reset_dsp (check ``reset_pulse_report``); mutants check
+     - fixed as far as a test can reach: the function group (lock, design, bench, coverage and mutants) on the bench and RTL of commit b5f8095 passes with 30 of 30 mutants and 19 of 20 control mutants caught. The missed search is caught by the pairing run and the pairing in a clk_dsp reset by the reset_dsp run, which fails at the pulse 3 cycles after the hold ends, where the held event pairs during the reset and its descriptor never gets a report. The same two changes in copies of the RTL fail the same runs in the simulator, and with ``+missed_plateaus=3`` the capture is kept and the pairing run fails at ``search_missed`` and ``onu_word_kept``. The step count's mutant survives and is equivalent. It changes only the value that the count holds while the cross-correlator is idle, and that value is never negative (0 after a reset, the last step plus one after a burst), so its bit 18 is already 0. Every use of the count is gated by a burst in progress. The mutants check's proof did not finish within its minute. Weakness found: a no-burst report held off the report port also holds the pairing behind it, for as long as error descriptors keep coming, and the coarse word of the held burst then comes about 90 clk_h cycles late. With three false plateaus, so that the capture is found and searched in full, and D left at 1,280 symbols, the assertion ``search_before_effect_beat`` fired in a hand run. The missed-search case therefore sets D to 4,096 symbols. This adds to the late descriptor of F9.
