@@ -120,7 +120,7 @@ The search runs in three steps:
 - Pilot read. The search takes the coarse-word queue's entries in order. For each entry it looks for a capture with the same s_w anywhere in the queue, drops it and every older capture, and reads the first 4 words of the entry's pilot sequence. The pilot memory is shared: the cross-correlator comes first, then a ring access, then the search, so the ring's bound is unchanged and a search waits at most one cross-correlator sequence (64 beats) and one ring access.
 - Correlation. The 20 sums are formed over the 4 words, S(l) is compared, and s_r replaces s_w in the entry.
 
-An entry with no capture of its own s_w (after a clk_dsp reset, or when false plateau events have pushed its capture out of the queue) keeps s_w and is marked missed. Its burst is still correlated around s_w and its payload leaves, but its fine vector goes to the estimator with the overrun flag, so the report has status 3 (aborted) and the ONU table keeps its word, and bit 3 of ``dsp_status`` (``search_missed``) is set. At T = 3 to 6 a real burst needs at most 3 captures at once (bursts come at least 49 beats apart and a capture lives at most about 150 beats), so a miss needs a false plateau event between a burst's event and its search.
+An entry with no capture of its own s_w (when false plateau events have pushed its capture out of the queue) keeps s_w and is marked missed. Its burst is still correlated around s_w and its payload leaves, but its fine vector goes to the estimator with the overrun flag, so the report has status 3 (aborted) and the ONU table keeps its word, and bit 3 of ``dsp_status`` (``search_missed``) is set. A clk_dsp reset alone leaves no such entry, because the estimator drops its pending plateau events in the same reset. At T = 3 to 6 a real burst needs at most 3 captures at once (bursts come at least 49 beats apart and a capture lives at most about 150 beats), so a miss needs a false plateau event between a burst's event and its search.
 
 The entry at the head of the coarse-word queue loads only once it is searched or missed. The search forms one lag a cycle, so an entry's search ends at most about 98 clk_dsp cycles after the entry is written (4 reads after at most 64 busy beats and one ring access, then 20 lags and the compare). The RTL took 97 cycles with its reads held off that long on purpose, and at most 67 in the bench's runs. With D of at least 1,280 symbols (see the burst buffer) the searched position is there before the entry's effect beat, and an RTL assertion (``search_before_effect_beat``) checks this on every entry. Captures and the search are cleared by the clk_dsp reset.
 
