@@ -305,7 +305,7 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
      - minor
      - A scripted ECO stage on the routed database: setup and hold repair with incremental routing, then the routing stage's checks, extraction and timing. It runs in every build, CI's included, and passes an unchanged database on when nothing needs mending.
      - CI (``make ci`` builds through the ECO stage)
-     - fixed: the stage runs in every build and CI's; on the layouts with the pilot search it found nothing to mend and passed the database on unchanged, and a trial with margins of 25 and 10 ps added 2,443 buffers and met them (runs/scan_balanced.rst); weakness seen: the unchanged copies keep the input's date, so make redoes this 10-second stage on every call (the GDS stage, stamped by content, is not redone)
+     - fixed: the stage runs in every build and CI's; on the layouts with the pilot search it found nothing to mend and passed the database on unchanged, and a trial with margins of 25 and 10 ps added 2,443 buffers and met them (runs/scan_balanced.rst); a weakness seen at first, unchanged copies that kept the input's date so that make redid this 10-second stage on every call, is mended at commit 0fd07e4 (the copies get the current date), and a second ``make eco`` on a built clone of c48f408 did nothing
    * - F5
      - The outline was derived from the netlist, though RTL freeze fixes it.
      - minor
