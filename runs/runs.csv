@@ -12,3 +12,4 @@ scan_balanced,102d5f0 rtl unchanged,eco,15.3,0.0,7.2,0,0,not read,122303 instanc
 views_first,968a7a4 on the layout of b839fc4,views,15.3,0.0,3.7,-,-,17650.0,119127,timing models within 7.0 ps of flat timing on 114 of 120 port group comparisons; reset bound a listed miss; every clock pair positive in both modes at SS TT FF
 signoff_search,bb70fc1,signoff,19.0,0.0,5.8,1 track,0,18621,107179 synthesized,whole sign-off run: 27 checks pass; electrical failed on the port buffer of i_eq_valid removed by global placement; record failed on a stale pending row
 views_search,6f9e894,views,11.0,0.0,7.0,-,0,-,-,views check 114 of 120 within 7 ps with the 6 reset comparisons listed; every clock pair positive in both modes at three corners
+signoff_closure,041d52c,signoff,16.6,0.0,7.0,1 track,0,18382,107179 synthesized,SIGNOFF PASS: 28 checks pass; own checks pass; recorded in runs/signoff.csv
