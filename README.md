@@ -4,54 +4,54 @@ golmud_cfo is the upstream burst carrier-frequency acquisition block of a cohere
 
 ![routed layout](runs/layout.png)
 
-*The routed layout of commit 6f9e894, the layout of the whole sign-off run in progress (332.1 x 132.8 um, drawn by `make pictures`). Cells by unit: autocorrelator green, pilot search yellow, buffer cyan (its 16 memories along the north edge), derotator magenta, cross-correlator red (with the pilot memory), estimator dark green (with the ONU table), gearbox purple, register ring node blue; the input stage and the clock and reset cells are grey.*
+*The routed layout that the whole sign-off run of commit 041d52c signed off (332.1 x 132.8 um, drawn by `make pictures`). Cells by unit: autocorrelator green, pilot search yellow, buffer cyan (its 16 memories along the north edge), derotator magenta, cross-correlator red (with the pilot memory), estimator dark green (with the ONU table), gearbox purple, register ring node blue; the input stage and the clock and reset cells are grey.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst), the notes for chip integration, with the hand-off views, are [doc/integration.rst](doc/integration.rst), and the release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off run of commit bb70fc1 (whose placement lost one port buffer, see below) (`make signoff` in a clean clone, [runs/signoff_search.rst](runs/signoff_search.rst)), or from the own checks and targets run on the same build, unless the row names another run. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV and the specification's uncertainties, in both modes at all three corners. Figures that rest on the memories' single typical timing view are estimates.
+Every figure below comes from the whole sign-off run of commit 041d52c (`make signoff` in a clean clone, SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv), [runs/signoff_closure.rst](runs/signoff_closure.rst)), or from the own checks and targets run on the same build, unless the row names another run. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV and the specification's uncertainties, in both modes at all three corners. Figures that rest on the memories' single typical timing view are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clk_dsp period | 677.966 ps | met, worst setup slack +19.0 ps over both modes and three corners | sign-off `slack` |
-| hold | 0 ps with 8 ps uncertainty | +5.8 ps worst | sign-off `slack` |
-| clk_h, clk_q at their real ratio | every pair timed, none excluded | every pair positive in both modes at every corner; least +17.6 ps setup (clk_dsp to clk_dsp, SS) and +6.7 ps hold (clk_dsp to clk_dsp, FF); clk_dsp to clk_h +173.5 ps and clk_h to clk_dsp +88.2 ps over one clk_dsp period | `make clock-pairs` |
-| mean insertion, clk_dsp | 380 ± 20 ps | 378.7 ps | sign-off `clocks` and `make clock-report` |
-| mean insertion, clk_h and clk_q | 450 ± 20 ps | 453.3 and 450.3 ps | same |
-| skew in each domain | 60 ps | 42.8 (clk_dsp), 31.7 (clk_h), 3.3 (clk_q), 5.7 (clk_ring) ps at SS | same |
-| skew at crossing flops | 60 ps | 52.2 ps worst of 4,870 pairs | same |
+| clk_dsp period | 677.966 ps | met, worst setup slack +16.6 ps over both modes and three corners | sign-off `slack` |
+| hold | 0 ps with 8 ps uncertainty | +7.0 ps worst | sign-off `slack` |
+| clk_h, clk_q at their real ratio | every pair timed, none excluded | every pair positive in both modes at every corner; least +11.0 ps setup (clk_dsp to clk_dsp, SS) and +7.0 ps hold (clk_dsp to clk_dsp, FF); clk_dsp to clk_h +149.6 ps and clk_h to clk_dsp +76.6 ps over one clk_dsp period | `make clock-pairs` |
+| mean insertion, clk_dsp | 380 ± 20 ps | 379.4 ps | sign-off `clocks` and `make clock-report` |
+| mean insertion, clk_h and clk_q | 450 ± 20 ps | 449.0 and 444.0 ps | same |
+| skew in each domain | 60 ps | 40.5 (clk_dsp), 34.2 (clk_h), 6.2 (clk_q), 1.6 (clk_ring) ps at SS | same |
+| skew at crossing flops | 60 ps | 49.3 ps worst of 4,870 pairs | same |
 | port budgets (270, 1,220, 680, 2,500 ps) | from the mean clock arrival | met | sign-off `sdc`, `slack` |
 | slew and capacitance | kit limits | met, every pin at every corner | sign-off `electrical` |
-| SLVT share | at most 35% of cells | 8.0% of the placed cells | `make check-cells` |
+| SLVT share | at most 35% of cells | 7.8% of the placed logic cells | `make check-cells` |
 | outline | 2.5:1, at most 44,120 um2 | 332.10 x 132.84 um, 44,116 um2 | sign-off `goals`, floorplan check |
-| utilization | 62% at the start | 62.1% at the first floorplan; 71.5% routed | floorplan check, flow report |
+| utilization | 62% at the start | 62.1% at the first floorplan; 68.4% placed, 70.9% routed | floorplan check, flow report |
 | signal layers | up to M7, supply on M8 and M9 | met, no router violation | sign-off `routing` |
 | throughput | 8 symbols per clk_dsp cycle | 8.000, on the unselected workload | bench `workload` |
 | pilot position found | no worse than 16 hypotheses without the search | 0.990 at 10 dB and 1.000 at 16 and 20 dB (Np = 256), no point worse at any Np | [runs/model_error_budget.rst](runs/model_error_budget.rst), commit f1a7772 |
 | size | about 85,000 cells | 107,179 synthesized at `HYPOTHESES` = 4, per unit in the specification | sign-off `size`, `make unit-sizes` |
 | static IR drop | 3% per rail | 2.11% (VDD) and 2.78% (VSS, 19.4 mV) | sign-off `ir` |
-| power | recorded | 149.6 mW on the workload at TT, the memories at their stated power | sign-off `power` |
+| power | recorded | 150.3 mW on the workload at TT, the memories at their stated power | sign-off `power` |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off `coverage` |
-| mutants | 85%, and 70% in control logic | 29 of 30, and 17 of 20 in control logic | sign-off `mutants` |
+| mutants | 85%, and 70% in control logic | 30 of 30, and 17 of 20 in control logic; 19 of 20 with the bench of b5f8095 (function run) | sign-off `mutants` |
 | DRC, LVS | clean | both pass, the memories streamed as outline and pin labels | sign-off `drc`, `lvs` |
 | equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `make equivalence` |
 
 ## Closed and open
 
-The block is **not yet signed off**. The whole run of commit bb70fc1 passed 27 checks and failed two: `electrical`, because the timing-driven global placement had removed the port buffer of `i_eq_valid`, and `record`, on a pending row that the run itself made stale. Both are mended (commits 6f9e894 and e89bf1a, [runs/signoff_search.rst](runs/signoff_search.rst)), CI passed on 6f9e894. The whole run of the mended commit with `--record` (clean clone of e89bf1a, the same design as 6f9e894) had passed 17 checks when this README was written, all it had reached: lock, size, design, structure, grid, equiv, placement, lvs, crossings, macros, coverage, bench, power, electrical (13 of 13, the port buffers included), parasitics, slack (42 of 42) and corners. Routing, rtl, ir, gatesim, the constraint checks, drc, mutants and record had not ended, so that run is not recorded; its verdict and figures are to replace those above. The own checks after the run of bb70fc1 passed.
+The block is **signed off**: the whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)). The commits after it add bench runs (a missed pilot search, clk_dsp reset pulses while the pairing is held), make the ECO stage keep its result between make calls, and change documents. CI passed on commit 14d9f05, which holds all of these, and built the same routed DEF byte for byte. The release run of these later commits with the release bars (`make signoff SIGNOFF_FLAGS=--release` in a clean clone of d17b408) was started after the run of 041d52c and had not ended when this README was written.
 
 Closed, with the run that shows it:
 
-- function: the bench's 12 runs pass on the RTL and on the routed netlist, with 8 symbols per cycle on a workload whose bursts are drawn once and whose payloads are checked against the symbols sent; coverage and mutants pass their bars;
+- function: the bench's 12 runs pass on the RTL and on the synthesized and routed netlists, with 8 symbols per cycle on a workload whose bursts are drawn once and whose payloads are checked against the symbols sent; coverage and mutants pass their bars;
 - acquisition (review finding F1): the pilot search gives, at 4 hypotheses, hit rates no worse than a bank of 16 without it at every Np and SNR of the error budget;
-- timing, layout and logic: every group of the whole run named above, and the own checks after it (clock report, scan shift through every chain, four-state reset run, utilization and SLVT share, equivalence of the routed netlist with the RTL);
+- timing, layout and logic: every check of the whole run, and the own checks after it (clock report, scan shift through every chain, four-state reset run, utilization and SLVT share, equivalence of the routed netlist with the RTL);
 - review findings F1 to F8 of the closure work, each with its run in [doc/design_review.rst](doc/design_review.rst);
 - hand-off: `make views` builds the GDS, LEF, Liberty for each mode and corner, netlists, SPEF, SDC and pin order from the signed-off layout, `make views-check` compares the models with flat timing, and `make clock-pairs` reports every ordered pair of clocks (see [doc/integration.rst](doc/integration.rst)).
 
 Open, each listed where it stands:
 
-- review rows F9 to F11: the search's worst time of about 98 clk_dsp cycles (80 first specified; the delay bound keeps 35 beats of margin on the measured coarse latency), a plateau event within 14 beats of a strobe that restarts the beat time, and three mutants that survive the bench (a missed search, the pairing during a clk_dsp reset, and a step-count bit that no run reaches);
+- review rows F9 to F11: the search's worst time of about 98 clk_dsp cycles (80 first specified; the delay bound keeps 35 beats of margin on the measured coarse latency), a plateau event within 14 beats of a strobe that restarts the beat time, a pairing held behind a no-burst report while error descriptors keep coming (its coarse word then comes about 90 clk_h cycles late, beyond what the bound on D assumes), and one mutant of the cross-correlator's step count that survives because it changes nothing that any output can show;
 - the resets' bound is outside the Liberty model, so the views check lists six reset comparisons as misses, and a top must time the resets from the flat figures;
 - sign-off judges none of the hand-off views beyond the GDS (DRC and LVS) and the committed SDC: the LEF and Liberty are not committed, so no `[[rebuilt]]` entry compares them, and no test top holds the block as a hardened macro;
 - the memories have one typical timing view, and the chip's GDS merge must supply their layouts.
@@ -64,7 +64,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-test, `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the routed netlist equals the RTL, `signoff run --early` on the placed DEF, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. `make signoff` rebuilds the design to GDS, runs the whole sign-off with `--record` (its figures go to `runs/signoff.csv`, which is committed) and the own checks; it runs outside CI and takes about two hours on this machine. Other targets:
+It runs the reference model's self-test, `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the routed netlist equals the RTL, `signoff run --early` on the placed DEF, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. `make signoff` rebuilds the design to GDS, runs the whole sign-off with `--record` (its figures go to `runs/signoff.csv`, which is committed) and the own checks; it runs outside CI and takes about two and a half hours on this machine. `make signoff SIGNOFF_FLAGS=--release` does the same with the release bars, under which any open item fails. Other targets:
 
 | target | what it does |
 |---|---|
