@@ -317,13 +317,13 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
      - serious
      - Rebuild with F1, F3 and F4 and close, then a recorded whole run from a clean checkout.
      - ``make signoff`` with the record
-     - open: the changed design closes in the flow with every margin kept (setup +11.0 ps, hold +7.3 ps, no router violation, the ECO stage with nothing to mend); the whole run of bb70fc1 passed 27 checks and failed on a port buffer that global placement had removed and on a stale pending row (runs/signoff_search.rst), both mended at 6f9e894 and e89bf1a; the whole run of e89bf1a had passed 17 checks, electrical and slack among them, and not ended when this row was written, so it is not recorded
+     - fixed: the whole run of 041d52c (``make signoff`` in a clean clone, with the record) gives SIGNOFF PASS with 28 checks passed and every margin kept: setup +16.6 ps, hold +7.0 ps, no router violation, SLVT 7.8%, clock insertion 379.4, 449.0 and 444.0 ps, skew at most 40.5 ps and 49.3 ps at crossing flops, and the own checks pass (runs/signoff_closure.rst, runs/signoff.csv). The run of bb70fc1 before it had failed on a port buffer that global placement removed and on a stale pending row (runs/signoff_search.rst), mended at 6f9e894 and e89bf1a
    * - F7
      - The README showed the placed trial netlist with no legend, and its table mixed three runs.
      - minor
      - The routed layout of the signed-off database with a colour legend, and the table from the recorded whole run.
      - README
-     - fixed in form: the README shows the routed layout of 6f9e894 with its colours named, and its table comes from the whole run of bb70fc1, naming it; both move to the run that passes once it ends
+     - fixed: the README shows the routed layout that the run of 041d52c signed off (the same DEF as 6f9e894's), with its colours named, and its table comes from that run, naming it
    * - F8
      - The specification kept the planned unit sizes, which the units exceed 1.3 to 3 times.
      - minor
@@ -335,7 +335,7 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
      - minor
      - The specification states the measured figures and the margin (35 beats at D = 1,280 symbols). Forming two lags a cycle would give about 87 cycles for about 550 cells, which the cell limit does not leave.
      - RTL assertion ``search_before_effect_beat`` in every bench run; a run with the reads held off 65 cycles fired it with a margin of -4 beats
-     - open: accepted as specified; a descriptor offered late within its tolerance eats into the margin, and no bench run offers one at the latest moment
+     - open: accepted as specified; a descriptor offered late within its tolerance eats into the margin, and no bench run offers one at the latest moment. A pairing held behind a no-burst report while error descriptors take the report port on every clk_h cycle delays the coarse word by about 90 clk_h cycles, and with three false plateaus and D at 1,280 symbols the assertion fired in a hand run of the pairing case (row F11)
    * - F10
      - A plateau event within 14 beats of a strobe that restarts the beat time gives a capture from a history that does not hold its symbols, and a match on a capture that is still filling is only asserted against.
      - minor
