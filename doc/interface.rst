@@ -84,6 +84,8 @@ bits    field         meaning
 
 A descriptor is also an error when Np is 512 and slot is above 12, or when its window (start - tolerance) does not begin after the window of the previous accepted descriptor ends. Windows are compared modulo 2^16 as signed differences.
 
+An error descriptor is answered with status 2, and a MAC must not send them back to back for long. Error reports on every clk_h cycle keep a waiting no-burst report off the report port and hold the pairing behind it, so the coarse word of a burst whose plateau event waits there comes late. The lower bound of ``delay`` in the specification allows 18 to 20 clk_dsp cycles from the plateau event to the coarse word, with 35 beats to spare. In a bench trial with about 90 clk_h cycles of error descriptors, three false plateau events and ``delay`` at 80 words, the search ended after the burst's effect beat and the RTL assertion ``search_before_effect_beat`` fired.
+
 Report (block to MAC):
 
 ======  ============  ================================================================
