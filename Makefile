@@ -9,7 +9,7 @@ include flow/views.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 
-.PHONY: ci check-tools model-test cases function early check-route signoff
+.PHONY: ci check-tools model-test cases function early check-route signoff release
 
 # CI
 # Model self-test, the bench with its mutants and coverage on the RTL, the flow at full size through detailed
@@ -40,12 +40,17 @@ check-route: $(FLOW_BUILD)/eco.odb
 # The whole sign-off run and the own checks, from whatever the flow has to rebuild through the ECO stage
 # and the GDS. Outside CI. The run records its main figures in runs/signoff.csv, which is committed.
 # The own checks run after sign-off whatever its verdict, and any failure fails the target.
-# SIGNOFF_FLAGS=--release applies the release bars, under which any open item fails.
-SIGNOFF_FLAGS ?=
-
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record $(SIGNOFF_FLAGS) --out build/signoff/golmud_cfo || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out build/signoff/golmud_cfo || status=1; \
+	$(MAKE) -k clock-report checks equivalence || status=1; \
+	exit $$status
+
+# The same with the release bars, under which any open item fails. A release run compares its figures
+# with the committed runs/signoff.csv and cannot write it.
+release: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff/golmud_cfo || status=1; \
 	$(MAKE) -k clock-report checks equivalence || status=1; \
 	exit $$status
 

@@ -64,7 +64,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-test, `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the routed netlist equals the RTL, `signoff run --early` on the placed DEF, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. `make signoff` rebuilds the design to GDS, runs the whole sign-off with `--record` (its figures go to `runs/signoff.csv`, which is committed) and the own checks; it runs outside CI and takes about two and a half hours on this machine. `make signoff SIGNOFF_FLAGS=--release` does the same with the release bars, under which any open item fails. Other targets:
+It runs the reference model's self-test, `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the routed netlist equals the RTL, `signoff run --early` on the placed DEF, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. `make signoff` rebuilds the design to GDS, runs the whole sign-off with `--record` (its figures go to `runs/signoff.csv`, which is committed) and the own checks; it runs outside CI and takes about two and a half hours on this machine. `make release` does the same with the release bars, under which any open item fails, and compares its figures with the committed `runs/signoff.csv` instead of writing it. Other targets:
 
 | target | what it does |
 |---|---|
