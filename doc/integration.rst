@@ -3,7 +3,7 @@ golmud_cfo integration notes
 
 golmud_cfo is a flat hard block of 332.10 x 132.84 um on ASAP7, one per upstream port on the DSP spine, between the adaptive equalizer and the FEC decoder. It runs on clk_dsp (1.475 GHz) from the spine, makes clk_h and clk_q (clk_dsp divided by 2 and 4) inside itself, and has clk_ring (200 MHz) for the register ring and clk_scan for scan shift. It holds 16 ``fakeram_256x64`` and two ``fakeram7_256x32`` memories. Signals are routed up to M7, and M8 and M9 carry the supply mesh.
 
-Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of that layout had not ended when these notes were written.
+Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of commit 041d52c signed this layout off (SIGNOFF PASS, run record *Whole sign-off run of the closed design*): its flow built the same DEF byte for byte, and the same targets run again on that run's build gave the same views check result (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the same clock-pair figures.
 
 Views
 -----
@@ -133,7 +133,7 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and an M8 and M9 mesh of 1.6 um straps at 21.6 um. The supply pins ``VDD`` and ``VSS`` are the M9 straps, which run north to south over the core and alternate between the two nets. The top joins them on M9 or above, and must not route over the block below M8.
 
-The whole sign-off run of commit bb70fc1 (run record *Whole sign-off run with the pilot search*), whose layout differs from the one above only by two restored port buffers, measured 149.6 mW on the bench's workload at TT at the signed-off period, with the memories at their stated power, and a static IR drop of 2.11% on VDD and 2.78% (19.4 mV) on VSS. The drops of the block and of the chip's grid add, so the chip's grid must deliver the block's M9 pins within the part of the 3% limit that the block leaves.
+The whole sign-off run of commit 041d52c, on this layout, measured 150.3 mW on the bench's workload at TT at the signed-off period, with the memories at their stated power, and a static IR drop of 2.11% on VDD and 2.78% (19.4 mV) on VSS. The drops of the block and of the chip's grid add, so the chip's grid must deliver the block's M9 pins within the part of the 3% limit that the block leaves.
 
 Memories
 --------
@@ -154,11 +154,9 @@ Not checked
 - The LEF has not been read by a router at a top, and no top has merged the GDS or run DRC and LVS with it. The physical netlist has not been used in an LVS run.
 - The timing models are compared by each port group's worst setup and hold slack only. Pin capacitances, transition and capacitance limits, pulse-width and clock-tree arcs were not compared with the layout.
 - The reset bound is outside the timing model, as above.
-- Power and IR drop are quoted from the run of bb70fc1, not measured on this layout.
 
 Open items
 ----------
 
-- The views are to be built again with the same targets once a whole sign-off run of their layout has passed; the commands need no edit.
 - The chip's GDS merge needs the memories' layouts.
 - The resets are timed from the flat figures, outside the timing model.
