@@ -51,3 +51,8 @@ Hold at FF among the three datapath clocks::
 clk_h and clk_q exchange no data, so their pairs have no path in func mode; in shift mode they meet only at the scan lockup latches. The clk_ring pairs are bounded at one clk_dsp period by the constraints and their hold check is cut by the constraints, with the reason written there.
 
 Not run here: ``views-check-bad`` and ``clock-pairs-bad``, which were seen failing as they must on the layout before the pilot search (run record *First hand-off views*).
+
+Rebuilt on the signed-off build
+-------------------------------
+
+``make views views-check clock-pairs views-check-bad clock-pairs-bad`` was run again on the build of the whole sign-off run of commit 041d52c (SIGNOFF PASS), whose DEF is the one above byte for byte. ``layout.txt`` found that DEF equal to the one the run judged. The views check gave the same 114 of 120 comparisons within 7.0 ps with the 6 reset comparisons listed, every clock-pair line above came out the same, and both bad-input targets failed as they must (two o_fec comparisons with the 30 ps wrong arc, two missing clk_dsp to clk_h pairs with the false path).
