@@ -18,7 +18,7 @@ Changes since the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - New unit ``cfo_search`` (5,183 cells); the coarse-word queue's head loads only once searched.
-- The testbench draws its bursts once and checks every forwarded payload against the symbols sent.
+- The testbench draws its bursts once and checks every forwarded payload against the symbols sent, and has directed runs for a pilot search that misses and for clk_dsp reset pulses while the pairing is held.
 - Scan: 32 chains of 663 or 664 flops, with a lockup latch at each of the three junctions between clock trees.
 - Flow: a fixed outline of 332.10 x 132.84 um, an ECO stage on the routed database, port buffers restored after global placement, and targets for the hand-off views, their check and the clock-pair report.
 
@@ -27,5 +27,5 @@ Known limits
 
 - The memories have a single typical timing view, so every figure on a path through them is an estimate, and the GDS holds them as outline and pin labels for the chip's merge to fill.
 - The resets' bound of one clk_dsp period is outside the timing model and must be timed at the top from the flat figures in the integration notes.
-- Rows F9 to F11 of the review table stay open: the search's worst time of about 98 cycles, a plateau event just after a strobe, and three mutants that the bench does not catch.
+- Rows F9 to F11 of the review table stay open: the search's worst time of about 98 cycles, a plateau event just after a strobe, a pairing held behind a no-burst report by a long run of error descriptors (see the interface specification), and one mutant of the cross-correlator's step count that no output can show.
 - Acquisition is specified for thresholds T = 3 to 6. The model's budget covers only white Gaussian noise, a constant offset and independent carrier phases.
