@@ -3,7 +3,7 @@ golmud_cfo integration notes
 
 golmud_cfo is a flat hard block of 332.10 x 132.84 um on ASAP7, one per upstream port on the DSP spine, between the adaptive equalizer and the FEC decoder. It runs on clk_dsp (1.475 GHz) from the spine, makes clk_h and clk_q (clk_dsp divided by 2 and 4) inside itself, and has clk_ring (200 MHz) for the register ring and clk_scan for scan shift. It holds 16 ``fakeram_256x64`` and two ``fakeram7_256x32`` memories. Signals are routed up to M7, and M8 and M9 carry the supply mesh.
 
-Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of commit 041d52c signed this layout off (SIGNOFF PASS, run record *Whole sign-off run of the closed design*): its flow built the same DEF byte for byte, and the same targets run again on that run's build gave the same views check result (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the same clock-pair figures.
+Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of commit 041d52c signed this layout off (SIGNOFF PASS, run record *Whole sign-off run of the closed design*): its flow built the same DEF byte for byte, and the same targets run again on that run's build gave the same views check result (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the same clock-pair figures. The release run of commit c034d58 (``make release`` in a clean clone, SIGNOFF PASS with the release bars, run record *Release run with the release bars*) built the same layout again, its figures equal to the record, and ``make views clock-pairs views-check`` on its build gave the same views check result and clock-pair figures once more.
 
 Views
 -----

@@ -6,6 +6,11 @@ Release 1.0
 
 The first release of the block for chip integration: the RTL with the pilot search at ``HYPOTHESES`` = 4, the routed layout that the recorded whole sign-off run judged, and the scripts that build the hand-off views from it. The README names the commit of the run and gives its figures, and the integration notes (``doc/integration.rst``) list the views and how each is made.
 
+Release run
+~~~~~~~~~~~
+
+``make release`` in a clean clone of commit c034d58 ran the whole sign-off with the release bars and ended in ``SIGNOFF PASS golmud_cfo: 29 passed``. Its ``record`` check found all 16 figures of ``runs/signoff.csv`` (the recorded run of 041d52c) unchanged: setup slack +16.6 ps, hold slack +7.0 ps, 107,179 synthesized cells, 150.3 mW. The own checks and the views check on the same build passed (runs/signoff_release.rst). The release is commit c034d58 with the documents and run records that follow it, which change no design, constraint, flow or test file.
+
 Function
 ~~~~~~~~
 

@@ -13,3 +13,4 @@ views_first,968a7a4 on the layout of b839fc4,views,15.3,0.0,3.7,-,-,17650.0,1191
 signoff_search,bb70fc1,signoff,19.0,0.0,5.8,1 track,0,18621,107179 synthesized,whole sign-off run: 27 checks pass; electrical failed on the port buffer of i_eq_valid removed by global placement; record failed on a stale pending row
 views_search,6f9e894,views,11.0,0.0,7.0,-,0,-,-,views check 114 of 120 within 7 ps with the 6 reset comparisons listed; every clock pair positive in both modes at three corners
 signoff_closure,041d52c,signoff,16.6,0.0,7.0,1 track,0,18382,107179 synthesized,SIGNOFF PASS: 28 checks pass; own checks pass; recorded in runs/signoff.csv
+signoff_release,c034d58,signoff --release,16.6,0.0,7.0,1 track,0,18382,107179 synthesized,SIGNOFF PASS with the release bars: 29 checks pass incl. record (16 figures equal to runs/signoff.csv); own checks and views check pass on the same build

@@ -10,7 +10,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off run of commit 041d52c (`make signoff` in a clean clone, SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv), [runs/signoff_closure.rst](runs/signoff_closure.rst)), or from the own checks and targets run on the same build, unless the row names another run. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV and the specification's uncertainties, in both modes at all three corners. Figures that rest on the memories' single typical timing view are estimates.
+Every figure below comes from the whole sign-off run of commit 041d52c (`make signoff` in a clean clone, SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv), [runs/signoff_closure.rst](runs/signoff_closure.rst)), or from the own checks and targets run on the same build, unless the row names another run. The release run of commit c034d58 (`make release` in a clean clone, SIGNOFF PASS with the release bars, [runs/signoff_release.rst](runs/signoff_release.rst)) gave the same figure in every row that it measures (all but the pilot-position row, which comes from the model), with the mutants row as stated. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV and the specification's uncertainties, in both modes at all three corners. Figures that rest on the memories' single typical timing view are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -33,13 +33,13 @@ Every figure below comes from the whole sign-off run of commit 041d52c (`make si
 | static IR drop | 3% per rail | 2.11% (VDD) and 2.78% (VSS, 19.4 mV) | sign-off `ir` |
 | power | recorded | 150.3 mW on the workload at TT, the memories at their stated power | sign-off `power` |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off `coverage` |
-| mutants | 85%, and 70% in control logic | 30 of 30, and 17 of 20 in control logic; 19 of 20 with the bench of b5f8095 (function run) | sign-off `mutants` |
+| mutants | 85%, and 70% in control logic | 30 of 30, and 19 of 20 in control logic (release run of c034d58; 17 of 20 in the run of 041d52c, before the missed-search and reset-pulse cases) | sign-off `mutants` |
 | DRC, LVS | clean | both pass, the memories streamed as outline and pin labels | sign-off `drc`, `lvs` |
 | equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `make equivalence` |
 
 ## Closed and open
 
-The block is **signed off**: the whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)). The commits after it add bench runs (a missed pilot search, clk_dsp reset pulses while the pairing is held), make the ECO stage keep its result between make calls, and change documents. CI passed on commit 14d9f05, which holds all of these, and built the same routed DEF byte for byte. The release run of these later commits with the release bars (`make signoff SIGNOFF_FLAGS=--release` in a clean clone of d17b408) was started after the run of 041d52c and had not ended when this README was written.
+The block is **signed off** and **released as 1.0**. The whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)). The release run, `make release` in a clean clone of commit c034d58 with the release bars (any open item fails, and the figures are compared with the committed record), ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same, and the own checks and the views check on its build passed ([runs/signoff_release.rst](runs/signoff_release.rst)). Commit c034d58 adds to 041d52c the bench runs for a missed pilot search and for clk_dsp reset pulses while the pairing is held, the ECO stage's dating of unchanged copies, the release target and documents; the commits after c034d58 change only documents and run records. CI passed on clean clones of commits 14d9f05 and c034d58.
 
 Closed, with the run that shows it:
 
