@@ -39,7 +39,7 @@ Every figure below comes from the whole sign-off run of commit 041d52c (`make si
 
 ## Closed and open
 
-The block is **signed off** and **released as 1.0**. The whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)). The release run, `make release` in a clean clone of commit c034d58 with the release bars (any open item fails, and the figures are compared with the committed record), ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same, and the own checks and the views check on its build passed ([runs/signoff_release.rst](runs/signoff_release.rst)). Commit c034d58 adds to 041d52c the bench runs for a missed pilot search and for clk_dsp reset pulses while the pairing is held, the ECO stage's dating of unchanged copies, the release target and documents; the commits after c034d58 change only documents and run records. CI passed on clean clones of commits 14d9f05 and c034d58.
+The block is **signed off** and **released as 1.0**. The whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)). The release run, `make release` in a clean clone of commit c034d58 with the release bars (any open item fails, and the figures are compared with the committed record), ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same, and the own checks and the views check on its build passed ([runs/signoff_release.rst](runs/signoff_release.rst)). Commit c034d58 adds to 041d52c the bench runs for a missed pilot search and for clk_dsp reset pulses while the pairing is held, the ECO stage's dating of unchanged copies, the release target and documents; the commits after c034d58 change only documents and run records. CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last).
 
 Closed, with the run that shows it:
 
