@@ -84,7 +84,9 @@ bits    field         meaning
 
 A descriptor is also an error when Np is 512 and slot is above 12, or when its window (start - tolerance) does not begin after the window of the previous accepted descriptor ends. Windows are compared modulo 2^16 as signed differences.
 
-An error descriptor is answered with status 2, and a MAC must not send them back to back for long. Error reports on every clk_h cycle keep a waiting no-burst report off the report port and hold the pairing behind it, so the coarse word of a burst whose plateau event waits there comes late. The lower bound of ``delay`` in the specification allows 18 to 20 clk_dsp cycles from the plateau event to the coarse word, with 35 beats to spare. In a bench trial with about 90 clk_h cycles of error descriptors, three false plateau events and ``delay`` at 80 words, the search ended after the burst's effect beat and the RTL assertion ``search_before_effect_beat`` fired.
+An error descriptor is answered with status 2. A MAC may send error descriptors on every clk_h cycle. At most one error report enters the report queue ahead of a waiting no-burst report, so each retirement ahead of a pairing holds the pairing for at most four clk_h cycles, one more for each report of the fine exit in that time (three cycles without error descriptors). Error descriptors do hold back the aborted reports of a clk_dsp reset sweep, which take only free cycles of the report queue. Release 1.0 needed a MAC not to send error descriptors back to back for long, because they could keep a no-burst report, and the pairing behind it, waiting for as long as they came.
+
+A descriptor must be in the descriptor queue when its burst's plateau event reaches the estimator, since an event that finds the queue empty is dropped. Successive windows should be at least 4 clk_h cycles apart (from the end of one to the start of the next). Then at most three retirements can stand between a plateau event and its pairing, which the lower bound of ``delay`` allows for. Closer windows are accepted, but a burst behind a longer chain of retirements can have its coarse word too late for the buffer delay.
 
 Report (block to MAC):
 
@@ -100,7 +102,14 @@ bits    field         meaning
 63      reserved      0
 ======  ============  ================================================================
 
-Every accepted descriptor returns exactly one report. Reports leave in the order in which their descriptors completed. Status 3 is given to bursts in flight when clk_dsp is reset alone, to a burst that came while the cross-correlator was still busy, and to a burst whose pilot search found no capture (``search_missed``). ``o_mac_desc_ready`` is high only while the descriptor queue has room and a report entry can be reserved, and it drops for one clk_h cycle ahead of each completed estimate so that an error report and a done report never meet at the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing.
+Every accepted descriptor returns exactly one report, and so does every error descriptor. Reports do not come in descriptor order. They leave in the order in which they enter the report queue, one a clk_h cycle, and a report that enters in cycle E is on ``o_mac_rpt_data`` from E + 1 when the queue holds no other. In a cycle where several are ready they enter in this order, and the others enter in the next free cycles:
+
+1. a done report, or an aborted report from the fine exit, in the cycle of the CORDIC's fine exit;
+2. an error report, in the cycle after its descriptor's transfer;
+3. a no-burst report, two cycles after its descriptor is taken for retirement;
+4. an aborted report of the clk_dsp reset sweep.
+
+A MAC can match them by status and ONU, because errors keep their transfer order, no-burst reports the order of the descriptor queue, and reports from the fine exit the order of their pairing. Status 3 is given to bursts in flight when clk_dsp is reset alone, to a burst that came while the cross-correlator was still busy, and to a burst whose pilot search found no capture (``search_missed``). ``o_mac_desc_ready`` is high only while the descriptor queue has room and a report entry can be reserved, it drops for one clk_h cycle ahead of each report from the fine exit (done or aborted) so that an error report and such a report never meet at the report queue, and it is low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report enters the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing.
 
 Register ring
 -------------
@@ -159,8 +168,9 @@ pilot memory            cross-correlator read, ring read or write,  the cross-co
 ONU table               report write, descriptor-taken read, ring   write first, then read, then ring; a read sees every earlier write
 CORDIC entry            coarse and fine request in one cycle        fine first, coarse one cycle later
 CORDIC exits            coarse and fine results                     separate exits, never meet
-descriptor queue        MAC push and pairing pop                    both in one cycle; the count stays
-report queue            new report and MAC pop                      both in one cycle; reports from one cycle leave oldest first
+descriptor queue        MAC push and take (pair or retire) pop      both in one cycle; the count stays
+report queue entry      fine exit, error, no-burst, sweep report    one a cycle, in that order; the others wait
+report queue            new report and MAC pop                      both in one cycle; the count stays
 coarse-word queue       push from clk_h, search write-back, load    push and pop in one cycle; the queue never overflows; the head
                         pop                                         loads only after its write-back
 combined-word register  new word and load                           the load takes the held word; a new word for the next burst cannot come before it
@@ -184,7 +194,7 @@ output                    low while                              after release
 What each reset alone does to a burst in flight:
 
 - ``rst_dsp_n``: input, buffer pointers, autocorrelator, derotator, cross-correlator and the clk_dsp half of the gearbox are cleared, with the clk_dsp configuration registers. Buffer and pilot memory contents stay. Bursts in flight are lost: the estimator answers each with status 3. Descriptors not yet paired stay queued.
-- ``rst_h_n``: the estimator's queues, its table of bursts in flight, its configuration and the ONU valid bits are cleared, and their reports are lost. Every ONU table entry then reads 0 (word 0, previous_ok 0) until it is written again, though the macro keeps its words. The timestamp keeps counting. Coarse words already queued on the read side still load, marked orphan, so those payloads leave with the coarse word alone.
+- ``rst_h_n``: the estimator's queues, its table of bursts in flight, its configuration, the ONU valid bits and the last accepted window (for the order check) are cleared, and their reports are lost. Every ONU table entry then reads 0 (word 0, previous_ok 0) until it is written again, though the macro keeps its words. The timestamp keeps counting. Coarse words already queued on the read side still load, marked orphan, so those payloads leave with the coarse word alone.
 - ``rst_q_n``: the FEC output registers are cleared and the words in the staging register are lost. Later words of a payload in progress leave normally, so that payload is cut.
 - ``rst_ring_n``: only the node. A handshake in progress completes on the domain side and its result is dropped.
 

@@ -62,7 +62,7 @@ clocks and resets   ``cfo_clocks``,    all         clock muxes, divider, clock g
                     ``cfo_resets``
 ==================  =================  ==========  ===========================================================  ========  =======
 
-The cells column is measured at ``HYPOTHESES`` = 4 by ``make unit-sizes``, a second synthesis of the same RTL and constraints that keeps each unit as a module built in place (108,001 cells in all, against 107,731 for the flat netlist that the flow uses). The planned column is the first estimate, 85,000 cells at 16 hypotheses. The units exceed it for these reasons:
+The cells column is measured at ``HYPOTHESES`` = 4 by ``make unit-sizes``, a second synthesis of the same RTL and constraints that keeps each unit as a module built in place (108,001 cells in all, against 107,197 for the flat netlist that the flow uses, which sign-off counts as 107,179 in the run record *Whole sign-off run of the closed design*). The planned column is the first estimate, 85,000 cells at 16 hypotheses. The units exceed it for these reasons:
 
 - Registers cost more than planned. The kit has no flip-flop with an enable, so every queue and staging register that holds its value has a multiplexer in front of each bit, and every flip-flop that synthesis keeps with its stored polarity has an inverter behind it. This accounts for most of the excess of the estimator (descriptor and report queues, the CORDIC's staging), the gearbox (768-bit packing registers) and the autocorrelator (the lag delay line and the running sums, which also carry a synchronous reset).
 - The cross-correlator has about 10,000 cells that do not scale with the bank (the fine vector's complex products, 6,800, and the beat alignment, 2,200), and a hypothesis costs about 2,650 cells against 2,200 planned.
@@ -70,7 +70,7 @@ The cells column is measured at ``HYPOTHESES`` = 4 by ``make unit-sizes``, a sec
 - The pilot search was added after the plan. 2,110 of its cells are flip-flops (sign history, the four captures of 51 symbols, pilot words and sums), and the rest is mostly the correlation over 20 lags and the compare.
 - The buffer is smaller than planned, because its estimate held the memories' input hold cells, which the layout adds and synthesis does not.
 
-The layout adds clock tree, hold and repair buffers, taps and the scan lockup latches (about 123,000 instances after routing).
+The layout adds clock tree, hold and repair buffers, taps and the scan lockup latches (121,870 cells, fillers aside, in the ECO stage's report of the layout that ships, built again in the run record *Release run with the release bars*).
 
 Kit cells and macros stand only in the wrappers ``cfo_sram_256x64``, ``cfo_sram_256x32``, ``cfo_clock_gate``, ``cfo_clock_mux``, ``cfo_sync`` (two-flop synchronizer) and ``cfo_reset_sync``.
 
@@ -188,7 +188,16 @@ The estimator runs on clk_h. It holds:
 - one CORDIC pipeline shared by coarse and fine requests;
 - the ONU table (``fakeram7_256x32``), with the last combined word of each ONU.
 
-A descriptor is accepted only while a report entry can be reserved for it: descriptors queued, bursts in flight and reports waiting together never exceed 16. Each accepted descriptor returns exactly one report, so the estimator never waits for report space. A descriptor with a bad field, or whose window starts at or before the end of the previous accepted descriptor's window, is answered at once with an error report.
+A report entry is reserved at the transfer of every descriptor, error descriptors included, and freed when its report is transferred to the MAC, so descriptors in the check register or queued, bursts in flight and reports waiting or queued together never exceed 16. Each accepted descriptor returns exactly one report, so the estimator never waits for report space. A descriptor with a bad field, or whose window starts at or before the end of the previous accepted descriptor's window, is answered at once with an error report.
+
+The report queue takes one report a clk_h cycle. When several are ready in one cycle, a report from the CORDIC's fine exit (done or aborted) goes first, then an error report from the descriptor check, then a no-burst report from its holder, then an aborted report of the sweep after a clk_dsp reset. The others wait for the next free cycle. The descriptor ready keeps error reports from holding a no-burst report:
+
+- it drops for one cycle ahead of each fine exit, so an error report never meets a report from the fine exit;
+- it is low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report has entered the queue.
+
+Let R be the cycle of the take. The no-burst report is ready at R + 2, and only the error report of a descriptor transferred at R + 1 can enter ahead of it, so it enters at R + 2 or R + 3, one cycle later for each report of the fine exit in those cycles. The next retirement can be taken in the cycle after that entry, and a pairing from R + 1. A chain of k retirements ahead of a pairing therefore holds it for at most 4k - 3 cycles after the first take, plus the fine exits in between, whatever the MAC sends (3k - 2 without error descriptors). Aborted reports of the sweep wait for cycles that no other report takes, so error descriptors on every cycle hold them back for as long as they come. Those bursts hold no tag that a new burst needs, because their reserved report entries keep the descriptors in the queue few enough.
+
+In release 1.0 the descriptor ready did not look at the holder, and error descriptors on every clk_h cycle kept a no-burst report, the retirements behind it and the pairing behind those waiting for as long as they came.
 
 Pairing works by time. Each clk_h cycle the estimator looks at the oldest event E (timestamp t_e = floor(s_w / 16)) and the oldest descriptor H, with window [start - tolerance, start + tolerance], all modulo 2^16:
 
@@ -295,7 +304,7 @@ Resets and scan
 
 Each domain has its own asynchronous active-low reset, a ``cfo_reset_sync`` on that domain's clock, and a registered tree with one leaf per unit. The clk_h and clk_q leaves also stay asserted until a strobe has set the phase. What each reset alone does to a burst in flight is in the interface specification. Datapath registers have no reset and control registers a synchronous one, so every flop but the reset synchronizers' can be a scan flop.
 
-In shift mode ``test_mode`` is 1, every clock mux selects clk_scan, the divider clock gates are held open and ``scan_en`` is 1. The layout swaps every flop for a scan flop and stitches 32 chains by location after global placement. The chains are balanced to within one flop (595 or 596 of the 19,062 scan flops in the run record *Balanced scan chains*), so a shift takes 596 clk_scan cycles. For that the clock domains are laid end to end, in the order that keeps the shared chains short, and three chains cross from one clock tree to the next (clk_dsp to clk_q, clk_q to clk_h and clk_h to clk_ring in that run). clk_scan reaches the four trees with different insertion delays, so each crossing has a lockup latch (``DLLx1``, transparent while its clock is low) clocked from the tree that launches. The latch passes the bit half a clk_scan period after the launching edge, which leaves a hold margin of about 5 ns at the capturing flop whatever the skew between the trees. clk_q and clk_ring never meet in a chain, because no constraint bounds paths between them in the functional mode. No chain, and no part of a chain ahead of a latch, ends on a synchronizer's first stage. The chains invert, since the kit's scan flop has only an inverted output.
+In shift mode ``test_mode`` is 1, every clock mux selects clk_scan, the divider clock gates are held open and ``scan_en`` is 1. The layout swaps every flop for a scan flop and stitches 32 chains by location after global placement. The chains are balanced to within one flop. In the layout that ships (run record *Whole sign-off run of the closed design*) they hold 663 or 664 of the 21,220 scan flops, so a shift takes 664 clk_scan cycles. For that the clock domains are laid end to end, in the order that keeps the shared chains short, and three chains cross from one clock tree to the next (clk_ring to clk_h, clk_h to clk_dsp and clk_dsp to clk_q in that layout). clk_scan reaches the four trees with different insertion delays, so each crossing has a lockup latch (``DLLx1``, transparent while its clock is low) clocked from the tree that launches. The latch passes the bit half a clk_scan period after the launching edge, which leaves a hold margin of about 5 ns at the capturing flop whatever the skew between the trees. clk_q and clk_ring never meet in a chain, because no constraint bounds paths between them in the functional mode. No chain, and no part of a chain ahead of a latch, ends on a synchronizer's first stage. The chains invert, since the kit's scan flop has only an inverted output.
 
 RTL freeze
 ----------
