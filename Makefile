@@ -8,14 +8,28 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include tools/equivalence.mk
+include flow/eco_functional.mk
 
-.PHONY: ci check-tools model-test cases function early check-route signoff release
+.PHONY: ci ci-layout check-tools model-test cases function early check-route signoff release
 
 # CI
-# Model self-test, the bench with its mutants and coverage on the RTL, the flow at full size through detailed
-# routing and the ECO stage, the route check, the early sign-off run on the placed design and the floorplan
-# check. Any failure stops the run.
-ci: model-test function eco check-route equivalence early check-floorplan
+# Release 1.1 is the functional ECO on the 1.0 layout, and 1.0's RTL and bench do not change, so CI proves
+# the ECO: its function group (bench, coverage and mutants on the patched RTL), the 1.0 flow at full size
+# through detailed routing and the ECO stage, the functional ECO on it, the route check and the proof of the
+# ECO netlist against the patched RTL, the early sign-off run on the placed design and the floorplan check.
+# The function group runs beside the layout, each at about half the machine.
+CI_SIGNOFF_JOBS ?= 7
+
+ci: model-test
+	$(MAKE) --no-print-directory eco-sources
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory eco-function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory -k ci-layout || status=1; \
+	wait $$function || status=1; \
+	echo "function group of the ECO (build/ci_function.log):"; cat build/ci_function.log; \
+	exit $$status
+
+ci-layout: eco eco-check-route eco-equivalence early check-floorplan
 
 check-tools:
 	@for tool in python3 tclsh signoff verilator openroad klayout $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) \
@@ -56,3 +70,64 @@ release: gds
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# RELEASE 1.1
+# The functional ECO of flow/eco_functional.mk on the 1.0 layout has its own sign-off configuration. The
+# own checks and the views run on its layout through a sub-make that takes the ECO's files as made.
+ECO_CONFIG := signoff/golmud_cfo_eco.toml
+ECO_RUN    := build/signoff/golmud_cfo-eco
+eco_checks_make = $(eco_make) -o $(ECO_FLOW)/eco.odb -o $(ECO_FLOW)/synth.v -o $(ECO_FLOW)/final.gds \
+	EQ_BUILD=$(ECO_BUILD)/eq CHECKS_BUILD=$(ECO_BUILD)/checks CHECKS_STAGE=eco VIEWS_RUN=$(ECO_RUN)
+
+.PHONY: eco-function eco-bench-1.0 eco-check-route eco-equivalence eco-own-checks eco-views eco-views-check \
+	eco-clock-pairs eco-signoff eco-release
+
+eco-function: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/eco_function
+
+# The bench of 1.1 on the 1.0 RTL. It passes when the runs named in ECO_FAILS_ON_1_0 fail there and every
+# other run passes.
+ECO_FAILS_ON_1_0 ?= held_pairing pairing
+eco-bench-1.0: eco-sources
+	-signoff run $(ECO_CONFIG) -D sources=bench_only --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_bench_1.0
+	python3 scripts/bench_outcome.py --report build/signoff/eco_bench_1.0/report.json --fail $(ECO_FAILS_ON_1_0)
+
+eco-check-route: eco-gds
+	python3 scripts/check_route.py --report $(ECO_FLOW)/reports/eco.txt --drc $(ECO_FLOW)/reports/eco_drc.rpt
+
+eco-equivalence: eco-gds
+	@$(eco_checks_make) equivalence
+
+# Clock report, scan shift, four-state reset run, utilization and SLVT share and the proof on the ECO layout,
+# and the floorplan check on its database.
+eco-own-checks: eco-gds
+	status=0; \
+	$(eco_checks_make) -k clock-report checks equivalence || status=1; \
+	$(call check_floorplan,$(ECO_FLOW)/eco.odb) || status=1; \
+	exit $$status
+
+# The views that integration receives are copied to $(ECO_FLOW)/handoff with a header that names their
+# generator; views/ holds them as committed, and sign-off compares the two.
+eco-views: eco-gds
+	@$(eco_checks_make) views
+	python3 scripts/views_handoff.py --views $(ECO_FLOW)/views --out $(ECO_FLOW)/handoff
+
+eco-views-check: eco-gds
+	@$(eco_checks_make) views-check
+
+eco-clock-pairs: eco-gds
+	@$(eco_checks_make) clock-pairs
+
+# The whole sign-off of the ECO with its record, and the same with the release bars. The views are built
+# first, since the configuration compares the committed ones with them.
+eco-signoff: eco-gds eco-views
+	status=0; \
+	signoff run $(ECO_CONFIG) -j 4 --record --out $(ECO_RUN) || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	exit $$status
+
+eco-release: eco-gds eco-views
+	status=0; \
+	signoff run $(ECO_CONFIG) -j 4 --release --out $(ECO_RUN) || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	exit $$status

@@ -1,0 +1,62 @@
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+
+def design_paths(design):
+    bench = design["bench"]
+    return design["files"] + design["inc"] + bench["files"] + bench["inc"] + bench["data"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="copy the design and bench into the build and apply the ECO's patches")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--patch", action="append", default=[])
+    args = parser.parse_args()
+
+    # COPY
+    out = Path(args.out)
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    design = json.loads(Path(args.design).read_text())
+    for name in design_paths(design):
+        source = Path(name)
+        if source.is_dir():
+            shutil.copytree(source, out / name)
+        else:
+            (out / name).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(source, out / name)
+    shutil.copy2(args.design, out / "design.json")
+
+    # PATCHES
+    # Applied in the order given. A patch that leaves a reject or a fuzzy hunk stops the copy.
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
+                                 "-d", str(out), "-i", str(Path(patch).resolve())],
+                                capture_output=True, text=True)
+        sys.stdout.write(result.stdout)
+        if result.returncode != 0 or list(out.rglob("*.rej")):
+            sys.stderr.write(result.stderr)
+            sys.exit(f"eco_sources: {patch} does not apply to the copy in {out}")
+
+    # DESCRIPTION OF THE COPY
+    # Sources and bench point into the copy. The specification and the model stay those of the project.
+    design = json.loads((out / "design.json").read_text())
+    for name in design_paths(design):
+        if not (out / name).exists():
+            sys.exit(f"eco_sources: {name} is named in the patched design.json but missing from {out}")
+    design["files"] = [str(out / name) for name in design["files"]]
+    design["inc"] = [str(out / name) for name in design["inc"]]
+    for key in ("files", "inc", "data"):
+        design["bench"][key] = [str(out / name) for name in design["bench"][key]]
+    (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    print(f"eco_sources: {len(args.patch)} patches applied in {out}")
+
+
+if __name__ == "__main__":
+    main()
