@@ -87,7 +87,7 @@ eco-function: eco-sources
 
 # The bench of 1.1 on the 1.0 RTL. It passes when the runs named in ECO_FAILS_ON_1_0 fail there and every
 # other run passes.
-ECO_FAILS_ON_1_0 ?= held_pairing pairing
+ECO_FAILS_ON_1_0 ?= reset_dsp pairing
 eco-bench-1.0: eco-sources
 	-signoff run $(ECO_CONFIG) -D sources=bench_only --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_bench_1.0
 	python3 scripts/bench_outcome.py --report build/signoff/eco_bench_1.0/report.json --fail $(ECO_FAILS_ON_1_0)

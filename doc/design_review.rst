@@ -348,3 +348,111 @@ Rows F1 to F8 come from reading what landed after the first full pass (README, r
      - The pairing run ends with three bursts behind one, two and three false plateau events that have no descriptor, so each burst's capture is found one, two and three places behind the oldest capture, and every one must report status 0 while ``dropped_plateaus`` rises by six. It then holds a burst's plateau event behind a descriptor that cannot retire while error reports take the report port on every clk_h cycle, and four false plateaus push the burst's capture out of the queue. That search must miss: the report has status 3 and the ONU table entry as its previous word, the entry stays, ``search_missed`` is set and cleared only by a write of 1, and the payload still leaves. The reset_dsp run ends with one-cycle clk_dsp reset pulses at 12 offsets from the end of such a hold, and each descriptor must get exactly one report, no burst or aborted, with both outcomes seen.
      - bench run pairing (checks ``capture_behind_head``, ``search_missed``, ``onu_word_kept``) and reset_dsp (check ``reset_pulse_report``); mutants check
      - fixed as far as a test can reach: the function group (lock, design, bench, coverage and mutants) on the bench and RTL of commit b5f8095 passes with 30 of 30 mutants and 19 of 20 control mutants caught. The missed search is caught by the pairing run and the pairing in a clk_dsp reset by the reset_dsp run, which fails at the pulse 3 cycles after the hold ends, where the held event pairs during the reset and its descriptor never gets a report. The same two changes in copies of the RTL fail the same runs in the simulator, and with ``+missed_plateaus=3`` the capture is kept and the pairing run fails at ``search_missed`` and ``onu_word_kept``. The step count's mutant survives and is equivalent. It changes only the value that the count holds while the cross-correlator is idle, and that value is never negative (0 after a reset, the last step plus one after a burst), so its bit 18 is already 0. Every use of the count is gated by a burst in progress. The mutants check's proof did not finish within its minute. Weakness found: a no-burst report held off the report port also holds the pairing behind it, for as long as error descriptors keep coming, and the coarse word of the held burst then comes about 90 clk_h cycles late. With three false plateaus, so that the capture is found and searched in full, and D left at 1,280 symbols, the assertion ``search_before_effect_beat`` fired in a hand run. The missed-search case therefore sets D to 4,096 symbols. This adds to the late descriptor of F9.
+
+Findings after release 1.0
+--------------------------
+
+Rows E1 to E7 come from reading release 1.0 as a block owner reads a released block. They are closed by release 1.1, a functional ECO on the 1.0 layout (``eco/``, ``flow/eco_functional.tcl``, ``signoff/golmud_cfo_eco.toml``), or stay open as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - A burst's plateau event waits behind a descriptor that is retired with a no-burst report while error descriptors arrive on every clk_h cycle. The error reports take the report queue's single push each cycle, the no-burst report waits in its holder, the retirement and pairing behind it wait too, and the coarse word comes too late for the buffer delay.
+     - serious
+     - The descriptor ready is also low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report enters the report queue (``eco/rtl.patch``, one register's next-state logic). At most one error report can then enter ahead of a waiting no-burst report. The interface's rule that a MAC must not send error descriptors back to back for long is replaced by that bound, and the order of reports on the MAC link is stated exactly.
+     - bench case held_pairing (in the pairing run) with the check ``retire_ready``; the missed-search case at the reset value of ``delay``; review rows V1 to V9
+     - RESULT_E1
+   * - E2
+     - No bench run offers a descriptor at the latest moment, with ``delay`` at its lower bound and the search at its longest.
+     - moderate
+     - Bench case late_descriptor (in the pairing run): eight pairs of bursts at D = 1,280 symbols, each test burst's search behind the previous burst's whole 64-beat pilot read and a ring read of the pilot memory, its descriptor offered from 4 clk_h cycles before its start to 8 after (tolerance 4).
+     - bench case late_descriptor
+     - RESULT_E2
+   * - E3
+     - The specification gave the scan figures of an earlier run (595 or 596 of 19,062 flops) and earlier cell counts as current.
+     - minor
+     - The specification gives the figures of the layout that ships, naming its run: 32 chains of 663 or 664 of 21,220 scan flops, 107,197 synthesized cells (107,179 in sign-off's count) and 121,870 cells after the ECO stage.
+     - specification, sections Scan and Units and pipeline
+     - fixed
+   * - E4
+     - CI took 36 minutes against the aim of 30, and an ECO build would add to it.
+     - minor
+     - CI proves what each landing can change: the ECO's function group (bench, coverage and mutants on the patched RTL) beside the 1.0 flow through the ECO stage, the functional ECO, the route check and the proof of the ECO netlist against the patched RTL, the early run and the floorplan check. The 1.0 bench and mutants, which no landing changes, are left out.
+     - ``make ci``
+     - RESULT_E4
+   * - E5
+     - Sign-off compared none of the hand-off views beyond the GDS with the layout.
+     - moderate
+     - The LEF, the six Liberty models, the six hand-off SDC files and the pin order of 1.1 are committed in ``views/`` (20 MB, the Liberty models 3.2 to 3.4 MB each), each with a header that names its generator, and the ECO's configuration has a ``[[rebuilt]]`` entry for each. The netlists, SPEF and GDS are not committed, since the project commits none.
+     - sign-off ``rebuilt`` (14 items)
+     - fixed: ``rebuilt`` passes on the ECO layout (``--only lock,frozen,goals,rebuilt`` at commit 0cf1f12), and a second build of a Liberty model was byte for byte the same
+   * - E6
+     - The drc check of both 1.0 runs drew 96 of the die's 476 windows of 10 um.
+     - moderate
+     - ``signoff run --only drc --seed N`` on the ECO's GDS with several seeds, each with its own output folder.
+     - runs/eco_drc_seeds.rst
+     - RESULT_E6
+   * - E7
+     - A review draw of the mutants check (seed 11) on the 1.0 build caught 24 of 30 (80%, below the bar of 85%) and 14 of 20 in control logic (70%, at the bar). The 12 survivors point at behaviours that the bench does not look at: a clk_dsp reset while a fine word is held, overrun tags, the search's phase step, the report queue near full, the normalizer's sign, the divided clock's phase against clk_dsp, resets of clk_h and clk_q alone, a ring access that ends in an error, tags in flight.
+     - serious
+     - A check for each, from the specification, in the bench of 1.1, or an argument that the mutant is equivalent.
+     - mutants check at the default draw and at seeds 11 and two more
+     - RESULT_E7
+
+Review of the 1.1 change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change touches the estimator's protocol with the MAC, so before its RTL was written the requirements, the interface specification and the changed specification were read by a reviewer who had no part in it. The reviewer worked, cycle by cycle, a run of error descriptors with a paired and a retired descriptor waiting (and three retirements in a row), a retirement and a fine report in the same cycle and in the cycle of the ready drop ahead of a fine exit, the report accounting at 16 with the MAC holding its ready low, a clk_h reset alone in the middle of such a run, and an access in the first cycle after it. No report was lost, no count went above 16 and the link did not deadlock in any of them. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - row
+     - finding
+     - severity
+     - outcome
+   * - V1
+     - The interface's claim that error descriptors cost a waiting report, or a pairing, at most one cycle is false: with a fine exit three cycles after the take, the no-burst report moves from R + 2 to R + 4, and a chain of k retirements costs the pairing k cycles.
+     - moderate
+     - fixed in the documents: the interface now says that at most one error report enters ahead of a waiting no-burst report and that each retirement ahead of a pairing holds it for at most four cycles plus the fine exit's reports (three without error descriptors); the specification gives 4k - 3 cycles for a chain of k. The reviewer's design option, a ready drop from the first cycle after the take, needs the take decision (the pairing's 16-bit compares) at the ready flop and was not taken.
+   * - V2
+     - The interface's "two or three cycles" for a no-burst report leaves out the cycles that the fine exit takes.
+     - moderate
+     - fixed: the interface lists the cycle in which each kind of report is ready and the order in which reports ready in one cycle enter; the specification gives the bound with the fine exit's reports.
+   * - V3
+     - The buffer-delay budget has no term for retirements that stand between an event and its pairing. Up to seven can, with legal descriptors of tolerance 0 on successive timestamps, which costs 42 clk_dsp cycles against 35 beats of margin.
+     - moderate
+     - open and listed: the interface asks for windows at least 4 clk_h cycles apart, which keeps the retirements ahead of a pairing to three (18 clk_dsp cycles), and says what closer windows risk; the block does not enforce it. The chain is the same in 1.0 without error descriptors (three cycles a retirement).
+   * - V4
+     - The interface does not say by when a descriptor must be transferred, and the first text of 1.1 held the ready low through a whole clk_dsp reset sweep, so a descriptor offered a few cycles before its burst could lose it.
+     - moderate
+     - fixed: the sweep was left out of the ready rule (its aborted reports take only free cycles of the report queue, which the interface states), and the interface says that a descriptor must be in the descriptor queue when its burst's plateau event reaches the estimator. The specification's sentence that a late descriptor delays the coarse word was wrong and is replaced (row E2).
+   * - V5
+     - A verifier could not check the new rule to the cycle: the take, the entry into the report queue and the end of the ready drop were stated in internal events or left open.
+     - moderate
+     - partly fixed: the end of the drop (inclusive), the cycle in which each report is ready, the report latency to the port and the next take are stated. The take itself stays an internal event. The bench's ``retire_ready`` check holds what follows either way: a low stretch of at most three cycles after each retirement, and the report's place among the error reports around it.
+   * - V6
+     - The interface dropped the ready ahead of "completed estimates", the specification ahead of every fine exit, aborted ones too.
+     - minor
+     - fixed: both say ahead of each report of the fine exit, done or aborted.
+   * - V7
+     - The shared-resources table did not list the meeting of reports at the report queue's entry, and named only the pairing pop of the descriptor queue.
+     - minor
+     - fixed: a row for the report queue's entry and the take (pair or retire) in the descriptor queue's row.
+   * - V8
+     - Read literally, the reservation wording allowed 17 reports, leaving out an error descriptor in the check register.
+     - minor
+     - fixed: an entry is reserved at the transfer of every descriptor, error descriptors included, and freed when its report is transferred.
+   * - V9
+     - A clk_h reset did not say whether the last accepted window, which the order check compares with, is kept.
+     - minor
+     - fixed: the interface lists it among what a clk_h reset clears, as the RTL does.

@@ -132,7 +132,7 @@ The buffer holds 512 words of 512 bits (8,192 symbols, 694 ns) in two banks of e
 - Write: in the cycle after beat 2w + 1 leaves the input register (an even beat time), word w is written, every second cycle without exception.
 - Read: the read pointer is D symbols behind the write pointer. Register ``delay`` gives D in words of 16 symbols, 80 to 256 (1,280 to 4,096 symbols, 1,280 by default); other values are clamped into that range. The read word goes to a read register, its two beats leave one after the other, and a read bus register carries each beat across the middle band to the derotator.
 
-The read side labels every beat with its input beat time, so D never enters any arithmetic below. D must exceed the latency of a coarse word from the plateau event to the coarse queue (18 to 20 clk_dsp cycles in the bench's runs of the RTL, with the descriptor offered ahead of the burst), plus that of the pilot search (at most about 98 cycles), plus the distance from the coarse effect beat back to the plateau end (up to 55 symbols, 7 beats, at T = 1 and 20 hypotheses). The lower bound of 1,280 symbols (160 beats) covers these 125 beats with 35 to spare. A descriptor that arrives late within its tolerance delays the coarse word and eats into this margin, which the assertion above watches. The largest D (4,096 symbols) sets the depth of the coarse-word queue. The macro inputs get hold cells, since the macro clock pins are placed at most about 20 ps early in the clock tree.
+The read side labels every beat with its input beat time, so D never enters any arithmetic below. D must exceed the latency of a coarse word from the plateau event to the coarse queue (18 to 20 clk_dsp cycles in the bench's runs of the RTL, with the descriptor offered ahead of the burst), plus that of the pilot search (at most about 98 cycles), plus the distance from the coarse effect beat back to the plateau end (up to 55 symbols, 7 beats, at T = 1 and 20 hypotheses). The lower bound of 1,280 symbols (160 beats) covers these 125 beats with 35 to spare. A descriptor offered late does not delay the coarse word: it either reaches the descriptor queue before the plateau event and pairs at the usual latency, or the event finds the queue empty and is dropped, and the descriptor is later retired with a no-burst report. Retirements that stand between an event and its pairing delay the coarse word by up to four clk_h cycles each (see the estimator); the spacing of windows that the interface asks for keeps them to three, 18 clk_dsp cycles. In the bench's late_descriptor case, at D = 1,280 symbols with the search at its longest (97 cycles, behind a whole cross-correlator sequence and a ring read of the pilot memory), a probe on the assertion's signals, outside the bench, measured 35 to 36 beats to spare on the 1.0 RTL. The largest D (4,096 symbols) sets the depth of the coarse-word queue. The macro inputs get hold cells, since the macro clock pins are placed at most about 20 ps early in the clock tree.
 
 Derotator
 ~~~~~~~~~
