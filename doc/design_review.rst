@@ -369,13 +369,13 @@ Rows E1 to E7 come from reading release 1.0 as a block owner reads a released bl
      - serious
      - The descriptor ready is also low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report enters the report queue (``eco/rtl.patch``, one register's next-state logic). At most one error report can then enter ahead of a waiting no-burst report. The interface's rule that a MAC must not send error descriptors back to back for long is replaced by that bound, and the order of reports on the MAC link is stated exactly.
      - bench case held_pairing (in the pairing run) with the check ``retire_ready``; the missed-search case at the reset value of ``delay``; review rows V1 to V9
-     - RESULT_E1
+     - fixed: on the 1.0 RTL the 1.1 bench fails the pairing run at ``retire_ready`` (the ready never drops after a retirement); run on with ``+keep_going``, the held burst's coarse word enters the queue 252 clk_dsp cycles after its plateau event against 18, ``search_before_effect_beat`` fires 41 times, the burst is reported aborted and its payload never leaves. The reset_dsp run fails there too, since its reset pulses, placed by the 1.1 pairing, all land before the held pairing. On the ECO's RTL all 12 runs pass, the missed-search case at the reset value of ``delay`` (its miss now comes from false plateaus in the burst's gap, with its search behind a whole Np = 512 pilot read and a ring read, rather than from the held pairing). Runs: the simulator on a bench build of commit 6046559, and the function group of CI on a clean clone of it (12 runs pass, coverage passes). Weakness found: the missed-search case rests on a hand-tuned distance (1,070 symbols) from an Np = 512 burst, and its capture leaves the queue only 9 clk_dsp cycles before the lookup, so a later timing change could turn the miss into a found capture; the checks would then fail, not pass. On 1.1 the 1.0 arrangement of that case gave a found capture and status 0, which the bench had predicted as a miss: a bench fault, not a design fault
    * - E2
      - No bench run offers a descriptor at the latest moment, with ``delay`` at its lower bound and the search at its longest.
      - moderate
      - Bench case late_descriptor (in the pairing run): eight pairs of bursts at D = 1,280 symbols, each test burst's search behind the previous burst's whole 64-beat pilot read and a ring read of the pilot memory, its descriptor offered from 4 clk_h cycles before its start to 8 after (tolerance 4).
      - bench case late_descriptor
-     - RESULT_E2
+     - measured: the case passes on the 1.0 and the 1.1 RTL. Offers up to 5 clk_h cycles after start pair with the coarse word 18 clk_dsp cycles after the event, as an early one does; offers at 6 and 8 find the event dropped and are retired with a no-burst report. A late descriptor therefore never delays the coarse word, and the specification's sentence saying so is replaced. The search took 97 clk_dsp cycles, and a probe on the assertion's signals, outside the bench, measured 35 to 36 beats to spare on the 1.0 RTL; the specification states it
    * - E3
      - The specification gave the scan figures of an earlier run (595 or 596 of 19,062 flops) and earlier cell counts as current.
      - minor
@@ -387,7 +387,7 @@ Rows E1 to E7 come from reading release 1.0 as a block owner reads a released bl
      - minor
      - CI proves what each landing can change: the ECO's function group (bench, coverage and mutants on the patched RTL) beside the 1.0 flow through the ECO stage, the functional ECO, the route check and the proof of the ECO netlist against the patched RTL, the early run and the floorplan check. The 1.0 bench and mutants, which no landing changes, are left out.
      - ``make ci``
-     - RESULT_E4
+     - fixed: ``bash .ci/run`` on a clean clone of commit 6046559 passed in 31 minutes (1,875 s), with other builds sharing the machine; the function group ran beside the layout and took 1,869 s of it
    * - E5
      - Sign-off compared none of the hand-off views beyond the GDS with the layout.
      - moderate
@@ -399,13 +399,13 @@ Rows E1 to E7 come from reading release 1.0 as a block owner reads a released bl
      - moderate
      - ``signoff run --only drc --seed N`` on the ECO's GDS with several seeds, each with its own output folder.
      - runs/eco_drc_seeds.rst
-     - RESULT_E6
+     - partly done: four draws (seeds 1 to 4) on the ECO's GDS, each with 0 violations, covering about 206 of the 476 windows by an estimate that undercounts (runs/eco_drc_seeds.rst); more draws are needed to cover most windows
    * - E7
      - A review draw of the mutants check (seed 11) on the 1.0 build caught 24 of 30 (80%, below the bar of 85%) and 14 of 20 in control logic (70%, at the bar). The 12 survivors point at behaviours that the bench does not look at: a clk_dsp reset while a fine word is held, overrun tags, the search's phase step, the report queue near full, the normalizer's sign, the divided clock's phase against clk_dsp, resets of clk_h and clk_q alone, a ring access that ends in an error, tags in flight.
      - serious
      - A check for each, from the specification, in the bench of 1.1, or an argument that the mutant is equivalent.
      - mutants check at the default draw and at seeds 11 and two more
-     - RESULT_E7
+     - open: checks for the 12 survivors were written in two parts, but they add bench runs beyond the limit of twelve and are neither merged nor run against their mutants, and the mutants check has not run at seed 11 or two other draws on 1.1. At the default draw, in CI's function group on commit 6046559, it caught 30 of 30 and 18 of 20 in control logic: besides the step count's equivalent mutant (row F11), ``!dsp_in_reset`` stuck at 1 in the estimator's ``pair_go`` now survives. The reset_dsp run caught it in 1.0 with its pulses placed by the held pairing; with the pulses placed for 1.1 it does not, and the cause was not traced. It needs a better test. Two survivors are argued equivalent, not yet proved. The report queue's ``push`` stuck at 1 in ``write_if_hold`` for slot k of 1 or more writes slot k only while the count is k, so only the first empty slot, which holds no valid report and is written again before it becomes valid. ``!reset_h_xcorr`` stuck at 1 in ``vector_pending``: the clk_h reset leaf lasts at least two clk_dsp cycles, so a pending bit set in the first is cleared in the second, and ``fv_valid`` is gated by the same leaf, so no fine vector leaves
 
 Review of the 1.1 change
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -160,3 +160,10 @@ Open items
 
 - The chip's GDS merge needs the memories' layouts.
 - The resets are timed from the flat figures, outside the timing model.
+
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 changes one rule on the MAC link, and nothing at the pins. The descriptor ready is also low from the second cycle after a descriptor is taken for retirement until the cycle after its no-burst report enters the report queue, so a MAC may now send error descriptors on every clk_h cycle: at most one error report enters the report queue ahead of a waiting no-burst report. The MAC must still have a descriptor in the queue when its burst's plateau event reaches the estimator, and should keep successive windows at least 4 clk_h cycles apart (interface specification, MAC link).
+
+The views of 1.1 come from the ECO's layout (``make eco-views``, in ``build/eco/flow/views``). The LEF, the six Liberty models, the six hand-off SDC files and the pin order are committed in ``views/``, each with a header that names its generator, and the ECO's sign-off configuration holds them to the layout (``rebuilt``). The LEF and the pin order are the same as those of 1.0, since the ECO keeps ports, pins and outline. ``make eco-views-check eco-clock-pairs`` on the ECO's layout of commit 6046559 gave the same views check result as 1.0 (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and CLOCK PAIRS PASS in both modes at SS, TT and FF, with the least setup slack +11.0 ps (clk_dsp to clk_dsp, SS), clk_dsp to clk_h +149.6 ps, clk_h to clk_dsp +78.7 ps (76.6 ps in 1.0) and the least hold slack +7.0 ps (clk_dsp to clk_dsp, FF). The ECO's whole sign-off run has not been made, so these views are not yet signed off.

@@ -1,6 +1,32 @@
 golmud_cfo release notes
 ========================
 
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. It is not released: its whole sign-off run and release run have not been made. The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- In 1.0 a MAC that sent error descriptors on every clk_h cycle could keep a no-burst report off the report queue, and the pairing behind it, for as long as they came, so a good burst's coarse word came too late for the buffer delay. In 1.1 the descriptor ready is also low from the second cycle after a descriptor is taken for retirement until the cycle after its no-burst report enters the report queue (``eco/rtl.patch``). The interface's rule on back-to-back error descriptors is replaced by a bound, and the order of reports on the MAC link is stated exactly (interface specification, MAC link).
+- The bench gains the held-pairing and late-descriptor cases in the pairing run, and its missed-search and reset-pulse cases no longer rest on the 1.0 fault (``eco/bench.patch``). On the 1.0 RTL the pairing and reset_dsp runs fail; on 1.1 all 12 runs pass.
+- The hand-off LEF, Liberty models, SDC and pin order are committed in ``views/`` and compared with the layout by sign-off.
+
+What the ECO touched
+~~~~~~~~~~~~~~~~~~~~
+
+One register changed, the descriptor ready in the estimator. ``make eco-gds`` copies its new fan-in cone from the synthesized patch into the 1.0 routed database: 22 gates added and 6 removed, none resized or moved, 25 nets given to the router, 56 nets with changed wires as sign-off counts them. Setup and hold slack are +16.5 ps and +7.0 ps, as in 1.0, and the routed netlist is proved equal to the patched RTL (``runs/eco_functional.rst``).
+
+Open
+~~~~
+
+- The whole sign-off run of the ECO configuration with the record, and a release run, have not been made.
+- The mutants check at the review draw (seed 11) and two more draws on 1.1 has not been run, and the checks for the 12 survivors of that draw on 1.0 are not in the bench (review row E7). At the default draw it caught 30 of 30 and 18 of 20 in control logic on 1.1, with a new survivor in the estimator's pairing during a clk_dsp reset.
+- Release 1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at its default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11, below the bar of 85%.
+- DRC ran on four draws of windows, about 206 of 476 (review row E6).
+- A chain of more than three retirements ahead of a pairing can still make a coarse word late; the interface asks the MAC for a spacing of windows that prevents it (review row V3).
+
 Release 1.0
 -----------
 

@@ -33,13 +33,23 @@ Every figure below comes from the whole sign-off run of commit 041d52c (`make si
 | static IR drop | 3% per rail | 2.11% (VDD) and 2.78% (VSS, 19.4 mV) | sign-off `ir` |
 | power | recorded | 150.3 mW on the workload at TT, the memories at their stated power | sign-off `power` |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off `coverage` |
-| mutants | 85%, and 70% in control logic | 30 of 30, and 19 of 20 in control logic (release run of c034d58; 17 of 20 in the run of 041d52c, before the missed-search and reset-pulse cases) | sign-off `mutants` |
+| mutants | 85%, and 70% in control logic | 30 of 30, and 19 of 20 in control logic (release run of c034d58; 17 of 20 in the run of 041d52c, before the missed-search and reset-pulse cases); at the review draw of seed 11, 24 of 30 (80%) and 14 of 20 (70%), below the bar | sign-off `mutants` |
 | DRC, LVS | clean | both pass, the memories streamed as outline and pin labels | sign-off `drc`, `lvs` |
 | equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `make equivalence` |
 
+## Release 1.1, in progress
+
+Release 1.1 is a functional ECO on the 1.0 layout: the descriptor ready now waits for a retired descriptor's no-burst report, so error descriptors on every clk_h cycle can no longer hold a good burst's pairing (review row E1 in [doc/design_review.rst](doc/design_review.rst), notes in [doc/release_notes.rst](doc/release_notes.rst)). The RTL and bench changes are patches in `eco/` that make applies to a copy of the 1.0 sources, the ECO is `flow/eco_functional.tcl` on the 1.0 routed database, and `signoff/golmud_cfo_eco.toml` is its sign-off configuration, with the same locked limits, a `[frozen]` table, goals on the frozen figures and `[[rebuilt]]` entries for the hand-off views in `views/`. At commit 6046559:
+
+- the ECO layout (22 gates added, 6 removed, none moved) passes sign-off's `frozen`, `goals` on the frozen figures, `rebuilt`, `slack` (setup +16.5 ps, hold +7.0 ps), `routing` and `drc` at four draws, each run with `--only` ([runs/eco_functional.rst](runs/eco_functional.rst), [runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst)), and its routed netlist is proved equal to the patched RTL;
+- the bench of 1.1 fails on the 1.0 RTL (pairing and reset_dsp runs, `make eco-bench-1.0`) and its 12 runs pass on the ECO's RTL; CI on a clean clone of 6046559 passed in 31 minutes, its function group with coverage passing and the mutants check at its default draw catching 30 of 30 and 18 of 20 in control logic (`!dsp_in_reset` in the estimator's `pair_go`, caught in 1.0, now survives beside the step count's equivalent mutant);
+- not yet done: the whole sign-off run of the ECO configuration with `--record` and the release run, the mutants check at seed 11 and two more draws on 1.1 with checks for the 12 survivors of the review draw on 1.0 (row E7), and DRC draws that cover most windows (row E6).
+
+1.0 stays the current release. Its mutants check caught 30 of 30 and 19 of 20 in control logic at the default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11 on the build of a clean `make signoff` of b32dc98, below the bar of 85%.
+
 ## Closed and open
 
-The block is **signed off** and **released as 1.0**. The whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)). The release run, `make release` in a clean clone of commit c034d58 with the release bars (any open item fails, and the figures are compared with the committed record), ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same, and the own checks and the views check on its build passed ([runs/signoff_release.rst](runs/signoff_release.rst)). Commit c034d58 adds to 041d52c the bench runs for a missed pilot search and for clk_dsp reset pulses while the pairing is held, the ECO stage's dating of unchanged copies, the release target and documents; the commits after c034d58 change only documents and run records. CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last).
+The block is **signed off** and **released as 1.0**. The whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)). The release run, `make release` in a clean clone of commit c034d58 with the release bars (any open item fails, and the figures are compared with the committed record), ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same, and the own checks and the views check on its build passed ([runs/signoff_release.rst](runs/signoff_release.rst)). Commit c034d58 adds to 041d52c the bench runs for a missed pilot search and for clk_dsp reset pulses while the pairing is held, the ECO stage's dating of unchanged copies, the release target and documents; the commits after c034d58 change only documents and run records. CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last), and, with the ECO in place of the 1.0 function group, on 6046559 (31 minutes).
 
 Closed, with the run that shows it:
 
@@ -51,9 +61,9 @@ Closed, with the run that shows it:
 
 Open, each listed where it stands:
 
-- review rows F9 to F11: the search's worst time of about 98 clk_dsp cycles (80 first specified; the delay bound keeps 35 beats of margin on the measured coarse latency), a plateau event within 14 beats of a strobe that restarts the beat time, a pairing held behind a no-burst report while error descriptors keep coming (its coarse word then comes about 90 clk_h cycles late, beyond what the bound on D assumes), and one mutant of the cross-correlator's step count that survives because it changes nothing that any output can show;
+- review rows F9 to F11: the search's worst time of about 98 clk_dsp cycles (80 first specified; the delay bound keeps 35 beats of margin on the measured coarse latency), a plateau event within 14 beats of a strobe that restarts the beat time, a pairing held behind a no-burst report while error descriptors keep coming (its coarse word then comes about 90 clk_h cycles late, beyond what the bound on D assumes; the ECO of 1.1 removes it), and one mutant of the cross-correlator's step count that survives because it changes nothing that any output can show;
 - the resets' bound is outside the Liberty model, so the views check lists six reset comparisons as misses, and a top must time the resets from the flat figures;
-- sign-off judges none of the hand-off views beyond the GDS (DRC and LVS) and the committed SDC: the LEF and Liberty are not committed, so no `[[rebuilt]]` entry compares them, and no test top holds the block as a hardened macro;
+- 1.0's sign-off judges none of the hand-off views beyond the GDS (DRC and LVS) and the committed SDC; the views of 1.1 are committed and its configuration compares them (`rebuilt`), and no test top holds the block as a hardened macro;
 - the memories have one typical timing view, and the chip's GDS merge must supply their layouts.
 
 [signoff/pending](signoff/pending) lists what the sign-off run leaves open, and is empty at this commit.
@@ -64,7 +74,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-test, `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage`, the flow at full size through detailed routing, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the routed netlist equals the RTL, `signoff run --early` on the placed DEF, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. `make signoff` rebuilds the design to GDS, runs the whole sign-off with `--record` (its figures go to `runs/signoff.csv`, which is committed) and the own checks; it runs outside CI and takes about two and a half hours on this machine. `make release` does the same with the release bars, under which any open item fails, and compares its figures with the committed `runs/signoff.csv` instead of writing it. Other targets:
+It proves what a landing can change, which since 1.0 is the ECO: the reference model's self-test, `signoff run signoff/golmud_cfo_eco.toml --only lock,design,bench,mutants,coverage` on the patched RTL and bench, and beside it the 1.0 flow at full size through detailed routing and the ECO stage, the functional ECO on it, `scripts/check_route.py` on the ECO's layout (router violations and negative slack that `signoff/pending` does not list), the proof that the ECO's routed netlist equals the patched RTL, `signoff run --early` on the placed DEF, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. The 1.0 bench and mutants, which no landing changes, are not run. `make signoff` rebuilds the design to GDS, runs the whole sign-off with `--record` (its figures go to `runs/signoff.csv`, which is committed) and the own checks; it runs outside CI and takes about two and a half hours on this machine. `make release` does the same with the release bars, under which any open item fails, and compares its figures with the committed `runs/signoff.csv` instead of writing it. Other targets:
 
 | target | what it does |
 |---|---|
@@ -75,6 +85,9 @@ It runs the reference model's self-test, `signoff run signoff/golmud_cfo.toml --
 | `make pictures` | the routed layout with its units coloured (the picture above), the placement, its congestion map and the routing |
 | `make cases` | writes the bench's cases again with `model/gen_cases.py` and compares them with `tests/cases` |
 | `make views` | the hand-off views from the ECO stage into `build/flow/views`: GDS, LEF, a Liberty model for each mode and corner, netlists, SPEF, SDC and pin order; each also has a target of its own |
+| `make eco-gds` | the functional ECO: the patched copy of the sources in `build/eco/src`, its synthesis, the ECO on the 1.0 routed database, the repair stage and the GDS, in `build/eco/flow` |
+| `make eco-bench-1.0` | the bench of 1.1 on the 1.0 RTL, which passes when exactly the pairing and reset_dsp runs fail |
+| `make eco-views`, `make eco-own-checks`, `make eco-signoff`, `make eco-release` | the views of the ECO layout and their copies for `views/`, the own checks on it, and its whole sign-off with the record or with the release bars |
 | `make views-check`, `make views-check-bad` | the timing models against flat timing of the routed block, port group by port group; the same on a model with wrong arcs, which must fail |
 | `make clock-pairs`, `make clock-pairs-bad` | worst setup and hold slack of every ordered pair of clocks, both modes, every corner; the same with a pair cut by a false path, which must fail |
 
@@ -89,6 +102,8 @@ The block is flat, so flat timing across a hierarchy does not apply: there is no
 | `rtl/` | SystemVerilog, one module per file; only the `cfo_sram_*`, `cfo_clock_*`, `cfo_sync` and `cfo_reset_sync` wrappers hold kit cells or macros |
 | `sim/` | behavioural models of the two macros (a write replaces the word) |
 | `tb/` | the self-checking top-level testbench |
+| `eco/` | the RTL and bench changes of release 1.1, as patches on the 1.0 sources |
+| `views/` | the hand-off LEF, Liberty models, SDC and pin order of 1.1, written by `make eco-views` |
 | `model/` | the bit-exact reference model, the case generator and the error budget |
 | `tests/cases/` | bench inputs and expected outputs written by `model/gen_cases.py` |
 | `constraints/` | SDC for the functional and the scan shift mode |
