@@ -6,14 +6,17 @@ The bench of 1.1 is ``eco/bench.patch`` on the 1.0 bench. It adds the held_pairi
 On the 1.0 RTL
 --------------
 
-``signoff run signoff/golmud_cfo_eco.toml -D sources=bench_only --only design,bench`` on the bench with the held_pairing and late_descriptor cases (commit 6046559 has the final form of the bench):
+``make eco-bench-1.0`` at commit 6046559 (``signoff run signoff/golmud_cfo_eco.toml -D sources=bench_only --only lock,design,bench``, then ``scripts/bench_outcome.py``), which passes when exactly the pairing and reset_dsp runs fail:
 
 ::
 
-    FAIL  bench   16 of 17 items passed
-    [cycle 53530] CHECK FAIL retire_ready: descriptor ready never dropped from timestamp 22013 on, after descriptor 159 retired
+    PASS reset_dsp: fail, expected fail: [cycle 9848] CHECK FAIL reset_pulse_report: pulses gave 12 no-burst and 0 aborted reports, so none met the pairing
+    PASS pairing: fail, expected fail: [cycle 59954] CHECK FAIL retire_ready: descriptor ready never dropped from timestamp 25225 on, after descriptor 66 retired
+    BENCH OUTCOME PASS
 
-The held_pairing case alone, run on with ``+keep_going`` by the simulator: the held burst's coarse word entered the coarse-word queue 252 clk_dsp cycles after its plateau event, against 18 in the other runs, the assertion ``search_before_effect_beat`` fired 41 times, the burst was reported aborted (status 3) and its payload never left. With the final bench, the reset_dsp run fails on 1.0 too (``pulses gave 12 no-burst and 0 aborted reports``), since its pulses, placed by the 1.1 pairing, all come while the 1.0 pairing is still held. The late_descriptor case passes on 1.0: offers up to 5 clk_h cycles after start pair with the coarse word 18 clk_dsp cycles after the event, later ones lose the burst to a no-burst report, and a probe outside the bench measured 35 to 36 beats to spare at D = 1,280 symbols.
+The other ten runs pass on 1.0. ``scripts/bench_outcome.py`` was seen failing on a report in which an expected failure passed (the 1.0 release run's report with ``--fail pairing``) and on a run name that does not exist.
+
+The held_pairing case alone, run on with ``+keep_going`` by the simulator: the held burst's coarse word entered the coarse-word queue 252 clk_dsp cycles after its plateau event, against 18 in the other runs, the assertion ``search_before_effect_beat`` fired 41 times, the burst was reported aborted (status 3) and its payload never left. The reset_dsp run fails on 1.0 because its pulses, placed by the 1.1 pairing, all come while the 1.0 pairing is still held. The late_descriptor case passes on 1.0: offers up to 5 clk_h cycles after start pair with the coarse word 18 clk_dsp cycles after the event, later ones lose the burst to a no-burst report, and a probe outside the bench measured 35 to 36 beats to spare at D = 1,280 symbols.
 
 On the 1.1 RTL
 --------------
