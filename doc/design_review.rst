@@ -405,7 +405,7 @@ Rows E1 to E7 come from reading release 1.0 as a block owner reads a released bl
      - serious
      - A check for each, from the specification, in the bench of 1.1, or an argument that the mutant is equivalent.
      - mutants check at the default draw and at seeds 11 and two more
-     - open: checks for the 12 survivors were written in two parts, but they add bench runs beyond the limit of twelve and are neither merged nor run against their mutants, and the mutants check has not run at seed 11 or two other draws on 1.1. At the default draw, in CI's function group on commit 6046559, it caught 30 of 30 and 18 of 20 in control logic: besides the step count's equivalent mutant (row F11), ``!dsp_in_reset`` stuck at 1 in the estimator's ``pair_go`` now survives. The reset_dsp run caught it in 1.0 with its pulses placed by the held pairing; with the pulses placed for 1.1 it does not, and the cause was not traced. It needs a better test. Two survivors are argued equivalent, not yet proved. The report queue's ``push`` stuck at 1 in ``write_if_hold`` for slot k of 1 or more writes slot k only while the count is k, so only the first empty slot, which holds no valid report and is written again before it becomes valid. ``!reset_h_xcorr`` stuck at 1 in ``vector_pending``: the clk_h reset leaf lasts at least two clk_dsp cycles, so a pending bit set in the first is cleared in the second, and ``fv_valid`` is gated by the same leaf, so no fine vector leaves
+     - open: checks for the 12 survivors were written in two parts, but they add bench runs beyond the limit of twelve and are neither merged nor run against their mutants, and the mutants check fails at seed 11 on 1.1 as on 1.0 (24 of 30, 14 of 20 in control logic, runs/eco_bench.rst), with the event queue's ``pop`` stuck at 1 in its push condition in place of the clock gate's mutant; it has not run at two other draws. At the default draw, in CI's function group on commit 6046559, it caught 30 of 30 and 18 of 20 in control logic: besides the step count's equivalent mutant (row F11), ``!dsp_in_reset`` stuck at 1 in the estimator's ``pair_go`` now survives. The reset_dsp run caught it in 1.0 with its pulses placed by the held pairing; with the pulses placed for 1.1 it does not, and the cause was not traced. It needs a better test. Two survivors are argued equivalent, not yet proved. The report queue's ``push`` stuck at 1 in ``write_if_hold`` for slot k of 1 or more writes slot k only while the count is k, so only the first empty slot, which holds no valid report and is written again before it becomes valid. ``!reset_h_xcorr`` stuck at 1 in ``vector_pending``: the clk_h reset leaf lasts at least two clk_dsp cycles, so a pending bit set in the first is cleared in the second, and ``fv_valid`` is gated by the same leaf, so no fine vector leaves
 
 Review of the 1.1 change
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,4 +34,14 @@ The function group in ``bash .ci/run`` on a clean clone of commit 6046559 (31 mi
 
 The mutants check caught 30 of 30 and 18 of 20 in control logic at its default draw. Survivor 99 is the equivalent mutant of review row F11. Survivor 94 was caught in 1.0 by the reset_dsp run and needs a better test.
 
-Not run: the mutants check at seed 11 and two more draws on 1.1, and the bench on the ECO's gate-level netlist (sign-off's ``gatesim``, part of the whole run).
+At the review draw, ``signoff run signoff/golmud_cfo_eco.toml --only mutants --seed 11 -j 8`` on the ECO's sources of commit 6046559 failed, as the 1.0 bench did on 1.0:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 958 s
+    all fail 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    control pass 70 % (at least 70), 14 of 20 caught (2 others proved equivalent)
+
+Eleven of its twelve survivors are those of the 1.0 review draw. The clock gate's inverted clock is not drawn here, and ``u_event_queue.pop`` stuck at 1 in the event queue's push condition (``cfo_estimator.sv:222``) survives in its place.
+
+Not run: the mutants check at two more draws on 1.1, and the bench on the ECO's gate-level netlist (sign-off's ``gatesim``, part of the whole run).

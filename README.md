@@ -43,7 +43,8 @@ Release 1.1 is a functional ECO on the 1.0 layout: the descriptor ready now wait
 
 - the ECO layout (22 gates added, 6 removed, none moved) passes sign-off's `frozen`, `goals` on the frozen figures, `rebuilt`, `slack` (setup +16.5 ps, hold +7.0 ps), `routing` and `drc` at five draws, each run with `--only` ([runs/eco_functional.rst](runs/eco_functional.rst), [runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst)), and its routed netlist is proved equal to the patched RTL;
 - the bench of 1.1 fails on the 1.0 RTL (pairing and reset_dsp runs, `make eco-bench-1.0`) and its 12 runs pass on the ECO's RTL; CI on a clean clone of 6046559 passed in 31 minutes, its function group with coverage passing and the mutants check at its default draw catching 30 of 30 and 18 of 20 in control logic (`!dsp_in_reset` in the estimator's `pair_go`, caught in 1.0, now survives beside the step count's equivalent mutant);
-- not yet done: the whole sign-off run of the ECO configuration with `--record` and the release run, the mutants check at seed 11 and two more draws on 1.1 with checks for the 12 survivors of the review draw on 1.0 (row E7), and DRC draws that cover most windows (row E6).
+- the mutants check at the review draw (seed 11) fails on 1.1 as on 1.0: 24 of 30 (80%, bar 85%) and 14 of 20 in control logic (70%);
+- not yet done: the whole sign-off run of the ECO configuration with `--record` and the release run, checks for the survivors of the review draw and the mutants check at two more draws (row E7), and DRC draws that cover most windows (row E6).
 
 1.0 stays the current release. Its mutants check caught 30 of 30 and 19 of 20 in control logic at the default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11 on the build of a clean `make signoff` of b32dc98, below the bar of 85%.
 
