@@ -399,7 +399,7 @@ Rows E1 to E7 come from reading release 1.0 as a block owner reads a released bl
      - moderate
      - ``signoff run --only drc --seed N`` on the ECO's GDS with several seeds, each with its own output folder.
      - runs/eco_drc_seeds.rst
-     - partly done: five draws (seeds 1 to 5) on the ECO's GDS, each with 0 violations, covering about 225 of the 476 windows by an estimate that undercounts (runs/eco_drc_seeds.rst); more draws are needed to cover most windows
+     - partly done: six draws (seeds 1 to 6) on the ECO's GDS, each with 0 violations, covering about 236 of the 476 windows by an estimate that undercounts (runs/eco_drc_seeds.rst); more draws are needed to cover most windows
    * - E7
      - A review draw of the mutants check (seed 11) on the 1.0 build caught 24 of 30 (80%, below the bar of 85%) and 14 of 20 in control logic (70%, at the bar). The 12 survivors point at behaviours that the bench does not look at: a clk_dsp reset while a fine word is held, overrun tags, the search's phase step, the report queue near full, the normalizer's sign, the divided clock's phase against clk_dsp, resets of clk_h and clk_q alone, a ring access that ends in an error, tags in flight.
      - serious

@@ -6,7 +6,7 @@ Functional ECO of release 1.1
 Synthesis and the changed register
 ----------------------------------
 
-The patched RTL goes through the same synthesis script and settings as 1.0. Synthesis does not keep the structure of unchanged logic from one run to the next: 107,057 cells against 107,197, and 16,241 of the 44,650 register and output cones have another structure. ``scripts/eco_cones.py`` therefore compares the cones by function, with 5 x 1,024 random patterns on each, and finds one that differs:
+The patched RTL goes through the same synthesis script and settings as 1.0. The unchanged RTL synthesized a second time gave the same netlist byte for byte, but the small change reshuffles synthesis across the design: 107,057 cells against 107,197, and 16,241 of the 44,650 register and output cones have another structure. ``scripts/eco_cones.py`` therefore compares the cones by function, with 5 x 1,024 random patterns on each, and finds one that differs:
 
 ::
 
@@ -46,7 +46,9 @@ run                                                         result
 ``signoff run ... --only lock,frozen,goals,rebuilt``         lock, rebuilt (14 views) and frozen pass; the five goals
                                                             on the frozen figures pass; the locked goals on bench and
                                                             die figures cannot be judged without their checks
-``make eco-equivalence``                                     the ECO's routed netlist equals the patched RTL (52 s)
+``make eco-equivalence``                                     the ECO's routed netlist equals the patched RTL (52 s);
+                                                            the same proof of the 1.0 layout against the patched RTL
+                                                            ended without a pass (exit 2, no answer, after 897 s)
 ==========================================================  ===========================================================
 
 Sign-off counts fillers in none of its frozen figures and counts nets whose wires changed, which is more than the nets that the script gave to the router. The goals were set from the cone report of the synthesized patch: at most 22 cells added and 18 removed, none resized or moved, and at most 86 nets rerouted (the 43 nets of the patch and as many again for neighbours).

@@ -41,7 +41,7 @@ Every figure below comes from the whole sign-off run of commit 041d52c (`make si
 
 Release 1.1 is a functional ECO on the 1.0 layout: the descriptor ready now waits for a retired descriptor's no-burst report, so error descriptors on every clk_h cycle can no longer hold a good burst's pairing (review row E1 in [doc/design_review.rst](doc/design_review.rst), notes in [doc/release_notes.rst](doc/release_notes.rst)). The RTL and bench changes are patches in `eco/` that make applies to a copy of the 1.0 sources, the ECO is `flow/eco_functional.tcl` on the 1.0 routed database, and `signoff/golmud_cfo_eco.toml` is its sign-off configuration, with the same locked limits, a `[frozen]` table, goals on the frozen figures and `[[rebuilt]]` entries for the hand-off views in `views/`. At commit 6046559:
 
-- the ECO layout (22 gates added, 6 removed, none moved) passes sign-off's `frozen`, `goals` on the frozen figures, `rebuilt`, `slack` (setup +16.5 ps, hold +7.0 ps), `routing` and `drc` at five draws, each run with `--only` ([runs/eco_functional.rst](runs/eco_functional.rst), [runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst)), its routed netlist is proved equal to the patched RTL, and the views check (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and the clock-pair report pass on it;
+- the ECO layout (22 gates added, 6 removed, none moved) passes sign-off's `frozen`, `goals` on the frozen figures, `rebuilt`, `slack` (setup +16.5 ps, hold +7.0 ps), `routing` and `drc` at six draws, each run with `--only` ([runs/eco_functional.rst](runs/eco_functional.rst), [runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst)), its routed netlist is proved equal to the patched RTL, and the views check (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and the clock-pair report pass on it;
 - the bench of 1.1 fails on the 1.0 RTL (pairing and reset_dsp runs, `make eco-bench-1.0`) and its 12 runs pass on the ECO's RTL; CI on a clean clone of 6046559 passed in 31 minutes, its function group with coverage passing and the mutants check at its default draw catching 30 of 30 and 18 of 20 in control logic (`!dsp_in_reset` in the estimator's `pair_go`, caught in 1.0, now survives beside the step count's equivalent mutant);
 - the mutants check at the review draw (seed 11) fails on 1.1 as on 1.0: 24 of 30 (80%, bar 85%) and 14 of 20 in control logic (70%);
 - not yet done: the whole sign-off run of the ECO configuration with `--record` and the release run, checks for the survivors of the review draw and the mutants check at two more draws (row E7), and DRC draws that cover most windows (row E6).
