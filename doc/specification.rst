@@ -245,7 +245,7 @@ macro read to read register                                  clk_dsp    1
 second beat of the word, worst case                          clk_dsp    1
 read bus register across the middle band                     clk_dsp    1
 derotator: table, multiply (2)                               clk_dsp    3
-cross-correlator: align, lane sums, accumulate and select   clk_dsp    3
+cross-correlator: align, lane sums, accumulate and select    clk_dsp    3
 cross-correlator: products, vector sum, normalize            clk_dsp    3
 realignment when the last symbol needs the next beat         clk_dsp    1
 transfer to clk_h, worst phase                               dsp to h   1

@@ -3,16 +3,16 @@ DRC of the ECO's GDS at several draws
 
 The drc check draws 96 of the die's 476 windows of 10 um (34 columns by 14 rows) and runs the deck on each. To cover more of the die, ``signoff run signoff/golmud_cfo_eco.toml --only drc --seed N -j 3 --out build/signoff/eco_drc_seedN`` ran on the ECO's GDS (``build/eco/flow/final.gds`` of commit bcc445c, the layout of ``runs/eco_functional.rst``), one seed after the other, beside other work on the machine.
 
-====  ======  ==============  ======================  ===========
-seed  result  drc_violations  stock markers, 14 rules  time (s)
-====  ======  ==============  ======================  ===========
-1     pass    0               60,052                  2,181
-2     pass    0               61,384                  1,801
-3     pass    0               59,310                  1,931
-4     pass    0               60,146                  2,010
-5     pass    0               60,220                  2,551
-6     pass    0               61,196                  1,992
-====  ======  ==============  ======================  ===========
+====  ======  ==============  ========================  ===========
+seed  result  drc_violations  stock markers, 14 rules   time (s)
+====  ======  ==============  ========================  ===========
+1     pass    0               60,052                    2,181
+2     pass    0               61,384                    1,801
+3     pass    0               59,310                    1,931
+4     pass    0               60,146                    2,010
+5     pass    0               60,220                    2,551
+6     pass    0               61,196                    1,992
+====  ======  ==============  ========================  ===========
 
 The gds/wires and gds/cells items passed in every run (no wire, via, pin or cell of the database missing from the GDS). No marker outside the 14 rules that stock blocks break was found, so no window of these draws holds a finding.
 

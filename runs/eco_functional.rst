@@ -35,20 +35,8 @@ A second run of the stage in another folder gave the same DEF (comment lines asi
 Checks on the result
 --------------------
 
-==========================================================  ===========================================================
-run                                                         result
-==========================================================  ===========================================================
-``signoff run ... --only frozen,slack,routing``              frozen passes with the 6 removed gates under ``except``;
-                                                            cells_added 22, cells_removed 6, cells_resized 0,
-                                                            cells_moved 0, nets_rerouted 56; setup +16.5 ps, hold
-                                                            +7.0 ps over both modes and three corners (1.0: +16.6 and
-                                                            +7.0 ps); routing passes
-``signoff run ... --only lock,frozen,goals,rebuilt``         lock, rebuilt (14 views) and frozen pass; the five goals
-                                                            on the frozen figures pass; the locked goals on bench and
-                                                            die figures cannot be judged without their checks
-``make eco-equivalence``                                     the ECO's routed netlist equals the patched RTL (52 s);
-                                                            the same proof of the 1.0 layout against the patched RTL
-                                                            ended without a pass (exit 2, no answer, after 897 s)
-==========================================================  ===========================================================
+- ``signoff run ... --only frozen,slack,routing``: frozen passes with the 6 removed gates under ``except``, with cells_added 22, cells_removed 6, cells_resized 0, cells_moved 0 and nets_rerouted 56; setup +16.5 ps and hold +7.0 ps over both modes and three corners (1.0: +16.6 and +7.0 ps); routing passes.
+- ``signoff run ... --only lock,frozen,goals,rebuilt``: lock, rebuilt (14 views) and frozen pass, and so do the five goals on the frozen figures; the locked goals on bench and die figures cannot be judged without their checks.
+- ``make eco-equivalence``: the ECO's routed netlist equals the patched RTL (52 s). The same proof of the 1.0 layout against the patched RTL ended without a pass (exit 2, no answer, after 897 s).
 
 Sign-off counts fillers in none of its frozen figures and counts nets whose wires changed, which is more than the nets that the script gave to the router. The goals were set from the cone report of the synthesized patch: at most 22 cells added and 18 removed, none resized or moved, and at most 86 nets rerouted (the 43 nets of the patch and as many again for neighbours).
