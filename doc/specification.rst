@@ -346,36 +346,36 @@ Unit connections
 
 The units meet at the signals below. A clk_dsp signal that clk_h reads changes only at clk_h edges, and a valid that crosses lasts one clk_h cycle. Positions are 23-bit symbol indices and beat times 20 bits, both in the input frame.
 
-================================  ==========================  =========================================================
-signal                            from, to                    content
-================================  ==========================  =========================================================
-``beat_time[19:0]``               clocks to all clk_dsp       beat time of the beat in the input register
-``h_phase``, ``q_phase``          clocks to clk_dsp units     1 in the clk_dsp cycle that ends with a clk_h (clk_q) edge
-``beat_parity_next``              clocks to input             beat_time[0] of the next cycle, registered in eight copies by the input stage
-``phase_set``                     clocks to resets            a strobe has set the phase since the last full reset
-``all_reset``, ``hq_reset``       resets to clocks            all three datapath resets asserted; clk_h and clk_q both in reset
-``in_beat4[127:0]``               input to autocorrelator     the same beat as 4-bit I and Q, lane k in bits 16k+15:16k
-``wr_word[511:0]``, ``wr_valid``  input to buffer             gathered word and its write strobe (even beat times)
-``rd_beat[255:0]``                buffer to derotator         read bus register
-``rd_beat_time[19:0]``            buffer to derotator         input beat time of ``rd_beat``
-``ev_*``                          autocorrelator to estimator ``ev_valid``, ``ev_pos`` (s_w), ``ev_vec_re``, ``ev_vec_im`` (24 bits), ``ev_lag``; the pilot search reads ``ev_valid`` and ``ev_pos`` in clk_dsp
-``in_signs[31:0]``                input to pilot search       sign bits of the beat, lane k in bits 4k+3:4k (X I, X Q, Y I, Y Q)
-``sq_*``                          derotator to pilot search   oldest unsearched queue entry: ``sq_valid``, ``sq_index``, ``sq_pos``, ``sq_slot``; back ``sq_done``, ``sq_done_index``, ``sq_done_pos`` (s_r), ``sq_missed``
-``search_pilot_*``                pilot search to xcorr       ``req``, ``addr[7:0]``; back ``grant`` in the cycle of the request, ``rdata[31:0]`` two cycles after the grant
-``cw_*``                          estimator to derotator      coarse word: ``cw_valid``, ``cw_word``, ``cw_pos``, ``cw_pilots``, ``cw_slot``, ``cw_length``, ``cw_onu``, ``cw_tag``
-``fw_*``                          estimator to derotator      combined word: ``fw_valid``, ``fw_word``, ``fw_tag``
-``bs_*``                          derotator to xcorr          burst start at a coarse load: ``bs_valid``, ``bs_beat``, ``bs_pos``, ``bs_pilots``, ``bs_slot``, ``bs_length``, ``bs_onu``, ``bs_tag``, ``bs_orphan``, ``bs_missed``
-``xc_sample[223:0]``              derotator to xcorr          y >>> 10 for lane k, fields X I, X Q, Y I, Y Q of 7 bits from bit 28k
-``xc_beat[19:0]``                 derotator to xcorr          beat time of ``xc_sample``
-``dec_*``                         xcorr to derotator, gearbox ``dec_valid``, ``dec_start`` (u), ``dec_length``, ``dec_onu``, ``dec_hypothesis``
-``fv_*``                          xcorr to estimator          fine vector: ``fv_valid``, ``fv_re``, ``fv_im`` (18 bits), ``fv_tag``, ``fv_overrun``, ``fv_hypothesis``
-``soft_sample[191:0]``            derotator to gearbox        rounded symbol for lane k, 6-bit X I, X Q, Y I, Y Q from bit 24k
-``soft_beat[19:0]``               derotator to gearbox        beat time of ``soft_sample``
-``cfg_*``                         ring node to units          ``cfg_lag``, ``cfg_threshold``, ``cfg_min_power``, ``cfg_delay``, ``cfg_retire_margin``
-``pilot_ring_*``                  ring node to xcorr          ``req``, ``write``, ``addr[7:0]``, ``wdata[31:0]``; back ``ack``, ``rdata[31:0]``
-``onu_ring_*``                    ring node to estimator      the same on clk_h
-status pulses                     units to ring node          ``strobe_error``, ``combined_late``, ``xcorr_overrun``, ``plateau_event``, ``dropped_plateau``, ``event_overflow``
-reset leaves                      resets to units             ``reset_dsp_*``, ``reset_h_*``, ``reset_q_*``, ``reset_ring`` (active high, synchronous); the derotator and cross-correlator also read a clk_h leaf, and the estimator a clk_dsp leaf
-================================  ==========================  =========================================================
+================================  ============================  =========================================================
+signal                            from, to                      content
+================================  ============================  =========================================================
+``beat_time[19:0]``               clocks to all clk_dsp         beat time of the beat in the input register
+``h_phase``, ``q_phase``          clocks to clk_dsp units       1 in the clk_dsp cycle that ends with a clk_h (clk_q) edge
+``beat_parity_next``              clocks to input               beat_time[0] of the next cycle, registered in eight copies by the input stage
+``phase_set``                     clocks to resets              a strobe has set the phase since the last full reset
+``all_reset``, ``hq_reset``       resets to clocks              all three datapath resets asserted; clk_h and clk_q both in reset
+``in_beat4[127:0]``               input to autocorrelator       the same beat as 4-bit I and Q, lane k in bits 16k+15:16k
+``wr_word[511:0]``, ``wr_valid``  input to buffer               gathered word and its write strobe (even beat times)
+``rd_beat[255:0]``                buffer to derotator           read bus register
+``rd_beat_time[19:0]``            buffer to derotator           input beat time of ``rd_beat``
+``ev_*``                          autocorrelator to estimator   ``ev_valid``, ``ev_pos`` (s_w), ``ev_vec_re``, ``ev_vec_im`` (24 bits), ``ev_lag``; the pilot search reads ``ev_valid`` and ``ev_pos`` in clk_dsp
+``in_signs[31:0]``                input to pilot search         sign bits of the beat, lane k in bits 4k+3:4k (X I, X Q, Y I, Y Q)
+``sq_*``                          derotator to pilot search     oldest unsearched queue entry: ``sq_valid``, ``sq_index``, ``sq_pos``, ``sq_slot``; back ``sq_done``, ``sq_done_index``, ``sq_done_pos`` (s_r), ``sq_missed``
+``search_pilot_*``                pilot search to xcorr         ``req``, ``addr[7:0]``; back ``grant`` in the cycle of the request, ``rdata[31:0]`` two cycles after the grant
+``cw_*``                          estimator to derotator        coarse word: ``cw_valid``, ``cw_word``, ``cw_pos``, ``cw_pilots``, ``cw_slot``, ``cw_length``, ``cw_onu``, ``cw_tag``
+``fw_*``                          estimator to derotator        combined word: ``fw_valid``, ``fw_word``, ``fw_tag``
+``bs_*``                          derotator to xcorr            burst start at a coarse load: ``bs_valid``, ``bs_beat``, ``bs_pos``, ``bs_pilots``, ``bs_slot``, ``bs_length``, ``bs_onu``, ``bs_tag``, ``bs_orphan``, ``bs_missed``
+``xc_sample[223:0]``              derotator to xcorr            y >>> 10 for lane k, fields X I, X Q, Y I, Y Q of 7 bits from bit 28k
+``xc_beat[19:0]``                 derotator to xcorr            beat time of ``xc_sample``
+``dec_*``                         xcorr to derotator, gearbox   ``dec_valid``, ``dec_start`` (u), ``dec_length``, ``dec_onu``, ``dec_hypothesis``
+``fv_*``                          xcorr to estimator            fine vector: ``fv_valid``, ``fv_re``, ``fv_im`` (18 bits), ``fv_tag``, ``fv_overrun``, ``fv_hypothesis``
+``soft_sample[191:0]``            derotator to gearbox          rounded symbol for lane k, 6-bit X I, X Q, Y I, Y Q from bit 24k
+``soft_beat[19:0]``               derotator to gearbox          beat time of ``soft_sample``
+``cfg_*``                         ring node to units            ``cfg_lag``, ``cfg_threshold``, ``cfg_min_power``, ``cfg_delay``, ``cfg_retire_margin``
+``pilot_ring_*``                  ring node to xcorr            ``req``, ``write``, ``addr[7:0]``, ``wdata[31:0]``; back ``ack``, ``rdata[31:0]``
+``onu_ring_*``                    ring node to estimator        the same on clk_h
+status pulses                     units to ring node            ``strobe_error``, ``combined_late``, ``xcorr_overrun``, ``plateau_event``, ``dropped_plateau``, ``event_overflow``
+reset leaves                      resets to units               ``reset_dsp_*``, ``reset_h_*``, ``reset_q_*``, ``reset_ring`` (active high, synchronous); the derotator and cross-correlator also read a clk_h leaf, and the estimator a clk_dsp leaf
+================================  ============================  =========================================================
 
 A ring memory request is held until ``ack``, which is one cycle long and carries the read data. The macro read of a buffer word comes two cycles before its first beat is in ``rd_beat`` and three before its second.
