@@ -45,3 +45,5 @@ At the review draw, ``signoff run signoff/golmud_cfo_eco.toml --only mutants --s
 Eleven of its twelve survivors are those of the 1.0 review draw. The clock gate's inverted clock is not drawn here, and ``u_event_queue.pop`` stuck at 1 in the event queue's push condition (``cfo_estimator.sv:222``) survives in its place.
 
 Not run: the mutants check at two more draws on 1.1, and the bench on the ECO's gate-level netlist (sign-off's ``gatesim``, part of the whole run).
+
+Weaknesses: the checks of the late_descriptor case (``late_paired``, ``late_payload`` and the order of its reports) have not been seen failing on a bad input; ``retire_ready`` and the held_pairing checks were seen failing on the 1.0 RTL. The margin and lateness figures above come from a probe bound into a scratch build, not from the bench, which may not reach inside the design.
