@@ -399,7 +399,7 @@ Rows E1 to E7 come from reading release 1.0 as a block owner reads a released bl
      - moderate
      - ``signoff run --only drc --seed N`` on the ECO's GDS with several seeds, each with its own output folder.
      - runs/eco_drc_seeds.rst
-     - partly done: six draws (seeds 1 to 6) on the ECO's GDS, each with 0 violations, covering about 236 of the 476 windows by an estimate that undercounts (runs/eco_drc_seeds.rst); more draws are needed to cover most windows
+     - done, with a gap listed: ten draws (seeds 1 to 10) on the ECO's GDS, each with 0 violations and no marker outside the rules that stock blocks break, cover 312 of the 476 windows by ``scripts/drc_windows.py`` (runs/eco_drc_seeds.rst). No draw reached the 136 windows over the band of 16 SRAMs (rows 10 to 13) or the few over the other two: the check appears to draw only windows without a macro, and seeds 9 and 10 added 4 and 2 windows. Of the 340 windows in rows 0 to 9, 312 (92%) were checked. Open: the 164 windows that no draw reached were not checked
    * - E7
      - A review draw of the mutants check (seed 11) on the 1.0 build caught 24 of 30 (80%, below the bar of 85%) and 14 of 20 in control logic (70%, at the bar). The 12 survivors point at behaviours that the bench does not look at: a clk_dsp reset while a fine word is held, overrun tags, the search's phase step, the report queue near full, the normalizer's sign, the divided clock's phase against clk_dsp, resets of clk_h and clk_q alone, a ring access that ends in an error, tags in flight.
      - serious

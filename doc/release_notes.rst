@@ -24,7 +24,7 @@ Open
 - The whole sign-off run of the ECO configuration with the record, and a release run, have not been made.
 - The mutants check at the review draw (seed 11) fails on 1.1 as on 1.0, 24 of 30 and 14 of 20 in control logic, and the checks for its survivors are not in the bench (review row E7). It has not run at two more draws. At the default draw it caught 30 of 30 and 18 of 20 in control logic on 1.1, with a new survivor in the estimator's pairing during a clk_dsp reset.
 - Release 1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at its default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11, below the bar of 85%.
-- DRC ran on six draws of windows, about 236 of 476 (review row E6).
+- DRC ran on ten draws of windows on the ECO GDS, 0 violations, 312 of 476 windows; the windows over the SRAMs were never drawn (review row E6).
 - A chain of more than three retirements ahead of a pairing can still make a coarse word late; the interface asks the MAC for a spacing of windows that prevents it (review row V3).
 
 Release 1.0
