@@ -76,6 +76,8 @@ early: $(FLOW_BUILD)/place.odb
 # own checks and the views run on its layout through a sub-make that takes the ECO's files as made.
 ECO_CONFIG := signoff/golmud_cfo_eco.toml
 ECO_RUN    := build/signoff/golmud_cfo-eco
+# Checks at once in the whole ECO runs (the 1.0 runs took 4).
+ECO_SIGNOFF_JOBS ?= 6
 eco_checks_make = $(eco_make) -o $(ECO_FLOW)/eco.odb -o $(ECO_FLOW)/synth.v -o $(ECO_FLOW)/final.gds \
 	EQ_BUILD=$(ECO_BUILD)/eq CHECKS_BUILD=$(ECO_BUILD)/checks CHECKS_STAGE=eco VIEWS_RUN=$(ECO_RUN)
 
@@ -122,12 +124,12 @@ eco-clock-pairs: eco-gds
 # first, since the configuration compares the committed ones with them.
 eco-signoff: eco-gds eco-views
 	status=0; \
-	signoff run $(ECO_CONFIG) -j 4 --record --out $(ECO_RUN) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) --record --out $(ECO_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
 
 eco-release: eco-gds eco-views
 	status=0; \
-	signoff run $(ECO_CONFIG) -j 4 --release --out $(ECO_RUN) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) --release --out $(ECO_RUN) || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
