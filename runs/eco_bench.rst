@@ -47,3 +47,46 @@ Eleven of its twelve survivors are those of the 1.0 review draw. The clock gate'
 Not run: the mutants check at two more draws on 1.1, and the bench on the ECO's gate-level netlist (sign-off's ``gatesim``, part of the whole run).
 
 Weaknesses: the checks of the late_descriptor case (``late_paired``, ``late_payload`` and the order of its reports) have not been seen failing on a bad input; ``retire_ready`` and the held_pairing checks were seen failing on the 1.0 RTL. The margin and lateness figures above come from a probe bound into a scratch build, not from the bench, which may not reach inside the design.
+
+Checks for the survivors of the review draw (commit d5760c5)
+------------------------------------------------------------
+
+``eco/bench.patch`` of commit d5760c5 adds, inside the twelve runs, the checks listed in review row E7: a phase checker on the MAC and FEC outputs against clk_dsp (every run), a misphased strobe while clk_h or clk_q alone is in reset (reset_h, reset_q), ring reads cut by a clk_h and a clk_dsp reset (reset_h), a burst refused while another is correlated and plateaus refused on every tag of a full table with the order of their reports (largest_delay), an event lost at the full event queue (pairing), a clk_dsp reset while a combined word is held, in three rounds, each followed by an orphan burst whose every payload word's decisions are checked (reset_dsp), and four pilot memory writes across a one-cycle ring node reset, each with a read of another word behind it (reset_ring).
+
+Hand runs of the simulator on a scratch build of the 1.1 RTL with faults injected under a plusarg, one build for all of them, each fault run on all twelve runs (the injection is a copy of the RTL outside the project, not a project file):
+
+=====================================================  ==============================================
+fault (site of the review draw's survivor)              result
+=====================================================  ==============================================
+``fine_held`` kept through a clk_dsp reset              caught (reset_dsp: ``fec_symbols``, 46 decision errors in the orphan's first word)
+ring target address taken while a write waits          caught (reset_ring: ``memory_write_lands``)
+overrun tag constant, bit 1, one tag of 16 at a time   caught for 13 tags, not for tags 0, 6 and 14
+``hq_reset`` with ``h_synced`` or ``q_synced`` at 1    caught (reset_q, reset_h)
+``selected_ack`` inverted                              caught (reset_h)
+``burst_lag`` not written for one tag                  caught for 13 tags, not for tags 12 to 14
+``start_accepted`` inverted in ``burst_onu``            caught (largest_delay)
+event queue ``pop`` at 1 in the push condition          caught (pairing)
+clk_dsp inverted at the clk_h divider gate              caught (every run)
+``tap_steps``, one quadrant bit in one lane             not caught
+report queue ``push`` at 1 in ``write_if_hold``         not caught (argued equivalent, row E7)
+normalizer ``fits`` sign bit, shifts 1 to 6            not caught (shift 0 caught)
+``vector_pending`` set during the clk_h reset           not caught (argued equivalent, row E7)
+``pair_go`` during the clk_dsp reset                    not caught (argued equivalent at the ports, row E7)
+=====================================================  ==============================================
+
+The held-word check first placed its reset after the done report was seen at the port, and that reset came after the word had loaded, so the fault went unseen; the reset now comes 2, 4 and 6 clk_dsp cycles before the report's measured cycle. The ring-memory trials were first timed 12 cycles ahead of the pilots' read and found the memory free; a hand run that watched the memory handshake inside the block (a probe in the scratch build, not in the bench) showed a write posted at the pilots' beat plus D waiting about 60 cycles, and the trials now reach the node 2 to 5 cycles after it.
+
+On the 1.1 RTL all twelve runs pass (the simulator on the scratch build, and sign-off's ``bench`` in the whole run). On the 1.0 RTL, ``make eco-bench-1.0`` at commit d5760c5 gave ``BENCH OUTCOME PASS``: only the pairing run (``retire_ready``) and the reset_dsp run (``reset_pulse_report``, ahead of the held-word rounds) fail, as before, and the ten others pass.
+
+The mutants check at the review draw, ``signoff run signoff/golmud_cfo_eco.toml --only mutants --seed 11 -j 3`` on the ECO's sources of commit d5760c5 (1,787 s):
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1787 s
+          note: survivor 5 (all): cfo_search.sv:40: 'signs[0] ^ signs[1]' inverted in ... u_search.tap_steps
+          note: survivor 22 (all): cfo_estimator_report_queue.sv:31: u_estimator.u_report_queue.push stuck at 1 in 'push && count == 5'(k)'
+          note: survivor 24 (all): cfo_estimator_norm.sv:15: u_estimator.u_norm.re_in[23] inverted in '(re_in >>> (17 + s)) == 24'sd0'
+          note: survivor 95 (control): cfo_xcorr.sv:429: '!reset_h_xcorr' stuck at 1, in the logic of u_xcorr.vector_pending
+    figures: mutants_percent=90 control_mutants_percent=95
+
+That is 27 of 30 (90%) and 19 of 20 in control logic (95%), against 24 of 30 and 14 of 20 before.
