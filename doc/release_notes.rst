@@ -1,16 +1,16 @@
 golmud_cfo release notes
 ========================
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1 (signed off, release run not yet made)
+--------------------------------------------------
 
-Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. It is not released: its whole sign-off run and release run have not been made. The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
+Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. Its whole sign-off run with the record (commit d5760c5) is described below; its release run has not been made, so 1.0 stays the current release until it passes. The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
 
 - In 1.0 a MAC that sent error descriptors on every clk_h cycle could keep a no-burst report off the report queue, and the pairing behind it, for as long as they came, so a good burst's coarse word came too late for the buffer delay. In 1.1 the descriptor ready is also low from the second cycle after a descriptor is taken for retirement until the cycle after its no-burst report enters the report queue (``eco/rtl.patch``). The interface's rule on back-to-back error descriptors is replaced by a bound, and the order of reports on the MAC link is stated exactly (interface specification, MAC link).
-- The bench gains the held-pairing and late-descriptor cases in the pairing run, and its missed-search and reset-pulse cases no longer rest on the 1.0 fault (``eco/bench.patch``). On the 1.0 RTL the pairing and reset_dsp runs fail; on 1.1 all 12 runs pass.
+- The bench gains the held-pairing and late-descriptor cases in the pairing run, and its missed-search and reset-pulse cases no longer rest on the 1.0 fault (``eco/bench.patch``). It also gains checks, inside its twelve runs, for the behaviours that the survivors of the review draw of mutants pointed at: the outputs' phase against clk_dsp, strobes while one divided clock is in reset, ring reads cut by a reset, refused bursts and their tags, an event lost at the full queue, a clk_dsp reset while a combined word is held, and pilot memory writes across a ring node reset (review row E7). On the 1.0 RTL the pairing and reset_dsp runs fail; on 1.1 all 12 runs pass.
 - The hand-off LEF, Liberty models, SDC and pin order are committed in ``views/`` and compared with the layout by sign-off.
 
 What the ECO touched
@@ -18,11 +18,16 @@ What the ECO touched
 
 One register changed, the descriptor ready in the estimator. ``make eco-gds`` copies its new fan-in cone from the synthesized patch into the 1.0 routed database: 22 gates added and 6 removed, none resized or moved, 25 nets given to the router, 56 nets with changed wires as sign-off counts them. Setup and hold slack are +16.5 ps and +7.0 ps, as in 1.0, and the routed netlist is proved equal to the patched RTL (``runs/eco_functional.rst``).
 
+Sign-off
+~~~~~~~~
+
+The whole run of the ECO configuration with the record, ``make eco-signoff`` in a clean clone of commit d5760c5, is described in ``runs/signoff_eco.rst``. The own checks on its build passed: clock report (mean insertion 379.5, 449.0 and 444.0 ps; skew 40.5, 34.3, 6.2 and 1.6 ps; 4,870 crossing flop pairs within 49.3 ps; worst hold over every pair of clocks +7.0 ps), scan shift through 32 chains of 663 or 664 flops, the four-state reset run, utilization 71.0% of the core and an SLVT share of 7.7% of the logic cells, the floorplan check, and the proof that the ECO's routed netlist equals the patched RTL (76 s).
+
 Open
 ~~~~
 
-- The whole sign-off run of the ECO configuration with the record, and a release run, have not been made.
-- The mutants check at the review draw (seed 11) fails on 1.1 as on 1.0, 24 of 30 and 14 of 20 in control logic, and the checks for its survivors are not in the bench (review row E7). It has not run at two more draws. At the default draw it caught 30 of 30 and 18 of 20 in control logic on 1.1, with a new survivor in the estimator's pairing during a clk_dsp reset.
+- The release run (``make eco-release`` on a clean checkout of the release commit) has not been made.
+- The mutants check has not run at two draws besides the default and seed 11. At seed 11 it caught 27 of 30 (90%) and 19 of 20 in control logic (95%) on 1.1; the phase step of the pilot search and the normalizer's sign test survive without a check, and three survivors are argued equivalent, not proved (review row E7).
 - Release 1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at its default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11, below the bar of 85%.
 - DRC ran on ten draws of windows on the ECO GDS, 0 violations, 312 of 476 windows; the windows over the SRAMs were never drawn (review row E6).
 - A chain of more than three retirements ahead of a pairing can still make a coarse word late; the interface asks the MAC for a spacing of windows that prevents it (review row V3).

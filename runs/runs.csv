@@ -17,3 +17,4 @@ signoff_release,c034d58,signoff --release,16.6,0.0,7.0,1 track,0,18382,107179 sy
 eco_functional,bcc445c,eco (sign-off --only frozen slack routing),16.5,0.0,7.0,-,0,18475.2,121886 in the layout,functional ECO of 1.1 on the 1.0 layout: 22 gates added and 6 removed around locked cells; frozen and goals pass; routed netlist proved equal to the patched RTL
 eco_drc_seeds,bcc445c,drc (sign-off --only drc at seeds 1 to 10),-,-,-,-,0,-,-,ECO GDS: ten draws of 96 windows each pass with 0 violations; 312 of 476 windows covered (scripts/drc_windows.py); rows 10 to 13 over the SRAMs never drawn
 eco_function,6046559,function group in CI (bench coverage mutants on the patched RTL),-,-,-,-,-,-,-,12 bench runs pass on 1.1; coverage passes; mutants 30 of 30 and 18 of 20 control at the default draw (new survivor in pair_go); CI passed in 31 min
+signoff_eco,d5760c5,signoff (make eco-signoff --record),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco: 30 checks pass (frozen and rebuilt included); own checks pass; recorded in runs/signoff.csv

@@ -15,3 +15,20 @@ golmud_cfo,setup_slack_ns,0.016569
 golmud_cfo,synth_cells,107179
 golmud_cfo,timed_endpoints,89198
 golmud_cfo,wire_length_um,757584
+golmud_cfo-eco,bench_cycles,33734
+golmud_cfo-eco,bench_late_descriptor_latest_pairing,5
+golmud_cfo-eco,bench_symbols_per_cycle,8
+golmud_cfo-eco,cell_area_um2,18383.1
+golmud_cfo-eco,core_area_um2,28282.3
+golmud_cfo-eco,die_area_um2,44116.2
+golmud_cfo-eco,die_aspect,2.5
+golmud_cfo-eco,excepted_endpoints,492
+golmud_cfo-eco,exceptions,12
+golmud_cfo-eco,hold_slack_ns,0.007087
+golmud_cfo-eco,max_delays_ns,0.677966
+golmud_cfo-eco,period_ns,0.677966
+golmud_cfo-eco,power_mw,150.253
+golmud_cfo-eco,setup_slack_ns,0.016446
+golmud_cfo-eco,synth_cells,107039
+golmud_cfo-eco,timed_endpoints,89198
+golmud_cfo-eco,wire_length_um,758152

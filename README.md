@@ -37,16 +37,29 @@ Every figure below comes from the whole sign-off run of commit 041d52c (`make si
 | DRC, LVS | clean | both pass, the memories streamed as outline and pin labels | sign-off `drc`, `lvs` |
 | equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `make equivalence` |
 
-## Release 1.1, in progress
+## Release 1.1, signed off, release run not yet made
 
-Release 1.1 is a functional ECO on the 1.0 layout: the descriptor ready now waits for a retired descriptor's no-burst report, so error descriptors on every clk_h cycle can no longer hold a good burst's pairing (review row E1 in [doc/design_review.rst](doc/design_review.rst), notes in [doc/release_notes.rst](doc/release_notes.rst)). The RTL and bench changes are patches in `eco/` that make applies to a copy of the 1.0 sources, the ECO is `flow/eco_functional.tcl` on the 1.0 routed database, and `signoff/golmud_cfo_eco.toml` is its sign-off configuration, with the same locked limits, a `[frozen]` table, goals on the frozen figures and `[[rebuilt]]` entries for the hand-off views in `views/`. At commit 6046559:
+Release 1.1 is a functional ECO on the 1.0 layout: the descriptor ready now waits for a retired descriptor's no-burst report, so error descriptors on every clk_h cycle can no longer hold a good burst's pairing (review row E1 in [doc/design_review.rst](doc/design_review.rst), notes in [doc/release_notes.rst](doc/release_notes.rst)). The RTL and bench changes are patches in `eco/` that make applies to a copy of the 1.0 sources, the ECO is `flow/eco_functional.tcl` on the 1.0 routed database, and `signoff/golmud_cfo_eco.toml` is its sign-off configuration, with the same locked limits, a `[frozen]` table, goals on the frozen figures and `[[rebuilt]]` entries for the hand-off views in `views/`.
 
-- the ECO layout (22 gates added, 6 removed, none moved) passes sign-off's `frozen`, `goals` on the frozen figures, `rebuilt`, `slack` (setup +16.5 ps, hold +7.0 ps), `routing` and `drc` at six draws, each run with `--only` ([runs/eco_functional.rst](runs/eco_functional.rst), [runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst)), its routed netlist is proved equal to the patched RTL, and the views check (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and the clock-pair report pass on it;
-- the bench of 1.1 fails on the 1.0 RTL (pairing and reset_dsp runs, `make eco-bench-1.0`) and its 12 runs pass on the ECO's RTL; CI on a clean clone of 6046559 passed in 31 minutes, its function group with coverage passing and the mutants check at its default draw catching 30 of 30 and 18 of 20 in control logic (`!dsp_in_reset` in the estimator's `pair_go`, caught in 1.0, now survives beside the step count's equivalent mutant);
-- the mutants check at the review draw (seed 11) fails on 1.1 as on 1.0: 24 of 30 (80%, bar 85%) and 14 of 20 in control logic (70%);
-- not yet done: the whole sign-off run of the ECO configuration with `--record` and the release run, checks for the survivors of the review draw and the mutants check at two more draws (row E7), and DRC draws that cover most windows (row E6).
+The whole run of the ECO configuration, `make eco-signoff` in a clean clone of commit d5760c5 with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record`` ([runs/signoff_eco.rst](runs/signoff_eco.rst); its figures are the `golmud_cfo-eco` rows of [runs/signoff.csv](runs/signoff.csv)), and the own checks on its build passed. Its figures against the table above:
 
-1.0 stays the current release. Its mutants check caught 30 of 30 and 19 of 20 in control logic at the default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11 on the build of a clean `make signoff` of b32dc98, below the bar of 85%.
+| target | 1.1 (run of d5760c5) |
+|---|---|
+| clk_dsp period, worst setup slack | +0.0164 ns |
+| hold, worst slack | +0.0071 ns |
+| size | 107039 synthesized cells, 121886 placed |
+| static IR drop | 2.78% |
+| power on the workload at TT | 150.3 mW |
+| coverage | 100% of lines, 100% of branches |
+| mutants, default draw | 100%, control 90% |
+| DRC, router | 0 violations in the drawn windows, 0 router violations |
+| throughput | 8.000 symbols per cycle |
+
+Also for 1.1: the ECO touched 22 gates added and 6 removed, none moved or resized, 56 nets rerouted ([runs/eco_functional.rst](runs/eco_functional.rst)); the bench of 1.1 fails on the 1.0 RTL in exactly the pairing and reset_dsp runs (`make eco-bench-1.0`); the mutants check at the review draw (seed 11) caught 27 of 30 (90%) and 19 of 20 in control logic (95%) on 1.1 ([runs/eco_bench.rst](runs/eco_bench.rst)); DRC at ten further draws on the ECO GDS found 0 violations in 312 of the 476 windows, none over the SRAMs ([runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst)); the views check (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and the clock-pair report pass on the ECO layout. The layout picture above stands for 1.1 too: the ECO moved no cell and added 22 gates, which the picture cannot show.
+
+Not yet done for 1.1: the release run (`make eco-release` on a clean checkout of the release commit, to match the record), the mutants check at two more draws (a run at seed 12 was stopped to leave memory for the whole run), better tests for the search's phase step and the normalizer's sign (row E7), and the DRC windows over the SRAMs, which no draw reaches (row E6). Until the release run passes, 1.0 stays the current release.
+
+1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at the default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11 on the build of a clean `make signoff` of b32dc98, below the bar of 85%.
 
 ## Closed and open
 
