@@ -3,7 +3,7 @@ golmud_cfo integration notes
 
 golmud_cfo is a flat hard block of 332.10 x 132.84 um on ASAP7, one per upstream port on the DSP spine, between the adaptive equalizer and the FEC decoder. It runs on clk_dsp (1.475 GHz) from the spine, makes clk_h and clk_q (clk_dsp divided by 2 and 4) inside itself, and has clk_ring (200 MHz) for the register ring and clk_scan for scan shift. It holds 16 ``fakeram_256x64`` and two ``fakeram7_256x32`` memories. Signals are routed up to M7, and M8 and M9 carry the supply mesh.
 
-Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of commit 041d52c signed this layout off (SIGNOFF PASS, run record *Whole sign-off run of the closed design*): its flow built the same DEF byte for byte, and the same targets run again on that run's build gave the same views check result (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the same clock-pair figures. The release run of commit c034d58 (``make release`` in a clean clone, SIGNOFF PASS with the release bars, run record *Release run with the release bars*) built the same layout again, its figures equal to the record, and ``make views clock-pairs views-check`` on its build gave the same views check result and clock-pair figures once more.
+Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of commit 041d52c signed this layout off (SIGNOFF PASS, run record *Whole sign-off run of the closed design*): its flow built the same DEF byte for byte, and the same targets run again on that run's build gave the same views check result (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the same clock-pair figures. The release run of commit c034d58 (``make release`` in a clean clone, SIGNOFF PASS with the release bars, run record *Release run with the release bars*) built the same layout again, its figures equal to the record, and ``make views clock-pairs views-check`` on its build gave the same views check result and clock-pair figures once more. Release 1.1, the current release, is a functional ECO on that layout; its views, its figures and its one change on the MAC link are in the section *Release 1.1* at the end, and its views are the ones committed in ``views/``.
 
 Views
 -----
@@ -161,9 +161,9 @@ Open items
 - The chip's GDS merge needs the memories' layouts.
 - The resets are timed from the flat figures, outside the timing model.
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1
+-----------
 
 Release 1.1 changes one rule on the MAC link, and nothing at the pins. The descriptor ready is also low from the second cycle after a descriptor is taken for retirement until the cycle after its no-burst report enters the report queue, so a MAC may now send error descriptors on every clk_h cycle: at most one error report enters the report queue ahead of a waiting no-burst report. The MAC must still have a descriptor in the queue when its burst's plateau event reaches the estimator, and should keep successive windows at least 4 clk_h cycles apart (interface specification, MAC link).
 
-The views of 1.1 come from the ECO's layout (``make eco-views``, in ``build/eco/flow/views``). The LEF, the six Liberty models, the six hand-off SDC files and the pin order are committed in ``views/``, each with a header that names its generator, and the ECO's sign-off configuration holds them to the layout (``rebuilt``). The LEF and the pin order are the same as those of 1.0, since the ECO keeps ports, pins and outline. ``make eco-views-check eco-clock-pairs`` on the ECO's layout of commit 6046559 gave the same views check result as 1.0 (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and CLOCK PAIRS PASS in both modes at SS, TT and FF, with the least setup slack +11.0 ps (clk_dsp to clk_dsp, SS), clk_dsp to clk_h +149.6 ps, clk_h to clk_dsp +78.7 ps (76.6 ps in 1.0) and the least hold slack +7.0 ps (clk_dsp to clk_dsp, FF). The ECO's whole sign-off run has not been made, so these views are not yet signed off.
+The views of 1.1 come from the ECO's layout (``make eco-views``, in ``build/eco/flow/views``). The LEF, the six Liberty models, the six hand-off SDC files and the pin order are committed in ``views/``, each with a header that names its generator, and the ECO's sign-off configuration holds them to the layout (``rebuilt``). The LEF and the pin order are the same as those of 1.0, since the ECO keeps ports, pins and outline. ``make eco-views-check eco-clock-pairs`` on the ECO's layout of commit 6046559 gave the same views check result as 1.0 (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and CLOCK PAIRS PASS in both modes at SS, TT and FF, with the least setup slack +11.0 ps (clk_dsp to clk_dsp, SS), clk_dsp to clk_h +149.6 ps, clk_h to clk_dsp +78.7 ps (76.6 ps in 1.0) and the least hold slack +7.0 ps (clk_dsp to clk_dsp, FF). The release run of 1.1, ``make eco-release`` in a clean clone of commit 267a8f1 (SIGNOFF PASS golmud_cfo-eco with the release bars, run record *Release run of release 1.1 with the release bars*), rebuilt these views from the ECO layout and found every committed file in ``views/`` equal to its rebuilt copy, and ``make eco-views-check eco-clock-pairs`` on its build gave the same views check result and clock-pair figures again. The views of 1.1 are signed off with that layout. Clock insertion and skew of 1.1 (clock report on the same build): mean insertion 379.5 ps (clk_dsp), 449.0 ps (clk_h) and 444.0 ps (clk_q); skew at SS 40.5, 34.3, 6.2 and 1.6 ps (clk_ring) and at FF 31.0, 30.5, 6.0 and 3.4 ps; 4,870 crossing pairs within 49.3 ps at SS and 28.2 ps at FF.

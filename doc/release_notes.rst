@@ -1,10 +1,10 @@
 golmud_cfo release notes
 ========================
 
-Release 1.1 (signed off, release run not yet made)
---------------------------------------------------
+Release 1.1
+-----------
 
-Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. Its whole sign-off run with the record (commit d5760c5) is described below; its release run has not been made, so 1.0 stays the current release until it passes. The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
+Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. Its whole sign-off run with the record (commit d5760c5) and its release run (commit 267a8f1) are described below; both gave SIGNOFF PASS. The release is commit 267a8f1 with the documents and run records that follow it, which change no design, constraint, flow, test or configuration file. The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -23,14 +23,19 @@ Sign-off
 
 The whole run of the ECO configuration with the record, ``make eco-signoff`` in a clean clone of commit d5760c5, is described in ``runs/signoff_eco.rst``. The own checks on its build passed: clock report (mean insertion 379.5, 449.0 and 444.0 ps; skew 40.5, 34.3, 6.2 and 1.6 ps; 4,870 crossing flop pairs within 49.3 ps; worst hold over every pair of clocks +7.0 ps), scan shift through 32 chains of 663 or 664 flops, the four-state reset run, utilization 71.0% of the core and an SLVT share of 7.7% of the logic cells, the floorplan check, and the proof that the ECO's routed netlist equals the patched RTL (76 s).
 
+Release run
+~~~~~~~~~~~
+
+``make eco-release`` in a clean clone of commit 267a8f1, with an empty build folder, built the 1.0 layout, the ECO and its views, and ran the whole sign-off of ``signoff/golmud_cfo_eco.toml`` with the release bars: ``SIGNOFF PASS golmud_cfo-eco: 31 passed; not applicable: antenna, levels, faults``, in 74 minutes for the whole target. Its ``record`` check found all 17 figures of the ``golmud_cfo-eco`` rows of ``runs/signoff.csv`` unchanged (setup slack +16.4 ps, hold slack +7.1 ps, 107,039 synthesized cells, 150.3 mW), ``frozen`` and ``rebuilt`` passed (the 14 committed views equal to their rebuilt copies), and the own checks, the views check (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the clock-pair report (every pair positive in both modes at SS, TT and FF) passed on the same build (``runs/signoff_eco_release.rst``).
+
 Open
 ~~~~
 
-- The release run (``make eco-release`` on a clean checkout of the release commit) has not been made.
-- The mutants check has not run at two draws besides the default and seed 11. At seed 11 it caught 27 of 30 (90%) and 19 of 20 in control logic (95%) on 1.1; the phase step of the pilot search and the normalizer's sign test survive without a check, and three survivors are argued equivalent, not proved (review row E7).
+- The mutants check on 1.1 passes its bars at the default draw (30 of 30, 18 of 20 in control logic) and at seeds 11 (27 of 30, 19 of 20) and 13 (27 of 30, 16 of 20), and misses the control bar at seed 12: 26 of 30 (86.7%) but 13 of 20 in control logic (65%, bar 70%). Its seven control survivors point at the descriptor ready's timing, a report queue push and pop in one cycle, the clk_dsp ring target after a reset and the gearbox's next-payload fields; none has a check yet (runs/eco_bench.rst). The phase step of the pilot search and the normalizer's sign test survive at seed 11 without a check, and three survivors are argued equivalent, not proved (review row E7).
 - Release 1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at its default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11, below the bar of 85%.
-- DRC ran on ten draws of windows on the ECO GDS, 0 violations, 312 of 476 windows; the windows over the SRAMs were never drawn (review row E6).
+- DRC ran on ten draws of windows on the ECO GDS besides the runs' own, 0 violations, 312 of 476 windows; the 164 windows over the SRAMs were never drawn and not checked (review row E6).
 - A chain of more than three retirements ahead of a pairing can still make a coarse word late; the interface asks the MAC for a spacing of windows that prevents it (review row V3).
+- The resets' bound is outside the timing model, the memories have one typical timing view, and the chip's GDS merge must supply their layouts, as in 1.0.
 
 Release 1.0
 -----------

@@ -90,3 +90,48 @@ The mutants check at the review draw, ``signoff run signoff/golmud_cfo_eco.toml 
     figures: mutants_percent=90 control_mutants_percent=95
 
 That is 27 of 30 (90%) and 19 of 20 in control logic (95%), against 24 of 30 and 14 of 20 before.
+
+Mutants at two more draws (seeds 12 and 13)
+-------------------------------------------
+
+``signoff run signoff/golmud_cfo_eco.toml --only mutants --seed N -j 3 --out build/signoff/eco_mutants_seedN`` on the ECO's sources of commit 267a8f1 (the bench and RTL of d5760c5), seeds 12 and 13 side by side, after the release run had ended.
+
+Seed 12 **fails** the control bar (1,309 s)::
+
+    FAIL  mutants      1 of 2 items passed, 1308 s
+          fail control: 65 % (at least 70), 13 of 20 caught (2 others proved equivalent)
+          note: survivor 2 (all): cfo_search.sv:68: bit 26 of 'history[beat - 1]' stuck at 1 in '~history[beat - 1]', in the logic of u_search.history
+          note: survivor 6 (all): cfo_estimator.sv:619: u_estimator.room_ok stuck at 1
+          note: survivor 17 (all): cfo_xcorr_hypothesis.sv:106: bit 2 of 'window_sum[part] = window_sum[part]' inverted, in the logic of u_xcorr.g_hypothesis[3].u_hypothesis.window_sum
+          note: survivor 28 (all): cfo_clocks.sv:85: bit 17 of the value after 'beat_time <= '1;' stuck at 0, in the logic of u_clocks.beat_time
+          note: survivor 95 (control): cfo_estimator_report_queue.sv:32: u_estimator.u_report_queue.push stuck at 0 in 'push && count == 5'(k + 1)', in the logic of u_estimator.u_report_queue.write_if_pop
+          note: survivor 96 (control): cfo_ring_target.sv:55: u_ring.u_sync_dsp_request.stage_second stuck at 0 as the condition of 'ready <= 1'b1;', in the logic of u_ring.u_dsp.u_target.ready
+          note: survivor 102 (control): cfo_ring_node.sv:203: the arm 'if (selected_ready) begin' is never taken, in the logic of u_ring.u_node.result_error
+          note: survivor 103 (control): cfo_ring_target.sv:35: 'state == IDLE' stuck at 1, in the logic of u_ring.u_dsp.u_target.start
+          note: survivor 104 (control): cfo_gearbox.sv:31: u_derotator.u_loader.dec_valid inverted as the condition of 'if (dec_valid) begin', in the logic of u_gearbox.next_onu
+          note: survivor 108 (control): cfo_estimator.sv:622: 'credit == 5'd16' stuck at 1 in 'credit == 5'd16 && report_pop', in the logic of u_estimator.credit_ok
+          note: survivor 110 (control): cfo_estimator.sv:626: '!take_pair' stuck at 1 in 'take_valid && !take_pair', in the logic of u_estimator.retire_waiting
+    figures: mutants_percent=86.667 control_mutants_percent=65
+
+That is 26 of 30 (86.7%, passing) and 13 of 20 in control logic (65%, below the bar of 70%); the check proved two others equivalent (the cross-correlator's ``ring_returning`` and the loader's ``coarse_load``).
+
+Seed 13 passes (1,158 s): 27 of 30 (90%) and 16 of 20 in control logic (80%)::
+
+    PASS  mutants      2 of 2 items passed, 1155 s
+          note: survivor 4 (all): cfo_autocorr_window.sv:49: u_autocorr.u_window_re.low_suffix_q[26] inverted
+          note: survivor 11 (all): cfo_autocorr_run.sv:120: u_autocorr.u_run.run_length[2] inverted
+          note: survivor 27 (all): cfo_xcorr_fine.sv:56: bit 2 of the value after 'shift = 5'(bit_index + 1);' stuck at 1, in the logic of u_xcorr.u_fine.shift
+          note: survivor 98 (control): cfo_estimator_report_queue.sv:31: 'count == 5'(k)' inverted, in the logic of u_estimator.u_report_queue.write_if_hold
+          note: survivor 102 (control): cfo_estimator.sv:509: 'entry_tag == 4'(k)' stuck at 0, in the logic of u_estimator.burst_armed
+          note: survivor 104 (control): cfo_estimator.sv:283: u_estimator.table_write stuck at 0 in '!table_write', in the logic of u_estimator.retire_go
+          note: survivor 106 (control): cfo_estimator.sv:619: '!desc_transfer' inverted, in the logic of u_estimator.room_ok
+
+(Paths are shortened to the file name here; the reports name the copy of the sources in the build folder.)
+
+So at four draws the 1.1 bench passes the bars at the default draw, seed 11 and seed 13, and misses the control bar at seed 12. The seed-12 draw stays recorded as a miss. What its survivors point at, read from the RTL and not yet tested:
+
+- the descriptor ready: ``room_ok`` stuck at 1 (the descriptor queue is never filled near its depth by the bench), ``!take_pair`` stuck at 1 (the ready also drops after a pairing take, which slows the MAC link but loses nothing; the bench does not hold the ready's timing to the interface), and ``credit == 16`` stuck at 1, which is equivalent by the credit count's bound (with the credit at most 16 the changed term is implied by the one for 15), argued, not proved;
+- the report queue's write on a cycle with both a push and a pop: the pushed report is replaced by a stale slot; why no run sees that was not found (one guess, not checked, is that the runs' successive error reports are equal);
+- the clk_dsp ring target after a reset: the target no longer waits for a request left up from before the reset to fall (``ready``), or starts in a state other than idle (``start``); a register write cut by a reset of its target is then done again after the reset, which no run looks at; the node's ``result_error`` for a selected, ready target;
+- the gearbox takes the next payload's fields one cycle late, which is invisible while the payload starts later than that;
+- data: one history bit of the pilot search, one bit of a window sum of hypothesis 3, bit 17 of the beat time's reset value.

@@ -4,11 +4,45 @@ golmud_cfo is the upstream burst carrier-frequency acquisition block of a cohere
 
 ![routed layout](runs/layout.png)
 
-*The routed layout that the whole sign-off run of commit 041d52c signed off (332.1 x 132.8 um, drawn by `make pictures`). Cells by unit: autocorrelator green, pilot search yellow, buffer cyan (its 16 memories along the north edge), derotator magenta, cross-correlator red (with the pilot memory), estimator dark green (with the ONU table), gearbox purple, register ring node blue; the input stage and the clock and reset cells are grey.*
+*The routed layout that the whole sign-off run of commit 041d52c signed off (332.1 x 132.8 um, drawn by `make pictures`); the ECO of release 1.1 kept every cell in place and added 22 gates, which do not show at this scale. Cells by unit: autocorrelator green, pilot search yellow, buffer cyan (its 16 memories along the north edge), derotator magenta, cross-correlator red (with the pilot memory), estimator dark green (with the ONU table), gearbox purple, register ring node blue; the input stage and the clock and reset cells are grey.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst), the notes for chip integration, with the hand-off views, are [doc/integration.rst](doc/integration.rst), and the release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
-## Targets and results
+## Release 1.1, the current release
+
+Release 1.1 is a functional ECO on the 1.0 layout: the descriptor ready now waits for a retired descriptor's no-burst report, so error descriptors on every clk_h cycle can no longer hold a good burst's pairing (review row E1 in [doc/design_review.rst](doc/design_review.rst), notes in [doc/release_notes.rst](doc/release_notes.rst)). The RTL and bench changes are patches in `eco/` that make applies to a copy of the 1.0 sources, the ECO is `flow/eco_functional.tcl` on the 1.0 routed database, and `signoff/golmud_cfo_eco.toml` is its sign-off configuration, with the same locked limits, a `[frozen]` table, goals on the frozen figures and `[[rebuilt]]` entries for the hand-off views in `views/`. The layout picture above stands for 1.1 too: the ECO moved no cell and added 22 gates, which the picture cannot show.
+
+The whole run of the ECO configuration, `make eco-signoff` in a clean clone of commit d5760c5 with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record`` ([runs/signoff_eco.rst](runs/signoff_eco.rst); its figures are the `golmud_cfo-eco` rows of [runs/signoff.csv](runs/signoff.csv)), and the own checks on its build passed. The release run, `make eco-release` in a clean clone of commit 267a8f1 with the release bars, ended in ``SIGNOFF PASS golmud_cfo-eco: 31 passed; not applicable: antenna, levels, faults``, its `record` check passing with all 17 recorded figures the same, and the own checks, the views check and the clock-pair report on its build passed ([runs/signoff_eco_release.rst](runs/signoff_eco_release.rst)). Commit 267a8f1 holds the design, bench, flow and configuration of d5760c5 and adds only documents and run records; so do the commits after it.
+
+Every figure below comes from the recorded run of commit d5760c5 or the own checks on its build, unless the row names another run; the release run of 267a8f1 gave the same figure in every row that both measure. The targets and conditions are those of 1.0 (next section).
+
+| target | limit | 1.1 measured | from |
+|---|---|---|---|
+| clk_dsp period | 677.966 ps | met, worst setup slack +16.4 ps over both modes and three corners | sign-off `slack` |
+| hold | 0 ps with 8 ps uncertainty | +7.1 ps worst | sign-off `slack` |
+| clk_h, clk_q at their real ratio | every pair timed, none excluded | every pair positive in both modes at every corner; least +11.0 ps setup and +7.0 ps hold (clk_dsp to clk_dsp); clk_dsp to clk_h +149.6 ps and clk_h to clk_dsp +78.7 ps | sign-off `clocks`; `make eco-clock-pairs` on the release run's build |
+| mean insertion, clk_dsp | 380 ± 20 ps | 379.5 ps | sign-off `clocks` and the clock report |
+| mean insertion, clk_h and clk_q | 450 ± 20 ps | 449.0 and 444.0 ps | same |
+| skew in each domain | 60 ps | 40.5 (clk_dsp), 34.3 (clk_h), 6.2 (clk_q), 1.6 (clk_ring) ps at SS | same |
+| skew at crossing flops | 60 ps | 49.3 ps worst of 4,870 pairs | same |
+| port budgets | from the mean clock arrival | met | sign-off `sdc`, `slack` |
+| slew and capacitance | kit limits | met | sign-off `electrical` |
+| SLVT share | at most 35% of cells | 7.7% of the logic cells | `make eco-own-checks` |
+| outline and frozen layout | 1.0's outline, ports, pins, tree and placement | 332.10 x 132.84 um; 22 gates added, 6 removed, none moved or resized, 55 nets rerouted (release run) | sign-off `frozen`, `goals` |
+| utilization | recorded | 71.0% of the core | `make eco-own-checks` |
+| throughput | 8 symbols per clk_dsp cycle | 8.000 | bench `workload` |
+| size | about 85,000 cells | 107,039 synthesized, 121,886 placed | sign-off `size` |
+| static IR drop | 3% per rail | 2.78% (VSS, 19.4 mV); 2.11% (VDD) in the release run | sign-off `ir` |
+| power | recorded | 150.3 mW on the workload at TT | sign-off `power` |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off `coverage` |
+| mutants | 85%, and 70% in control logic | default draw 30 of 30 and 18 of 20 in control logic; seed 11: 27 of 30 (90%) and 19 of 20 (95%); seed 12: 26 of 30 (86.7%) and **13 of 20 (65%), below the control bar**; seed 13: 27 of 30 (90%) and 16 of 20 (80%) | sign-off `mutants`; [runs/eco_bench.rst](runs/eco_bench.rst) |
+| DRC, LVS, router | clean | pass; 0 violations in the 96 windows of the run and in ten further draws (312 of 476 windows, none over the SRAMs) | sign-off `drc`, `lvs`, `routing`; [runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst) |
+| hand-off views | equal to the layout | 14 of 14 views in `views/` rebuilt equal; views check 114 of 120 within 7.0 ps, the 6 reset comparisons listed | sign-off `rebuilt`; `make eco-views-check` |
+| equivalence | routed netlist equal to the patched RTL | proved (EQUIVALENT, 76 s) | sign-off `equiv`, own proof |
+
+Also for 1.1: the bench of 1.1 fails on the 1.0 RTL in exactly the pairing and reset_dsp runs (`make eco-bench-1.0`), and its held-pairing case shows the 1.0 fault. 1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at its default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11 on the build of a clean `make signoff` of b32dc98, below the bar of 85%.
+
+## Release 1.0: targets and results
 
 Every figure below comes from the whole sign-off run of commit 041d52c (`make signoff` in a clean clone, SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv), [runs/signoff_closure.rst](runs/signoff_closure.rst)), or from the own checks and targets run on the same build, unless the row names another run. The release run of commit c034d58 (`make release` in a clean clone, SIGNOFF PASS with the release bars, [runs/signoff_release.rst](runs/signoff_release.rst)) gave the same figure in every row that it measures (all but the pilot-position row, which comes from the model), with the mutants row as stated. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV and the specification's uncertainties, in both modes at all three corners. Figures that rest on the memories' single typical timing view are estimates.
 
@@ -37,47 +71,26 @@ Every figure below comes from the whole sign-off run of commit 041d52c (`make si
 | DRC, LVS | clean | both pass, the memories streamed as outline and pin labels | sign-off `drc`, `lvs` |
 | equivalence | routed netlist equal to the RTL | proved | sign-off `equiv`, `make equivalence` |
 
-## Release 1.1, signed off, release run not yet made
-
-Release 1.1 is a functional ECO on the 1.0 layout: the descriptor ready now waits for a retired descriptor's no-burst report, so error descriptors on every clk_h cycle can no longer hold a good burst's pairing (review row E1 in [doc/design_review.rst](doc/design_review.rst), notes in [doc/release_notes.rst](doc/release_notes.rst)). The RTL and bench changes are patches in `eco/` that make applies to a copy of the 1.0 sources, the ECO is `flow/eco_functional.tcl` on the 1.0 routed database, and `signoff/golmud_cfo_eco.toml` is its sign-off configuration, with the same locked limits, a `[frozen]` table, goals on the frozen figures and `[[rebuilt]]` entries for the hand-off views in `views/`.
-
-The whole run of the ECO configuration, `make eco-signoff` in a clean clone of commit d5760c5 with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record`` ([runs/signoff_eco.rst](runs/signoff_eco.rst); its figures are the `golmud_cfo-eco` rows of [runs/signoff.csv](runs/signoff.csv)), and the own checks on its build passed. Its figures against the table above:
-
-| target | 1.1 (run of d5760c5) |
-|---|---|
-| clk_dsp period, worst setup slack | +0.0164 ns |
-| hold, worst slack | +0.0071 ns |
-| size | 107039 synthesized cells, 121886 placed |
-| static IR drop | 2.78% |
-| power on the workload at TT | 150.3 mW |
-| coverage | 100% of lines, 100% of branches |
-| mutants, default draw | 100%, control 90% |
-| DRC, router | 0 violations in the drawn windows, 0 router violations |
-| throughput | 8.000 symbols per cycle |
-
-Also for 1.1: the ECO touched 22 gates added and 6 removed, none moved or resized, 56 nets rerouted ([runs/eco_functional.rst](runs/eco_functional.rst)); the bench of 1.1 fails on the 1.0 RTL in exactly the pairing and reset_dsp runs (`make eco-bench-1.0`); the mutants check at the review draw (seed 11) caught 27 of 30 (90%) and 19 of 20 in control logic (95%) on 1.1 ([runs/eco_bench.rst](runs/eco_bench.rst)); DRC at ten further draws on the ECO GDS found 0 violations in 312 of the 476 windows, none over the SRAMs ([runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst)); the views check (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and the clock-pair report pass on the ECO layout. The layout picture above stands for 1.1 too: the ECO moved no cell and added 22 gates, which the picture cannot show.
-
-Not yet done for 1.1: the release run (`make eco-release` on a clean checkout of the release commit, to match the record), the mutants check at two more draws (a run at seed 12 was stopped to leave memory for the whole run), better tests for the search's phase step and the normalizer's sign (row E7), and the DRC windows over the SRAMs, which no draw reaches (row E6). Until the release run passes, 1.0 stays the current release.
-
-1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at the default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11 on the build of a clean `make signoff` of b32dc98, below the bar of 85%.
-
 ## Closed and open
 
-The block is **signed off** and **released as 1.0**. The whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)). The release run, `make release` in a clean clone of commit c034d58 with the release bars (any open item fails, and the figures are compared with the committed record), ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same, and the own checks and the views check on its build passed ([runs/signoff_release.rst](runs/signoff_release.rst)). Commit c034d58 adds to 041d52c the bench runs for a missed pilot search and for clk_dsp reset pulses while the pairing is held, the ECO stage's dating of unchanged copies, the release target and documents; the commits after c034d58 change only documents and run records. CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last), and, with the ECO in place of the 1.0 function group, on 6046559 (31 minutes).
+The block is **signed off** and **released as 1.1**, a functional ECO on the signed-off layout of 1.0. Release 1.1: the recorded whole run of commit d5760c5 and the release run of commit 267a8f1, both `SIGNOFF PASS golmud_cfo-eco`, with the own checks passing on each build (section above). Release 1.0 stays buildable with `make signoff` and `make release`, unchanged: the whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)); the release run, `make release` in a clean clone of commit c034d58 with the release bars, ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same ([runs/signoff_release.rst](runs/signoff_release.rst)). CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last), and, with the ECO's function group in place of 1.0's, on 6046559 (31 minutes) and on 267a8f1 (1,733 s, 29 minutes, on landing).
 
 Closed, with the run that shows it:
 
-- function: the bench's 12 runs pass on the RTL and on the synthesized and routed netlists, with 8 symbols per cycle on a workload whose bursts are drawn once and whose payloads are checked against the symbols sent; coverage and mutants pass their bars;
+- function: the bench's 12 runs pass on the patched RTL and on the synthesized and routed netlists of 1.1, with 8 symbols per cycle on a workload whose bursts are drawn once and whose payloads are checked against the symbols sent; coverage passes, and mutants pass their bars at the default draw and at seeds 11 and 13 (seed 12 misses the control bar, below);
+- the faults of 1.0 that 1.1 closes, each with its run in [doc/design_review.rst](doc/design_review.rst): E1 (error descriptors holding a good burst's pairing, shown failing on the 1.0 RTL and fixed), E2 (the late descriptor at the lowest delay, measured: 35 to 36 beats to spare, stated in the specification), E3 (the scan figures of the layout that ships), E4 (CI at about 30 minutes), E5 (the hand-off views committed and compared by sign-off), E6 (DRC at ten further draws) and, in part, E7 (the bench's checks for the survivors of the review draw of mutants: seed 11 now passes);
 - acquisition (review finding F1): the pilot search gives, at 4 hypotheses, hit rates no worse than a bank of 16 without it at every Np and SNR of the error budget;
-- timing, layout and logic: every check of the whole run, and the own checks after it (clock report, scan shift through every chain, four-state reset run, utilization and SLVT share, equivalence of the routed netlist with the RTL);
-- review findings F1 to F8 of the closure work, each with its run in [doc/design_review.rst](doc/design_review.rst);
-- hand-off: `make views` builds the GDS, LEF, Liberty for each mode and corner, netlists, SPEF, SDC and pin order from the signed-off layout, `make views-check` compares the models with flat timing, and `make clock-pairs` reports every ordered pair of clocks (see [doc/integration.rst](doc/integration.rst)).
+- timing, layout and logic: every check of the whole run, and the own checks after it (clock report, scan shift through every chain, four-state reset run, utilization and SLVT share, floorplan check, equivalence of the routed netlist with the RTL);
+- review findings F1 to F8 of the closure work;
+- hand-off: `make eco-views` builds the GDS, LEF, Liberty for each mode and corner, netlists, SPEF, SDC and pin order from the ECO layout, the LEF, Liberty models, SDC and pin order are committed in `views/` and held to the layout by sign-off's `rebuilt`, `make eco-views-check` compares the models with flat timing, and `make eco-clock-pairs` reports every ordered pair of clocks (see [doc/integration.rst](doc/integration.rst)).
 
 Open, each listed where it stands:
 
-- review rows F9 to F11: the search's worst time of about 98 clk_dsp cycles (80 first specified; the delay bound keeps 35 beats of margin on the measured coarse latency), a plateau event within 14 beats of a strobe that restarts the beat time, a pairing held behind a no-burst report while error descriptors keep coming (its coarse word then comes about 90 clk_h cycles late, beyond what the bound on D assumes; the ECO of 1.1 removes it), and one mutant of the cross-correlator's step count that survives because it changes nothing that any output can show;
-- the resets' bound is outside the Liberty model, so the views check lists six reset comparisons as misses, and a top must time the resets from the flat figures;
-- 1.0's sign-off judges none of the hand-off views beyond the GDS (DRC and LVS) and the committed SDC; the views of 1.1 are committed and its configuration compares them (`rebuilt`), and no test top holds the block as a hardened macro;
+- review row E6: the drc check never drew the 164 windows over the SRAMs in ten draws; they were not checked;
+- review row E7: the mutants check at seed 12 caught 26 of 30 (86.7%) but only 13 of 20 in control logic (65%, below the bar of 70%), so the bench does not pass at four draws; its survivors point at the descriptor ready's timing and the descriptor queue near full, a report queue push and pop in one cycle, the clk_dsp ring target after a reset, and the gearbox's next-payload fields ([runs/eco_bench.rst](runs/eco_bench.rst)). Two survivors of the seed-11 draw have no check (the pilot search's phase step and the normalizer's sign test), and three are argued equivalent at the ports and not proved;
+- review row V3: a chain of more than three retirements ahead of a pairing can still make a coarse word late; the interface asks the MAC for a spacing of windows that prevents it;
+- review rows F9 to F11, in what 1.1 leaves of them: the search's worst time of about 98 clk_dsp cycles (80 first specified; the delay bound keeps 35 to 36 beats of margin, the late descriptor included), a plateau event within 14 beats of a strobe that restarts the beat time, and one mutant of the cross-correlator's step count that survives because it changes nothing that any output can show; the pairing held behind a no-burst report by error descriptors is closed by 1.1 (row E1);
+- the resets' bound is outside the Liberty model, so the views check lists six reset comparisons as misses, and a top must time the resets from the flat figures; no test top holds the block as a hardened macro;
 - the memories have one typical timing view, and the chip's GDS merge must supply their layouts.
 
 [signoff/pending](signoff/pending) lists what the sign-off run leaves open, and is empty at this commit.
