@@ -109,7 +109,7 @@ Every accepted descriptor returns exactly one report, and so does every error de
 3. a no-burst report, two cycles after its descriptor is taken for retirement;
 4. an aborted report of the clk_dsp reset sweep.
 
-A MAC can match them by status and ONU, because errors keep their transfer order, no-burst reports the order of the descriptor queue, and reports from the fine exit the order of their pairing. Status 3 is given to bursts in flight when clk_dsp is reset alone, to a burst that came while the cross-correlator was still busy, and to a burst whose pilot search found no capture (``search_missed``). ``o_mac_desc_ready`` is high only while the descriptor queue has room and a report entry can be reserved, it drops for one clk_h cycle ahead of each report from the fine exit (done or aborted) so that an error report and such a report never meet at the report queue, and it is low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report enters the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing.
+A MAC can match them by status and ONU, because errors keep their transfer order, no-burst reports the order of the descriptor queue, and reports from the fine exit the order of their pairing. Status 3 is given to bursts in flight when clk_dsp is reset alone, to a burst that came while the cross-correlator was still busy, and to a burst whose pilot search found no capture (``search_missed``). ``o_mac_desc_ready`` is high only while the descriptor queue has room and a report entry can be reserved, it drops for one clk_h cycle ahead of each report from the fine exit (done or aborted) so that an error report and such a report never meet at the report queue, and it is low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report enters the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing. Outside its resets and before the strobe (table below), the ready is high in every cycle in which none of these applies.
 
 Register ring
 -------------
@@ -133,7 +133,7 @@ In a frame for this node the node replaces byte 3 with a status, and bits 3:0 ke
 - bit 6 result valid: a fetch found a completed read, whose data are in bytes 4 to 7;
 - bit 7 result error: the last read failed, because its domain entered reset during it.
 
-A write or read takes its domain's handshake in the background. Its result is in the node within 16 clk_ring cycles, and the node accepts the next write or read within 17. A new write or read while one is in progress is refused. A fetch is answered at once with the last read's result, and bytes 4 to 7 are 0 when no result is valid. Frames for other nodes pass unchanged apart from the hop count. While ``rst_ring_n`` is asserted ``o_ring_frame`` and ``o_ring_data`` are 0.
+A write or read takes its domain's handshake in the background. Its result is in the node within 16 clk_ring cycles, and the node accepts the next write or read within 17. A new write or read while one is in progress is refused. A write or read that a reset of its domain cuts is not performed after the reset, so a written register then holds its reset value. A fetch is answered at once with the last read's result, and bytes 4 to 7 are 0 when no result is valid. Frames for other nodes pass unchanged apart from the hop count. While ``rst_ring_n`` is asserted ``o_ring_frame`` and ``o_ring_data`` are 0.
 
 Register map
 ------------

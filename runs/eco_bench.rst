@@ -135,3 +135,50 @@ So at four draws the 1.1 bench passes the bars at the default draw, seed 11 and 
 - the clk_dsp ring target after a reset: the target no longer waits for a request left up from before the reset to fall (``ready``), or starts in a state other than idle (``start``); a register write cut by a reset of its target is then done again after the reset, which no run looks at; the node's ``result_error`` for a selected, ready target;
 - the gearbox takes the next payload's fields one cycle late, which is invisible while the payload starts later than that;
 - data: one history bit of the pilot search, one bit of a window sum of hypothesis 3, bit 17 of the beat time's reset value.
+
+Checks for the survivors of seed 12
+-----------------------------------
+
+``eco/bench.patch`` now also holds the following, written from the interface and the specification and kept inside the twelve runs:
+
+- ``desc_ready_high`` (every run): in each clk_h cycle where none of the interface's reasons for a low descriptor ready applies, the ready must be high. A cycle is excused while clk_h is in reset or just out of it, before the strobe has settled, while the report link is held and for 36 cycles after, while 13 or more report entries or 5 or more non-error descriptors are outstanding, and in the 10 cycles up to each cycle with a done, no-burst or aborted report on the port. Cycles are judged 10 clk_h cycles late for that reason.
+- ``error_report_order`` and ``noburst_report_order`` (every report, required in pairing): an error report may not overtake an error descriptor accepted before it, nor a no-burst report a descriptor accepted before it that can only retire.
+- ``queue_fill`` (pairing): 14 no-burst descriptors, windows 5 clk_h cycles apart, offered back to back. At most 10 may be outstanding at once (``desc_queue_room``, against 8 queue entries, the check register and one retirement) and every one must retire in order. Then 15 error descriptors with the report link held, and 20 more every other clk_h cycle from one cycle before the link is released, so that reports enter the report queue at each fill level from 15 down in a cycle where one leaves. Every report must arrive in time (``queue_fill_reports``) and in order.
+- ``write_cut_by_reset`` (reset_dsp): a write of ``delay`` with a two-cycle clk_dsp reset 0 to 3 ring cycles after the frame's last byte. ``delay`` must read its reset value afterwards.
+- ``read_into_reset`` (reset_dsp): eight reads of ``plateau_count`` with a clk_dsp reset 0 to 21 clk_dsp cycles after the frame's first byte, held until the fetch. The existing ``ring_bound`` check (an accepted read ends with result valid or result error) is now required in this run.
+
+The pairing run grew by 804 clk_dsp cycles and the reset_dsp run by 4,204. The twelve runs took 16.3 s together in the bench check, against 16.1 s before.
+
+Faults injected by hand into copies of the 1.1 RTL, outside the project, each run on all twelve runs in the simulator with the old and the new bench:
+
+==============================================================  ==============  ====================================================
+fault                                                           old bench       new bench
+==============================================================  ==============  ====================================================
+``retire_waiting`` also set after a pairing take                not caught      every run (``desc_ready_high``)
+``room_ok`` at 1                                                not caught      pairing (``noburst_report_order``, ``desc_queue_room``)
+report queue write lost on a push and pop at a fill of 11       not caught      pairing (``report_match``)
+the same at each fill from 1 to 15                              fills 1 and 14  every fill, in pairing
+clk_dsp ring target ``ready`` without the wait for the request  not caught      reset_dsp (``write_cut_by_reset``, offsets 0 to 2)
+node ``result_error`` not set when the target is not ready      not caught      reset_dsp (``ring_bound``, three of eight steps)
+clk_dsp ring target ``start`` outside idle                      not caught      not caught
+gearbox ``next_onu`` taken one cycle late                       not caught      not caught
+==============================================================  ==============  ====================================================
+
+The report queue fault at a fill of 16 cannot be reached, since 16 queued reports hold every credit and no descriptor can be in the check register to push a seventeenth. The target's ``start`` outside idle repeats a register write while the request is still up. The value is the same, so only a write-one-to-clear of ``dsp_status`` could differ, for an event in the few cycles between the write and the fall of the request, and the interface does not say when in its handshake a write takes effect. The gearbox fault loads ``next_onu`` one cycle later than the decision, and ``dec_onu`` holds its value from the decision to the next one, which comes at least a burst later. A payload starts at least 32 beats after its decision, so neither is visible at the ports (argued, not proved).
+
+On the 1.1 RTL all twelve runs pass, in the simulator and in sign-off's ``bench`` check. On the 1.0 RTL only the pairing run (``retire_ready``) and the reset_dsp run (``reset_pulse_report``) fail, as before. With ``+keep_going`` on 1.0 no new check fails in those two runs.
+
+The mutants check at the draw that had failed, ``signoff run signoff/golmud_cfo_eco.toml --only mutants --seed 12 -j 3`` on the ECO's sources with this bench (996 s), now passes::
+
+    PASS  mutants      2 of 2 items passed, 996 s
+          note: survivor 2 (all): cfo_search.sv:68: bit 26 of 'history[beat - 1]' stuck at 1 in '~history[beat - 1]', in the logic of u_search.history
+          note: survivor 17 (all): cfo_xcorr_hypothesis.sv:106: bit 2 of 'window_sum[part] = window_sum[part]' inverted, in the logic of u_xcorr.g_hypothesis[3].u_hypothesis.window_sum
+          note: survivor 28 (all): cfo_clocks.sv:85: bit 17 of the value after 'beat_time <= '1;' stuck at 0, in the logic of u_clocks.beat_time
+          note: survivor 103 (control): cfo_ring_target.sv:35: 'state == IDLE' stuck at 1, in the logic of u_ring.u_dsp.u_target.start
+          note: survivor 104 (control): cfo_gearbox.sv:31: u_derotator.u_loader.dec_valid inverted as the condition of 'if (dec_valid) begin', in the logic of u_gearbox.next_onu
+          note: survivor 108 (control): cfo_estimator.sv:622: 'credit == 5'd16' stuck at 1 in 'credit == 5'd16 && report_pop', in the logic of u_estimator.credit_ok
+    figures: mutants_percent=90 control_mutants_percent=85
+
+That is 27 of 30 (90%) and 17 of 20 in control logic (85%), against 26 of 30 and 13 of 20 before. ``room_ok`` and the report queue's ``write_if_pop`` are caught by the pairing run, the ring target's ``ready`` and the node's ``result_error`` by the reset_dsp run, and ``!take_pair`` by the first run tried. The three control survivors are those argued above: ``start`` outside idle, ``next_onu`` and ``credit == 16``.
+
+Not done: the three data survivors (a history bit of the pilot search, a window sum bit of hypothesis 3, bit 17 of the beat time's reset value) have no check. ``desc_ready_high`` reads the interface's list of reasons for a low ready as complete; the interface says "high only while", which alone would not forbid other drops.
