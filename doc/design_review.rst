@@ -405,7 +405,7 @@ Rows E1 to E7 come from reading release 1.0 as a block owner reads a released bl
      - serious
      - A check for each, from the specification, in the bench of 1.1, or an argument that the mutant is equivalent.
      - mutants check at the default draw and at seeds 11 and two more
-     - open: passes the bars at the default draw and at seeds 11 and 13, misses the control bar at seed 12 (below). The bench of 1.1 (``eco/bench.patch``) adds, inside its 12 runs and from the interface and the specification, a phase checker that samples the MAC and FEC outputs a quarter period after each clk_dsp edge and fails on any change across a falling edge (every run); a misphased strobe while clk_h alone and while clk_q alone is in reset, which must set ``strobe_error`` and leave traffic in the old phase (reset_h, reset_q); ring reads cut by a clk_h and by a clk_dsp reset, whose fetch must show the result error (reset_h); a burst refused while another is correlated, which keeps that burst's ONU and report, and plateaus refused on every tag of a full table, their aborted reports in pairing order (largest_delay); an event lost at the full event queue, which no drop may count (pairing); a clk_dsp reset while a combined word is held, in three rounds, after which an orphan burst must leave with its coarse word alone, every payload word's symbol decisions checked (reset_dsp); and four pilot memory writes across a one-cycle ring node reset, each with a read of another word behind it (reset_ring). The writes' timing was chosen from a hand run that watched the memory handshake inside the block; the bench itself reads only ports. On the 1.1 RTL all 12 runs pass; on the 1.0 RTL only the pairing and reset_dsp runs fail, as before (``make eco-bench-1.0`` at commit d5760c5). In a simulator build of the 1.1 RTL with faults injected by hand, the new checks failed on the held combined word, the ring target's address and 13 of 16 instances of the overrun tag constant. The mutants check on 1.1 at the review draw (seed 11, ``--only mutants``, commit d5760c5) caught 27 of 30 (90%) and 19 of 20 in control logic (95%), with the clk_dsp reset of ``fine_held``, the overrun tag, the clock gate, ``hq_reset``, ``result_error``, ``burst_lag``, ``burst_onu``, ``memory_addr`` and the event queue's ``pop`` now caught. At the default draw the whole run of 1.1 (runs/signoff_eco.rst) caught 30 of 30 and 18 of 20 in control logic (90%), the survivors being ``pair_go`` below and the step count of row F11. At two more draws on the sources of commit 267a8f1 (``--only mutants --seed 12`` and ``--seed 13``, each with its own output folder, runs/eco_bench.rst), seed 13 passed with 27 of 30 (90%) and 16 of 20 (80%), and seed 12 **failed the control bar**: 26 of 30 (86.7%) but 13 of 20 in control logic (65%, bar 70%). Its seven control survivors (descriptor ready: ``!take_pair`` in ``retire_waiting`` and ``credit == 16`` in ``credit_ok``, the latter equivalent by the credit's bound of 16, argued; report queue ``write_if_pop``; clk_dsp ring target ``ready`` and ``start`` after a reset; node ``result_error``; gearbox ``next_onu`` one cycle late) have no check, and the draw stays recorded as a miss. So the bench does not yet pass at four draws: open. Survivors of seed 11: (1) the report queue's ``push`` stuck at 1 in ``write_if_hold`` writes, while the MAC pops nothing, the first empty slot, and slot 0 while the queue is empty, so ``o_mac_rpt_data`` changes while ``o_mac_rpt_valid`` is low, which the interface leaves open, and no valid report changes: equivalent at the specified ports, argued, not proved. (2) ``!reset_h_xcorr`` stuck at 1 in ``vector_pending``: the clk_h reset leaf lasts at least two clk_dsp cycles, so a pending bit set in the first is cleared in the second, and ``fv_valid`` is gated by the same leaf, so no fine vector leaves: equivalent, argued, not proved. (3) ``!dsp_in_reset`` stuck at 1 in the estimator's ``pair_go`` (default draw): it lets an event still at the head of the queue in the first cycle of a clk_dsp reset pair, and the reset's sweep then reports that burst aborted, as a reset one cycle later would; the interface places a reset's arrival only within a window of cycles, so no port check tells the two apart: argued equivalent at the ports, not proved. (4) open: the pilot search's phase step (``tap_steps``, one inverted quadrant bit in one lane) changes a few steps of a 31-step metric, and the bench's pilots win at the right lag by more than that; a check needs pilots whose right lag wins by one step in every lane, and a search for such pilots was started and not finished. (5) open: the normalizer's ``fits`` test for one shift with the sign bit inverted makes it take the next shift for some positive real parts, which drops one bit of the CORDIC's input; the bench's report tolerance does not see that, and its effect on the word was not measured
+     - fixed at the bars at four draws on the bench of commit c10b6b0, with survivors listed (at 267a8f1 seed 12 missed the control bar, below). The bench of 1.1 (``eco/bench.patch``) adds, inside its 12 runs and from the interface and the specification, a phase checker that samples the MAC and FEC outputs a quarter period after each clk_dsp edge and fails on any change across a falling edge (every run); a misphased strobe while clk_h alone and while clk_q alone is in reset, which must set ``strobe_error`` and leave traffic in the old phase (reset_h, reset_q); ring reads cut by a clk_h and by a clk_dsp reset, whose fetch must show the result error (reset_h); a burst refused while another is correlated, which keeps that burst's ONU and report, and plateaus refused on every tag of a full table, their aborted reports in pairing order (largest_delay); an event lost at the full event queue, which no drop may count (pairing); a clk_dsp reset while a combined word is held, in three rounds, after which an orphan burst must leave with its coarse word alone, every payload word's symbol decisions checked (reset_dsp); and four pilot memory writes across a one-cycle ring node reset, each with a read of another word behind it (reset_ring). The writes' timing was chosen from a hand run that watched the memory handshake inside the block; the bench itself reads only ports. On the 1.1 RTL all 12 runs pass; on the 1.0 RTL only the pairing and reset_dsp runs fail, as before (``make eco-bench-1.0`` at commit d5760c5). In a simulator build of the 1.1 RTL with faults injected by hand, the new checks failed on the held combined word, the ring target's address and 13 of 16 instances of the overrun tag constant. The mutants check on 1.1 at the review draw (seed 11, ``--only mutants``, commit d5760c5) caught 27 of 30 (90%) and 19 of 20 in control logic (95%), with the clk_dsp reset of ``fine_held``, the overrun tag, the clock gate, ``hq_reset``, ``result_error``, ``burst_lag``, ``burst_onu``, ``memory_addr`` and the event queue's ``pop`` now caught. At the default draw the whole run of 1.1 (runs/signoff_eco.rst) caught 30 of 30 and 18 of 20 in control logic (90%), the survivors being ``pair_go`` below and the step count of row F11. At two more draws on the sources of commit 267a8f1 (``--only mutants --seed 12`` and ``--seed 13``, each with its own output folder, runs/eco_bench.rst), seed 13 passed with 27 of 30 (90%) and 16 of 20 (80%), and seed 12 failed the control bar: 26 of 30 (86.7%) but 13 of 20 in control logic (65%, bar 70%). That draw stays recorded as a miss. Its survivors led to five more checks in the bench of commit c10b6b0, from the interface: the descriptor ready must be high in every cycle in which none of the interface's reasons for a low ready applies (every run); error and no-burst reports keep their stated order (every run); a queue-fill case offers 14 descriptors back to back and then fills the report queue with the report link held, so pushes meet pops at every fill level (pairing); a register write cut by a clk_dsp reset leaves the register at its reset value, and reads cut by such a reset end with a result (reset_dsp). Each failed on a fault injected by hand into a copy of the 1.1 RTL, and on the 1.0 RTL they fail nothing beyond the pairing and reset_dsp runs, as before. The interface now states the two behaviours that the checks rest on. With that bench the mutants check passes at all four draws, each with its own output folder: default 30 of 30 and 18 of 20, seed 11 27 of 30 and 19 of 20, seed 12 27 of 30 and 17 of 20, seed 13 27 of 30 and 18 of 20 (runs/eco_bench.rst). Seed 12's remaining control survivors are argued not visible at the ports, not proved: the ring target's ``start`` outside idle (repeats the same write while the request is up), the gearbox's ``next_onu`` taken one cycle late (a payload starts at least 32 beats after its decision), and ``credit == 16`` (implied by the term for 15 while the credit stays at most 16). Weaknesses: ``desc_ready_high`` has generous allowances near reports, the reads-into-reset sweep reaches the not-ready case in three of eight steps by timing alone, and the data survivors have no check (three at seed 12, three at seed 13, and two at seed 11 listed below). Survivors of seed 11: (1) the report queue's ``push`` stuck at 1 in ``write_if_hold`` writes, while the MAC pops nothing, the first empty slot, and slot 0 while the queue is empty, so ``o_mac_rpt_data`` changes while ``o_mac_rpt_valid`` is low, which the interface leaves open, and no valid report changes: equivalent at the specified ports, argued, not proved. (2) ``!reset_h_xcorr`` stuck at 1 in ``vector_pending``: the clk_h reset leaf lasts at least two clk_dsp cycles, so a pending bit set in the first is cleared in the second, and ``fv_valid`` is gated by the same leaf, so no fine vector leaves: equivalent, argued, not proved. (3) ``!dsp_in_reset`` stuck at 1 in the estimator's ``pair_go`` (default draw): it lets an event still at the head of the queue in the first cycle of a clk_dsp reset pair, and the reset's sweep then reports that burst aborted, as a reset one cycle later would; the interface places a reset's arrival only within a window of cycles, so no port check tells the two apart: argued equivalent at the ports, not proved. (4) open: the pilot search's phase step (``tap_steps``, one inverted quadrant bit in one lane) changes a few steps of a 31-step metric, and the bench's pilots win at the right lag by more than that; a check needs pilots whose right lag wins by one step in every lane, and a search for such pilots was started and not finished. (5) open: the normalizer's ``fits`` test for one shift with the sign bit inverted makes it take the next shift for some positive real parts, which drops one bit of the CORDIC's input; the bench's report tolerance does not see that, and its effect on the word was not measured
 
 Review of the 1.1 change
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -181,4 +181,16 @@ The mutants check at the draw that had failed, ``signoff run signoff/golmud_cfo_
 
 That is 27 of 30 (90%) and 17 of 20 in control logic (85%), against 26 of 30 and 13 of 20 before. ``room_ok`` and the report queue's ``write_if_pop`` are caught by the pairing run, the ring target's ``ready`` and the node's ``result_error`` by the reset_dsp run, and ``!take_pair`` by the first run tried. The three control survivors are those argued above: ``start`` outside idle, ``next_onu`` and ``credit == 16``.
 
+The same check at the other three draws, on the same sources and side by side:
+
+=============  ==========================  ==========================  ======
+draw           all                         control                     time
+=============  ==========================  ==========================  ======
+default        30 of 30 (100%), as before  18 of 20 (90%), as before   871 s
+seed 11        27 of 30 (90%), as before   19 of 20 (95%), as before   960 s
+seed 13        27 of 30 (90%), as before   18 of 20 (90%), was 16      958 s
+=============  ==========================  ==========================  ======
+
+At seed 13 the report queue's ``write_if_hold`` and ``!desc_transfer`` in ``room_ok`` are now caught. The bench therefore passes the bars at all four draws.
+
 Not done: the three data survivors (a history bit of the pilot search, a window sum bit of hypothesis 3, bit 17 of the beat time's reset value) have no check. ``desc_ready_high`` reads the interface's list of reasons for a low ready as complete; the interface says "high only while", which alone would not forbid other drops.
