@@ -4,13 +4,14 @@ golmud_cfo release notes
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. Its whole sign-off run with the record (commit d5760c5) and its release run (commit 267a8f1) are described below; both gave SIGNOFF PASS. The release is commit 267a8f1 with the documents and run records that follow it, which change no design, constraint, flow, test or configuration file. The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
+Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. It was first signed off by the whole run with the record of commit d5760c5 and the release run of commit 267a8f1, both SIGNOFF PASS. The mutants check then missed its control bar at one of two further draws, so the bench gained five checks at commit c10b6b0; design, layout and views stayed as they were, and the whole run with the record was made again on c10b6b0. A release run of commit 9425f1f, which holds the bench of c10b6b0, had not ended at this commit. The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
 
 - In 1.0 a MAC that sent error descriptors on every clk_h cycle could keep a no-burst report off the report queue, and the pairing behind it, for as long as they came, so a good burst's coarse word came too late for the buffer delay. In 1.1 the descriptor ready is also low from the second cycle after a descriptor is taken for retirement until the cycle after its no-burst report enters the report queue (``eco/rtl.patch``). The interface's rule on back-to-back error descriptors is replaced by a bound, and the order of reports on the MAC link is stated exactly (interface specification, MAC link).
 - The bench gains the held-pairing and late-descriptor cases in the pairing run, and its missed-search and reset-pulse cases no longer rest on the 1.0 fault (``eco/bench.patch``). It also gains checks, inside its twelve runs, for the behaviours that the survivors of the review draw of mutants pointed at: the outputs' phase against clk_dsp, strobes while one divided clock is in reset, ring reads cut by a reset, refused bursts and their tags, an event lost at the full queue, a clk_dsp reset while a combined word is held, and pilot memory writes across a ring node reset (review row E7). On the 1.0 RTL the pairing and reset_dsp runs fail; on 1.1 all 12 runs pass.
+- After the first release run, the mutants check at seed 12 caught only 13 of 20 control mutants (65%, bar 70%). The bench of commit c10b6b0 adds, from the interface: the descriptor ready must be high whenever none of the stated reasons for a low ready applies; error and no-burst reports keep their stated order; a case that fills the descriptor queue and then the report queue with the report link held, so that pushes meet pops at every fill level; a register write cut by a clk_dsp reset leaves its reset value; reads cut by such a reset end with a result. The interface now states the last two behaviours and when the ready is high. The mutants check then passes at the default draw and seeds 11, 12 and 13 (``runs/eco_bench.rst``).
 - The hand-off LEF, Liberty models, SDC and pin order are committed in ``views/`` and compared with the layout by sign-off.
 
 What the ECO touched
@@ -31,7 +32,7 @@ Release run
 Open
 ~~~~
 
-- The mutants check on 1.1 passes its bars at the default draw (30 of 30, 18 of 20 in control logic) and at seeds 11 (27 of 30, 19 of 20) and 13 (27 of 30, 16 of 20), and misses the control bar at seed 12: 26 of 30 (86.7%) but 13 of 20 in control logic (65%, bar 70%). Its seven control survivors point at the descriptor ready's timing, a report queue push and pop in one cycle, the clk_dsp ring target after a reset and the gearbox's next-payload fields; none has a check yet (runs/eco_bench.rst). The phase step of the pilot search and the normalizer's sign test survive at seed 11 without a check, and three survivors are argued equivalent, not proved (review row E7).
+- The mutants check with the bench of c10b6b0 passes at four draws (default 30 of 30 and 18 of 20, seed 11 27 and 19, seed 12 27 and 17, seed 13 27 and 18). Ten survivors have no check (among them the pilot search's phase step and the normalizer's sign test, and two control terms of the estimator at seed 13), and seven are argued equivalent at the ports, not proved (review row E7). With the bench of d5760c5, seed 12 gave 13 of 20 in control logic, below the bar; that run stays recorded.
 - Release 1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at its default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11, below the bar of 85%.
 - DRC ran on ten draws of windows on the ECO GDS besides the runs' own, 0 violations, 312 of 476 windows; the 164 windows over the SRAMs were never drawn and not checked (review row E6).
 - A chain of more than three retirements ahead of a pairing can still make a coarse word late; the interface asks the MAC for a spacing of windows that prevents it (review row V3).

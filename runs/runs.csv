@@ -19,3 +19,4 @@ eco_drc_seeds,bcc445c,drc (sign-off --only drc at seeds 1 to 10),-,-,-,-,0,-,-,E
 eco_function,6046559,function group in CI (bench coverage mutants on the patched RTL),-,-,-,-,-,-,-,12 bench runs pass on 1.1; coverage passes; mutants 30 of 30 and 18 of 20 control at the default draw (new survivor in pair_go); CI passed in 31 min
 signoff_eco,d5760c5,signoff (make eco-signoff --record),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco: 30 checks pass (frozen and rebuilt included); own checks pass; recorded in runs/signoff.csv
 signoff_eco_release,267a8f1,signoff --release (make eco-release),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco with the release bars: 31 checks pass incl. record (17 figures equal to runs/signoff.csv) frozen and rebuilt; own checks pass on the same build
+signoff_eco_bench,c10b6b0,signoff (make eco-signoff --record),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco with the bench of c10b6b0: 30 checks pass; the 17 recorded figures unchanged so runs/signoff.csv did not change; own checks pass

@@ -12,9 +12,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 Release 1.1 is a functional ECO on the 1.0 layout: the descriptor ready now waits for a retired descriptor's no-burst report, so error descriptors on every clk_h cycle can no longer hold a good burst's pairing (review row E1 in [doc/design_review.rst](doc/design_review.rst), notes in [doc/release_notes.rst](doc/release_notes.rst)). The RTL and bench changes are patches in `eco/` that make applies to a copy of the 1.0 sources, the ECO is `flow/eco_functional.tcl` on the 1.0 routed database, and `signoff/golmud_cfo_eco.toml` is its sign-off configuration, with the same locked limits, a `[frozen]` table, goals on the frozen figures and `[[rebuilt]]` entries for the hand-off views in `views/`. The layout picture above stands for 1.1 too: the ECO moved no cell and added 22 gates, which the picture cannot show.
 
-The whole run of the ECO configuration, `make eco-signoff` in a clean clone of commit d5760c5 with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record`` ([runs/signoff_eco.rst](runs/signoff_eco.rst); its figures are the `golmud_cfo-eco` rows of [runs/signoff.csv](runs/signoff.csv)), and the own checks on its build passed. The release run, `make eco-release` in a clean clone of commit 267a8f1 with the release bars, ended in ``SIGNOFF PASS golmud_cfo-eco: 31 passed; not applicable: antenna, levels, faults``, its `record` check passing with all 17 recorded figures the same, and the own checks, the views check and the clock-pair report on its build passed ([runs/signoff_eco_release.rst](runs/signoff_eco_release.rst)). Commit 267a8f1 holds the design, bench, flow and configuration of d5760c5 and adds only documents and run records; so do the commits after it.
+Release 1.1 was signed off twice. The whole run of the ECO configuration, `make eco-signoff` in a clean clone of commit d5760c5 with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record`` ([runs/signoff_eco.rst](runs/signoff_eco.rst)), and the release run of commit 267a8f1 matched it ([runs/signoff_eco_release.rst](runs/signoff_eco_release.rst)). The mutants check at two more draws then missed the control bar at seed 12 (13 of 20, 65%), so the bench gained five checks at commit c10b6b0, from the interface, with which it passes at all four draws ([runs/eco_bench.rst](runs/eco_bench.rst)); design, layout and views did not change. The whole run of c10b6b0, `make eco-signoff` in a clean clone with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record``, with all 17 recorded figures as before ([runs/signoff_eco.rst](runs/signoff_eco.rst), section *Second whole run, with the bench of c10b6b0*; its figures are the `golmud_cfo-eco` rows of [runs/signoff.csv](runs/signoff.csv)), and the own checks on its build passed. The release run with this bench, `make eco-release` on a clean clone of commit 9425f1f (the bench of c10b6b0 with documents), had not ended at this commit; until it passes, the release run of 267a8f1 is the one that matched a record.
 
-Every figure below comes from the recorded run of commit d5760c5 or the own checks on its build, unless the row names another run; the release run of 267a8f1 gave the same figure in every row that both measure. The targets and conditions are those of 1.0 (next section).
+Every figure below comes from the recorded run of commit c10b6b0 or the own checks on its build, unless the row names another run; the runs of d5760c5 and 267a8f1 gave the same figure in every row that they measure, the mutants row aside. The targets and conditions are those of 1.0 (next section).
 
 | target | limit | 1.1 measured | from |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Every figure below comes from the recorded run of commit d5760c5 or the own chec
 | static IR drop | 3% per rail | 2.78% (VSS, 19.4 mV); 2.11% (VDD) in the release run | sign-off `ir` |
 | power | recorded | 150.3 mW on the workload at TT | sign-off `power` |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off `coverage` |
-| mutants | 85%, and 70% in control logic | default draw 30 of 30 and 18 of 20 in control logic; seed 11: 27 of 30 (90%) and 19 of 20 (95%); seed 12: 26 of 30 (86.7%) and **13 of 20 (65%), below the control bar**; seed 13: 27 of 30 (90%) and 16 of 20 (80%) | sign-off `mutants`; [runs/eco_bench.rst](runs/eco_bench.rst) |
+| mutants | 85%, and 70% in control logic | with the bench of c10b6b0, each draw with its own output folder: default 30 of 30 and 18 of 20 in control logic; seed 11: 27 of 30 (90%) and 19 of 20 (95%); seed 12: 27 of 30 (90%) and 17 of 20 (85%); seed 13: 27 of 30 (90%) and 18 of 20 (90%). With the bench of d5760c5 seed 12 gave 13 of 20 (65%), below the bar, and seed 13 16 of 20 | sign-off `mutants`; [runs/eco_bench.rst](runs/eco_bench.rst) |
 | DRC, LVS, router | clean | pass; 0 violations in the 96 windows of the run and in ten further draws (312 of 476 windows, none over the SRAMs) | sign-off `drc`, `lvs`, `routing`; [runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst) |
 | hand-off views | equal to the layout | 14 of 14 views in `views/` rebuilt equal; views check 114 of 120 within 7.0 ps, the 6 reset comparisons listed | sign-off `rebuilt`; `make eco-views-check` |
 | equivalence | routed netlist equal to the patched RTL | proved (EQUIVALENT, 76 s) | sign-off `equiv`, own proof |
@@ -77,8 +77,8 @@ The block is **signed off** and **released as 1.1**, a functional ECO on the sig
 
 Closed, with the run that shows it:
 
-- function: the bench's 12 runs pass on the patched RTL and on the synthesized and routed netlists of 1.1, with 8 symbols per cycle on a workload whose bursts are drawn once and whose payloads are checked against the symbols sent; coverage passes, and mutants pass their bars at the default draw and at seeds 11 and 13 (seed 12 misses the control bar, below);
-- the faults of 1.0 that 1.1 closes, each with its run in [doc/design_review.rst](doc/design_review.rst): E1 (error descriptors holding a good burst's pairing, shown failing on the 1.0 RTL and fixed), E2 (the late descriptor at the lowest delay, measured: 35 to 36 beats to spare, stated in the specification), E3 (the scan figures of the layout that ships), E4 (CI at about 30 minutes), E5 (the hand-off views committed and compared by sign-off), E6 (DRC at ten further draws) and, in part, E7 (the bench's checks for the survivors of the review draw of mutants: seed 11 now passes);
+- function: the bench's 12 runs pass on the patched RTL and on the synthesized and routed netlists of 1.1, with 8 symbols per cycle on a workload whose bursts are drawn once and whose payloads are checked against the symbols sent; coverage passes, and mutants pass their bars at the default draw and at seeds 11, 12 and 13 with the bench of c10b6b0;
+- the faults of 1.0 that 1.1 closes, each with its run in [doc/design_review.rst](doc/design_review.rst): E1 (error descriptors holding a good burst's pairing, shown failing on the 1.0 RTL and fixed), E2 (the late descriptor at the lowest delay, measured: 35 to 36 beats to spare, stated in the specification), E3 (the scan figures of the layout that ships), E4 (CI at about 30 minutes), E5 (the hand-off views committed and compared by sign-off), E6 (DRC at ten further draws) and E7 (the bench's checks for the survivors of the review draw of mutants and of seed 12: four draws pass);
 - acquisition (review finding F1): the pilot search gives, at 4 hypotheses, hit rates no worse than a bank of 16 without it at every Np and SNR of the error budget;
 - timing, layout and logic: every check of the whole run, and the own checks after it (clock report, scan shift through every chain, four-state reset run, utilization and SLVT share, floorplan check, equivalence of the routed netlist with the RTL);
 - review findings F1 to F8 of the closure work;
@@ -87,7 +87,7 @@ Closed, with the run that shows it:
 Open, each listed where it stands:
 
 - review row E6: the drc check never drew the 164 windows over the SRAMs in ten draws; they were not checked;
-- review row E7: the mutants check at seed 12 caught 26 of 30 (86.7%) but only 13 of 20 in control logic (65%, below the bar of 70%), so the bench does not pass at four draws; its survivors point at the descriptor ready's timing and the descriptor queue near full, a report queue push and pop in one cycle, the clk_dsp ring target after a reset, and the gearbox's next-payload fields ([runs/eco_bench.rst](runs/eco_bench.rst)). Two survivors of the seed-11 draw have no check (the pilot search's phase step and the normalizer's sign test), and three are argued equivalent at the ports and not proved;
+- review row E7, survivors: at the four draws, ten survivors have no check (the pilot search's phase step and history, the normalizer's sign test, window sums of the autocorrelator and of a hypothesis, a run length, the fine estimate's shift, the beat time's reset value, and, in control logic, the estimator's tag compare in `burst_armed` and its table-write term in `retire_go`), and seven are argued equivalent at the ports and not proved ([runs/eco_bench.rst](runs/eco_bench.rst));
 - review row V3: a chain of more than three retirements ahead of a pairing can still make a coarse word late; the interface asks the MAC for a spacing of windows that prevents it;
 - review rows F9 to F11, in what 1.1 leaves of them: the search's worst time of about 98 clk_dsp cycles (80 first specified; the delay bound keeps 35 to 36 beats of margin, the late descriptor included), a plateau event within 14 beats of a strobe that restarts the beat time, and one mutant of the cross-correlator's step count that survives because it changes nothing that any output can show; the pairing held behind a no-burst report by error descriptors is closed by 1.1 (row E1);
 - the resets' bound is outside the Liberty model, so the views check lists six reset comparisons as misses, and a top must time the resets from the flat figures; no test top holds the block as a hardened macro;
