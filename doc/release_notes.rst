@@ -17,12 +17,12 @@ What changed, and why
 What the ECO touched
 ~~~~~~~~~~~~~~~~~~~~
 
-One register changed, the descriptor ready in the estimator. ``make eco-gds`` copies its new fan-in cone from the synthesized patch into the 1.0 routed database: 22 gates added and 6 removed, none resized or moved, 25 nets given to the router, 56 nets with changed wires as sign-off counts them. Setup and hold slack are +16.5 ps and +7.0 ps, as in 1.0, and the routed netlist is proved equal to the patched RTL (``runs/eco_functional.rst``).
+One register changed, the descriptor ready in the estimator. ``make eco-gds`` copies its new fan-in cone from the synthesized patch into the 1.0 routed database: 22 gates added and 6 removed, none resized or moved, 25 nets given to the router, 55 nets with changed wires as the whole runs count them (56 in the ECO's first run, at commit bcc445c). Setup and hold slack are +16.5 ps and +7.0 ps, as in 1.0, and the routed netlist is proved equal to the patched RTL (``runs/eco_functional.rst``).
 
 Sign-off
 ~~~~~~~~
 
-The whole run of the ECO configuration with the record, ``make eco-signoff`` in a clean clone of commit d5760c5, is described in ``runs/signoff_eco.rst``. The own checks on its build passed: clock report (mean insertion 379.5, 449.0 and 444.0 ps; skew 40.5, 34.3, 6.2 and 1.6 ps; 4,870 crossing flop pairs within 49.3 ps; worst hold over every pair of clocks +7.0 ps), scan shift through 32 chains of 663 or 664 flops, the four-state reset run, utilization 71.0% of the core and an SLVT share of 7.7% of the logic cells, the floorplan check, and the proof that the ECO's routed netlist equals the patched RTL (76 s).
+The whole run of the ECO configuration with the record, ``make eco-signoff`` in a clean clone of commit d5760c5, is described in ``runs/signoff_eco.rst``. It was made again on commit c10b6b0, with the bench's five new checks, and gave SIGNOFF PASS with the same 17 recorded figures; the own checks on that build passed too (the same file, second section). The own checks on its build passed: clock report (mean insertion 379.5, 449.0 and 444.0 ps; skew 40.5, 34.3, 6.2 and 1.6 ps; 4,870 crossing flop pairs within 49.3 ps; worst hold over every pair of clocks +7.0 ps), scan shift through 32 chains of 663 or 664 flops, the four-state reset run, utilization 71.0% of the core and an SLVT share of 7.7% of the logic cells, the floorplan check, and the proof that the ECO's routed netlist equals the patched RTL (76 s).
 
 Release run
 ~~~~~~~~~~~

@@ -20,7 +20,7 @@ Every figure below comes from the recorded run of commit c10b6b0 or the own chec
 |---|---|---|---|
 | clk_dsp period | 677.966 ps | met, worst setup slack +16.4 ps over both modes and three corners | sign-off `slack` |
 | hold | 0 ps with 8 ps uncertainty | +7.1 ps worst | sign-off `slack` |
-| clk_h, clk_q at their real ratio | every pair timed, none excluded | every pair positive in both modes at every corner; least +11.0 ps setup and +7.0 ps hold (clk_dsp to clk_dsp); clk_dsp to clk_h +149.6 ps and clk_h to clk_dsp +78.7 ps | sign-off `clocks`; `make eco-clock-pairs` on the release run's build |
+| clk_h, clk_q at their real ratio | every pair timed, none excluded | every pair positive in both modes at every corner; least +11.0 ps setup and +7.0 ps hold (clk_dsp to clk_dsp); clk_dsp to clk_h +149.6 ps and clk_h to clk_dsp +78.7 ps | sign-off `clocks`; `make eco-clock-pairs` on the build of the release run of 267a8f1 |
 | mean insertion, clk_dsp | 380 ± 20 ps | 379.5 ps | sign-off `clocks` and the clock report |
 | mean insertion, clk_h and clk_q | 450 ± 20 ps | 449.0 and 444.0 ps | same |
 | skew in each domain | 60 ps | 40.5 (clk_dsp), 34.3 (clk_h), 6.2 (clk_q), 1.6 (clk_ring) ps at SS | same |
@@ -28,17 +28,17 @@ Every figure below comes from the recorded run of commit c10b6b0 or the own chec
 | port budgets | from the mean clock arrival | met | sign-off `sdc`, `slack` |
 | slew and capacitance | kit limits | met | sign-off `electrical` |
 | SLVT share | at most 35% of cells | 7.7% of the logic cells | `make eco-own-checks` |
-| outline and frozen layout | 1.0's outline, ports, pins, tree and placement | 332.10 x 132.84 um; 22 gates added, 6 removed, none moved or resized, 55 nets rerouted (release run) | sign-off `frozen`, `goals` |
+| outline and frozen layout | 1.0's outline, ports, pins, tree and placement | 332.10 x 132.84 um; 22 gates added, 6 removed, none moved or resized, 55 nets rerouted | sign-off `frozen`, `goals` |
 | utilization | recorded | 71.0% of the core | `make eco-own-checks` |
 | throughput | 8 symbols per clk_dsp cycle | 8.000 | bench `workload` |
 | size | about 85,000 cells | 107,039 synthesized, 121,886 placed | sign-off `size` |
-| static IR drop | 3% per rail | 2.78% (VSS, 19.4 mV); 2.11% (VDD) in the release run | sign-off `ir` |
+| static IR drop | 3% per rail | 2.78% (VSS, 19.4 mV) and 2.11% (VDD) | sign-off `ir` |
 | power | recorded | 150.3 mW on the workload at TT | sign-off `power` |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off `coverage` |
 | mutants | 85%, and 70% in control logic | with the bench of c10b6b0, each draw with its own output folder: default 30 of 30 and 18 of 20 in control logic; seed 11: 27 of 30 (90%) and 19 of 20 (95%); seed 12: 27 of 30 (90%) and 17 of 20 (85%); seed 13: 27 of 30 (90%) and 18 of 20 (90%). With the bench of d5760c5 seed 12 gave 13 of 20 (65%), below the bar, and seed 13 16 of 20 | sign-off `mutants`; [runs/eco_bench.rst](runs/eco_bench.rst) |
 | DRC, LVS, router | clean | pass; 0 violations in the 96 windows of the run and in ten further draws (312 of 476 windows, none over the SRAMs) | sign-off `drc`, `lvs`, `routing`; [runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst) |
-| hand-off views | equal to the layout | 14 of 14 views in `views/` rebuilt equal; views check 114 of 120 within 7.0 ps, the 6 reset comparisons listed | sign-off `rebuilt`; `make eco-views-check` |
-| equivalence | routed netlist equal to the patched RTL | proved (EQUIVALENT, 76 s) | sign-off `equiv`, own proof |
+| hand-off views | equal to the layout | 14 of 14 views in `views/` rebuilt equal; views check 114 of 120 within 7.0 ps, the 6 reset comparisons listed | sign-off `rebuilt`; `make eco-views-check` on the build of the release run of 267a8f1 |
+| equivalence | routed netlist equal to the patched RTL | proved (EQUIVALENT, 23 s) | sign-off `equiv`, own proof |
 
 Also for 1.1: the bench of 1.1 fails on the 1.0 RTL in exactly the pairing and reset_dsp runs (`make eco-bench-1.0`), and its held-pairing case shows the 1.0 fault. 1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at its default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11 on the build of a clean `make signoff` of b32dc98, below the bar of 85%.
 
@@ -73,7 +73,7 @@ Every figure below comes from the whole sign-off run of commit 041d52c (`make si
 
 ## Closed and open
 
-The block is **signed off** and **released as 1.1**, a functional ECO on the signed-off layout of 1.0. Release 1.1: the recorded whole run of commit d5760c5 and the release run of commit 267a8f1, both `SIGNOFF PASS golmud_cfo-eco`, with the own checks passing on each build (section above). Release 1.0 stays buildable with `make signoff` and `make release`, unchanged: the whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)); the release run, `make release` in a clean clone of commit c034d58 with the release bars, ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same ([runs/signoff_release.rst](runs/signoff_release.rst)). CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last), and, with the ECO's function group in place of 1.0's, on 6046559 (31 minutes) and on 267a8f1 (1,733 s, 29 minutes, on landing).
+The block is **signed off** and **released as 1.1**, a functional ECO on the signed-off layout of 1.0. Release 1.1: the recorded whole runs of commits d5760c5 and c10b6b0 and the release run of commit 267a8f1, all `SIGNOFF PASS golmud_cfo-eco`, with the own checks passing on each build (section above). Release 1.0 stays buildable with `make signoff` and `make release`, unchanged: the whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)); the release run, `make release` in a clean clone of commit c034d58 with the release bars, ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same ([runs/signoff_release.rst](runs/signoff_release.rst)). CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last), and, with the ECO's function group in place of 1.0's, on 6046559 (31 minutes) and on 267a8f1 (1,733 s, 29 minutes, on landing).
 
 Closed, with the run that shows it:
 
