@@ -150,7 +150,6 @@ Sign-off can judge a part of the views. With the LEF and Liberty committed and l
 Not checked
 -----------
 
-- The whole sign-off run of the layout that these views come from had not ended when these notes were written.
 - The LEF has not been read by a router at a top, and no top has merged the GDS or run DRC and LVS with it. The physical netlist has not been used in an LVS run.
 - The timing models are compared by each port group's worst setup and hold slack only. Pin capacitances, transition and capacitance limits, pulse-width and clock-tree arcs were not compared with the layout.
 - The reset bound is outside the timing model, as above.
@@ -166,4 +165,4 @@ Release 1.1
 
 Release 1.1 changes one rule on the MAC link, and nothing at the pins. The descriptor ready is also low from the second cycle after a descriptor is taken for retirement until the cycle after its no-burst report enters the report queue, so a MAC may now send error descriptors on every clk_h cycle: at most one error report enters the report queue ahead of a waiting no-burst report. The MAC must still have a descriptor in the queue when its burst's plateau event reaches the estimator, and should keep successive windows at least 4 clk_h cycles apart (interface specification, MAC link).
 
-The views of 1.1 come from the ECO's layout (``make eco-views``, in ``build/eco/flow/views``). The LEF, the six Liberty models, the six hand-off SDC files and the pin order are committed in ``views/``, each with a header that names its generator, and the ECO's sign-off configuration holds them to the layout (``rebuilt``). The LEF and the pin order are the same as those of 1.0, since the ECO keeps ports, pins and outline. ``make eco-views-check eco-clock-pairs`` on the ECO's layout of commit 6046559 gave the same views check result as 1.0 (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and CLOCK PAIRS PASS in both modes at SS, TT and FF, with the least setup slack +11.0 ps (clk_dsp to clk_dsp, SS), clk_dsp to clk_h +149.6 ps, clk_h to clk_dsp +78.7 ps (76.6 ps in 1.0) and the least hold slack +7.0 ps (clk_dsp to clk_dsp, FF). The release run of 1.1, ``make eco-release`` in a clean clone of commit 267a8f1 (SIGNOFF PASS golmud_cfo-eco with the release bars, run record *Release run of release 1.1 with the release bars*), rebuilt these views from the ECO layout and found every committed file in ``views/`` equal to its rebuilt copy, and ``make eco-views-check eco-clock-pairs`` on its build gave the same views check result and clock-pair figures again. The views of 1.1 are signed off with that layout. Clock insertion and skew of 1.1 (clock report on the same build): mean insertion 379.5 ps (clk_dsp), 449.0 ps (clk_h) and 444.0 ps (clk_q); skew at SS 40.5, 34.3, 6.2 and 1.6 ps (clk_ring) and at FF 31.0, 30.5, 6.0 and 3.4 ps; 4,870 crossing pairs within 49.3 ps at SS and 28.2 ps at FF.
+The views of 1.1 come from the ECO's layout (``make eco-views``, in ``build/eco/flow/views``). The LEF, the six Liberty models, the six hand-off SDC files and the pin order are committed in ``views/``, each with a header that names its generator, and the ECO's sign-off configuration holds them to the layout (``rebuilt``). The LEF and the pin order are the same as those of 1.0, since the ECO keeps ports, pins and outline. ``make eco-views-check eco-clock-pairs`` on the ECO's layout of commit 6046559 gave the same views check result as 1.0 (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and CLOCK PAIRS PASS in both modes at SS, TT and FF, with the least setup slack +11.0 ps (clk_dsp to clk_dsp, SS), clk_dsp to clk_h +149.6 ps, clk_h to clk_dsp +78.7 ps (76.6 ps in 1.0) and the least hold slack +7.0 ps (clk_dsp to clk_dsp, FF). The release run of 1.1, ``make eco-release`` in a clean clone of commit 267a8f1 (SIGNOFF PASS golmud_cfo-eco with the release bars, run record *Release run of release 1.1 with the release bars*), rebuilt these views from the ECO layout and found every committed file in ``views/`` equal to its rebuilt copy, and ``make eco-views-check eco-clock-pairs`` on its build gave the same views check result and clock-pair figures again. The release run of commit ed07e1a, with the bench of c10b6b0 (SIGNOFF PASS golmud_cfo-eco with the release bars, run record section *Second release run, with the bench of c10b6b0*), rebuilt them once more, every committed view equal, and the same two targets on its build gave the same results. The views of 1.1 are signed off with that layout. Clock insertion and skew of 1.1 (clock report on the same build): mean insertion 379.5 ps (clk_dsp), 449.0 ps (clk_h) and 444.0 ps (clk_q); skew at SS 40.5, 34.3, 6.2 and 1.6 ps (clk_ring) and at FF 31.0, 30.5, 6.0 and 3.4 ps; 4,870 crossing pairs within 49.3 ps at SS and 28.2 ps at FF.

@@ -4,7 +4,7 @@ golmud_cfo release notes
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. It was first signed off by the whole run with the record of commit d5760c5 and the release run of commit 267a8f1, both SIGNOFF PASS. The mutants check then missed its control bar at one of two further draws, so the bench gained five checks at commit c10b6b0; design, layout and views stayed as they were, and the whole run with the record was made again on c10b6b0. A release run of commit 9425f1f, which holds the bench of c10b6b0, had not ended at this commit. The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
+Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. It was first signed off by the whole run with the record of commit d5760c5 and the release run of commit 267a8f1, both SIGNOFF PASS. The mutants check then missed its control bar at one of two further draws, so the bench gained five checks at commit c10b6b0; design, layout and views stayed as they were, and the whole run with the record was made again on c10b6b0. The release run of commit ed07e1a, which holds the design and bench of c10b6b0, matched that record (SIGNOFF PASS golmud_cfo-eco, 31 passed). The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -28,6 +28,8 @@ Release run
 ~~~~~~~~~~~
 
 ``make eco-release`` in a clean clone of commit 267a8f1, with an empty build folder, built the 1.0 layout, the ECO and its views, and ran the whole sign-off of ``signoff/golmud_cfo_eco.toml`` with the release bars: ``SIGNOFF PASS golmud_cfo-eco: 31 passed; not applicable: antenna, levels, faults``, in 74 minutes for the whole target. Its ``record`` check found all 17 figures of the ``golmud_cfo-eco`` rows of ``runs/signoff.csv`` unchanged (setup slack +16.4 ps, hold slack +7.1 ps, 107,039 synthesized cells, 150.3 mW), ``frozen`` and ``rebuilt`` passed (the 14 committed views equal to their rebuilt copies), and the own checks, the views check (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the clock-pair report (every pair positive in both modes at SS, TT and FF) passed on the same build (``runs/signoff_eco_release.rst``).
+
+The release run was made again on commit ed07e1a, which holds the design and bench of c10b6b0 and adds only documents: ``make eco-release`` in a clean clone with an empty build folder gave ``SIGNOFF PASS golmud_cfo-eco: 31 passed; not applicable: antenna, levels, faults`` in 113 minutes for the whole target, its ``record`` check again finding all 17 figures unchanged, and the own checks, the views check and the clock-pair report passed on its build with the same figures (``runs/signoff_eco_release.rst``, section *Second release run, with the bench of c10b6b0*). A release run of 9425f1f before it was cut off by a shutdown of the machine and decided nothing.
 
 Open
 ~~~~

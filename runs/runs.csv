@@ -20,3 +20,4 @@ eco_function,6046559,function group in CI (bench coverage mutants on the patched
 signoff_eco,d5760c5,signoff (make eco-signoff --record),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco: 30 checks pass (frozen and rebuilt included); own checks pass; recorded in runs/signoff.csv
 signoff_eco_release,267a8f1,signoff --release (make eco-release),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco with the release bars: 31 checks pass incl. record (17 figures equal to runs/signoff.csv) frozen and rebuilt; own checks pass on the same build
 signoff_eco_bench,c10b6b0,signoff (make eco-signoff --record),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco with the bench of c10b6b0: 30 checks pass; the 17 recorded figures unchanged so runs/signoff.csv did not change; own checks pass
+signoff_eco_release_bench,ed07e1a,signoff --release (make eco-release),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco with the release bars on the bench of c10b6b0: 31 checks pass incl. record (17 figures equal to runs/signoff.csv) frozen and rebuilt; own checks views check and clock pairs pass on the same build; 113 min

@@ -130,3 +130,5 @@ The mutants check at seed 12 missed its control bar with the bench of d5760c5 (r
 The run wrote the same 17 figures as the run of d5760c5, to every digit that ``runs/signoff.csv`` holds, so the file did not change: setup slack +16.446 ps, hold slack +7.087 ps, 107,039 synthesized cells, 150.25 mW, bench 33,734 cycles (the longer pairing and reset_dsp runs do not enter that figure). Coverage 100% of lines and branches, mutants 30 of 30 and 18 of 20 at the default draw, IR drop 2.78%, 0 router and DRC violations, 55 nets rerouted.
 
 The own checks on its build passed: clock report (379.5, 449.0 and 444.0 ps; skew 40.5, 34.3, 6.2 and 1.6 ps; crossing pairs within 49.3 ps), scan shift through 32 chains of 663 or 664 flops, the four-state reset run, utilization 71.0% and SLVT share 7.7%, the floorplan check, and the proof that the ECO's routed netlist equals the patched RTL (EQUIVALENT, 23 s).
+
+The release run of commit ed07e1a, with this bench, matched this record (runs/signoff_eco_release.rst, section *Second release run, with the bench of c10b6b0*).

@@ -12,7 +12,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 Release 1.1 is a functional ECO on the 1.0 layout: the descriptor ready now waits for a retired descriptor's no-burst report, so error descriptors on every clk_h cycle can no longer hold a good burst's pairing (review row E1 in [doc/design_review.rst](doc/design_review.rst), notes in [doc/release_notes.rst](doc/release_notes.rst)). The RTL and bench changes are patches in `eco/` that make applies to a copy of the 1.0 sources, the ECO is `flow/eco_functional.tcl` on the 1.0 routed database, and `signoff/golmud_cfo_eco.toml` is its sign-off configuration, with the same locked limits, a `[frozen]` table, goals on the frozen figures and `[[rebuilt]]` entries for the hand-off views in `views/`. The layout picture above stands for 1.1 too: the ECO moved no cell and added 22 gates, which the picture cannot show.
 
-Release 1.1 was signed off twice. The whole run of the ECO configuration, `make eco-signoff` in a clean clone of commit d5760c5 with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record`` ([runs/signoff_eco.rst](runs/signoff_eco.rst)), and the release run of commit 267a8f1 matched it ([runs/signoff_eco_release.rst](runs/signoff_eco_release.rst)). The mutants check at two more draws then missed the control bar at seed 12 (13 of 20, 65%), so the bench gained five checks at commit c10b6b0, from the interface, with which it passes at all four draws ([runs/eco_bench.rst](runs/eco_bench.rst)); design, layout and views did not change. The whole run of c10b6b0, `make eco-signoff` in a clean clone with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record``, with all 17 recorded figures as before ([runs/signoff_eco.rst](runs/signoff_eco.rst), section *Second whole run, with the bench of c10b6b0*; its figures are the `golmud_cfo-eco` rows of [runs/signoff.csv](runs/signoff.csv)), and the own checks on its build passed. The release run with this bench, `make eco-release` on a clean clone of commit 9425f1f (the bench of c10b6b0 with documents), had not ended at this commit; until it passes, the release run of 267a8f1 is the one that matched a record.
+Release 1.1 was signed off twice. The whole run of the ECO configuration, `make eco-signoff` in a clean clone of commit d5760c5 with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record`` ([runs/signoff_eco.rst](runs/signoff_eco.rst)), and the release run of commit 267a8f1 matched it ([runs/signoff_eco_release.rst](runs/signoff_eco_release.rst)). The mutants check at two more draws then missed the control bar at seed 12 (13 of 20, 65%), so the bench gained five checks at commit c10b6b0, from the interface, with which it passes at all four draws ([runs/eco_bench.rst](runs/eco_bench.rst)); design, layout and views did not change. The whole run of c10b6b0, `make eco-signoff` in a clean clone with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record``, with all 17 recorded figures as before ([runs/signoff_eco.rst](runs/signoff_eco.rst), section *Second whole run, with the bench of c10b6b0*; its figures are the `golmud_cfo-eco` rows of [runs/signoff.csv](runs/signoff.csv)), and the own checks on its build passed. The release run with this bench, `make eco-release` on a clean clone of commit ed07e1a (the design and bench of c10b6b0 with documents), ended in ``SIGNOFF PASS golmud_cfo-eco: 31 passed; not applicable: antenna, levels, faults``, its `record` check passing with all 17 figures the same, and the own checks, the views check and the clock-pair report passed on its build ([runs/signoff_eco_release.rst](runs/signoff_eco_release.rst), section *Second release run, with the bench of c10b6b0*). An earlier release run of 9425f1f was cut off when the machine was shut down and decided nothing.
 
 Every figure below comes from the recorded run of commit c10b6b0 or the own checks on its build, unless the row names another run; the runs of d5760c5 and 267a8f1 gave the same figure in every row that they measure, the mutants row aside. The targets and conditions are those of 1.0 (next section).
 
@@ -20,7 +20,7 @@ Every figure below comes from the recorded run of commit c10b6b0 or the own chec
 |---|---|---|---|
 | clk_dsp period | 677.966 ps | met, worst setup slack +16.4 ps over both modes and three corners | sign-off `slack` |
 | hold | 0 ps with 8 ps uncertainty | +7.1 ps worst | sign-off `slack` |
-| clk_h, clk_q at their real ratio | every pair timed, none excluded | every pair positive in both modes at every corner; least +11.0 ps setup and +7.0 ps hold (clk_dsp to clk_dsp); clk_dsp to clk_h +149.6 ps and clk_h to clk_dsp +78.7 ps | sign-off `clocks`; `make eco-clock-pairs` on the build of the release run of 267a8f1 |
+| clk_h, clk_q at their real ratio | every pair timed, none excluded | every pair positive in both modes at every corner; least +11.0 ps setup and +7.0 ps hold (clk_dsp to clk_dsp); clk_dsp to clk_h +149.6 ps and clk_h to clk_dsp +78.7 ps | sign-off `clocks`; `make eco-clock-pairs` on the builds of the release runs of 267a8f1 and ed07e1a |
 | mean insertion, clk_dsp | 380 ± 20 ps | 379.5 ps | sign-off `clocks` and the clock report |
 | mean insertion, clk_h and clk_q | 450 ± 20 ps | 449.0 and 444.0 ps | same |
 | skew in each domain | 60 ps | 40.5 (clk_dsp), 34.3 (clk_h), 6.2 (clk_q), 1.6 (clk_ring) ps at SS | same |
@@ -37,7 +37,7 @@ Every figure below comes from the recorded run of commit c10b6b0 or the own chec
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off `coverage` |
 | mutants | 85%, and 70% in control logic | with the bench of c10b6b0, each draw with its own output folder: default 30 of 30 and 18 of 20 in control logic; seed 11: 27 of 30 (90%) and 19 of 20 (95%); seed 12: 27 of 30 (90%) and 17 of 20 (85%); seed 13: 27 of 30 (90%) and 18 of 20 (90%). With the bench of d5760c5 seed 12 gave 13 of 20 (65%), below the bar, and seed 13 16 of 20 | sign-off `mutants`; [runs/eco_bench.rst](runs/eco_bench.rst) |
 | DRC, LVS, router | clean | pass; 0 violations in the 96 windows of the run and in ten further draws (312 of 476 windows, none over the SRAMs) | sign-off `drc`, `lvs`, `routing`; [runs/eco_drc_seeds.rst](runs/eco_drc_seeds.rst) |
-| hand-off views | equal to the layout | 14 of 14 views in `views/` rebuilt equal; views check 114 of 120 within 7.0 ps, the 6 reset comparisons listed | sign-off `rebuilt`; `make eco-views-check` on the build of the release run of 267a8f1 |
+| hand-off views | equal to the layout | 14 of 14 views in `views/` rebuilt equal; views check 114 of 120 within 7.0 ps, the 6 reset comparisons listed | sign-off `rebuilt`; `make eco-views-check` on the builds of the release runs of 267a8f1 and ed07e1a |
 | equivalence | routed netlist equal to the patched RTL | proved (EQUIVALENT, 23 s) | sign-off `equiv`, own proof |
 
 Also for 1.1: the bench of 1.1 fails on the 1.0 RTL in exactly the pairing and reset_dsp runs (`make eco-bench-1.0`), and its held-pairing case shows the 1.0 fault. 1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at its default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11 on the build of a clean `make signoff` of b32dc98, below the bar of 85%.
@@ -73,7 +73,7 @@ Every figure below comes from the whole sign-off run of commit 041d52c (`make si
 
 ## Closed and open
 
-The block is **signed off** and **released as 1.1**, a functional ECO on the signed-off layout of 1.0. Release 1.1: the recorded whole runs of commits d5760c5 and c10b6b0 and the release run of commit 267a8f1, all `SIGNOFF PASS golmud_cfo-eco`, with the own checks passing on each build (section above). Release 1.0 stays buildable with `make signoff` and `make release`, unchanged: the whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)); the release run, `make release` in a clean clone of commit c034d58 with the release bars, ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same ([runs/signoff_release.rst](runs/signoff_release.rst)). CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last), and, with the ECO's function group in place of 1.0's, on 6046559 (31 minutes) and on 267a8f1 (1,733 s, 29 minutes, on landing).
+The block is **signed off** and **released as 1.1**, a functional ECO on the signed-off layout of 1.0. Release 1.1: the recorded whole runs of commits d5760c5 and c10b6b0 and the release runs of commits 267a8f1 and ed07e1a (the latter with the bench of c10b6b0), all `SIGNOFF PASS golmud_cfo-eco`, with the own checks passing on each build (section above). Release 1.0 stays buildable with `make signoff` and `make release`, unchanged: the whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)); the release run, `make release` in a clean clone of commit c034d58 with the release bars, ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same ([runs/signoff_release.rst](runs/signoff_release.rst)). CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last), and, with the ECO's function group in place of 1.0's, on 6046559 (31 minutes) and on 267a8f1 (1,733 s, 29 minutes, on landing).
 
 Closed, with the run that shows it:
 
