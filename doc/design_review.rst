@@ -387,7 +387,7 @@ Rows E1 to E7 come from reading release 1.0 as a block owner reads a released bl
      - minor
      - CI proves what each landing can change: the ECO's function group (bench, coverage and mutants on the patched RTL) beside the 1.0 flow through the ECO stage, the functional ECO, the route check and the proof of the ECO netlist against the patched RTL, the early run and the floorplan check. The 1.0 bench and mutants, which no landing changes, are left out.
      - ``make ci``
-     - fixed: ``bash .ci/run`` on a clean clone of commit 6046559 passed in 31 minutes (1,875 s), with other builds sharing the machine; the function group ran beside the layout and took 1,869 s of it
+     - fixed: ``bash .ci/run`` on a clean clone of commit 6046559 passed in 31 minutes (1,875 s), with other builds sharing the machine; the function group ran beside the layout and took 1,869 s of it; on a clean clone of commit ed07e1a, with the bench of c10b6b0, it passed in 1,555 s (26 minutes)
    * - E5
      - Sign-off compared none of the hand-off views beyond the GDS with the layout.
      - moderate

@@ -21,3 +21,4 @@ signoff_eco,d5760c5,signoff (make eco-signoff --record),16.4,0.0,7.1,-,0,18383.1
 signoff_eco_release,267a8f1,signoff --release (make eco-release),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco with the release bars: 31 checks pass incl. record (17 figures equal to runs/signoff.csv) frozen and rebuilt; own checks pass on the same build
 signoff_eco_bench,c10b6b0,signoff (make eco-signoff --record),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco with the bench of c10b6b0: 30 checks pass; the 17 recorded figures unchanged so runs/signoff.csv did not change; own checks pass
 signoff_eco_release_bench,ed07e1a,signoff --release (make eco-release),16.4,0.0,7.1,-,0,18383.1,107039 synthesized,SIGNOFF PASS golmud_cfo-eco with the release bars on the bench of c10b6b0: 31 checks pass incl. record (17 figures equal to runs/signoff.csv) frozen and rebuilt; own checks views check and clock pairs pass on the same build; 113 min
+ci_eco_bench,ed07e1a,CI (bash .ci/run on a clean clone),-,-,-,-,-,-,-,CI passed in 1555 s (26 min): ECO function group with the bench of c10b6b0 and the 1.0 flow with the ECO route check proof early run and floorplan check

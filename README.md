@@ -73,7 +73,7 @@ Every figure below comes from the whole sign-off run of commit 041d52c (`make si
 
 ## Closed and open
 
-The block is **signed off** and **released as 1.1**, a functional ECO on the signed-off layout of 1.0. Release 1.1: the recorded whole runs of commits d5760c5 and c10b6b0 and the release runs of commits 267a8f1 and ed07e1a (the latter with the bench of c10b6b0), all `SIGNOFF PASS golmud_cfo-eco`, with the own checks passing on each build (section above). Release 1.0 stays buildable with `make signoff` and `make release`, unchanged: the whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)); the release run, `make release` in a clean clone of commit c034d58 with the release bars, ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same ([runs/signoff_release.rst](runs/signoff_release.rst)). CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last), and, with the ECO's function group in place of 1.0's, on 6046559 (31 minutes) and on 267a8f1 (1,733 s, 29 minutes, on landing).
+The block is **signed off** and **released as 1.1**, a functional ECO on the signed-off layout of 1.0. Release 1.1: the recorded whole runs of commits d5760c5 and c10b6b0 and the release runs of commits 267a8f1 and ed07e1a (the latter with the bench of c10b6b0), all `SIGNOFF PASS golmud_cfo-eco`, with the own checks passing on each build (section above). Release 1.0 stays buildable with `make signoff` and `make release`, unchanged: the whole run of commit 041d52c with `--record`, in a clean clone, ended in `SIGNOFF PASS golmud_cfo: 28 passed`, with frozen, antenna, rebuilt, levels, faults and record not applicable, and the own checks after it passed ([runs/signoff_closure.rst](runs/signoff_closure.rst)); the release run, `make release` in a clean clone of commit c034d58 with the release bars, ended in `SIGNOFF PASS golmud_cfo: 29 passed`, its `record` check passing with all 16 recorded figures the same ([runs/signoff_release.rst](runs/signoff_release.rst)). CI passed on clean clones of commits 14d9f05, c034d58 and 898837c (36 minutes for the last), and, with the ECO's function group in place of 1.0's, on 6046559 (31 minutes), on 267a8f1 (1,733 s, 29 minutes, on landing) and on ed07e1a (1,555 s, 26 minutes, `bash .ci/run` in a clean clone, beside a 3-minute views check for its first minutes).
 
 Closed, with the run that shows it:
 
@@ -101,7 +101,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It proves what a landing can change, which since 1.0 is the ECO: the reference model's self-test, `signoff run signoff/golmud_cfo_eco.toml --only lock,design,bench,mutants,coverage` on the patched RTL and bench, and beside it the 1.0 flow at full size through detailed routing and the ECO stage, the functional ECO on it, `scripts/check_route.py` on the ECO's layout (router violations and negative slack that `signoff/pending` does not list), the proof that the ECO's routed netlist equals the patched RTL, `signoff run --early` on the placed DEF, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. The 1.0 bench and mutants, which no landing changes, are not run. `make signoff` rebuilds the design to GDS, runs the whole sign-off with `--record` (its figures go to `runs/signoff.csv`, which is committed) and the own checks; it runs outside CI and takes about two and a half hours on this machine. `make release` does the same with the release bars, under which any open item fails, and compares its figures with the committed `runs/signoff.csv` instead of writing it. Other targets:
+It proves what a landing can change, which since 1.0 is the ECO: the reference model's self-test, `signoff run signoff/golmud_cfo_eco.toml --only lock,design,bench,mutants,coverage` on the patched RTL and bench, and beside it the 1.0 flow at full size through detailed routing and the ECO stage, the functional ECO on it, `scripts/check_route.py` on the ECO's layout (router violations and negative slack that `signoff/pending` does not list), the proof that the ECO's routed netlist equals the patched RTL, `signoff run --early` on the placed DEF, and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. The 1.0 bench and mutants, which no landing changes, are not run. On a clean clone of commit ed07e1a it passed in 1,555 s (26 minutes). `make signoff` rebuilds the design to GDS, runs the whole sign-off with `--record` (its figures go to `runs/signoff.csv`, which is committed) and the own checks; it runs outside CI and takes about two and a half hours on this machine. `make release` does the same with the release bars, under which any open item fails, and compares its figures with the committed `runs/signoff.csv` instead of writing it. Other targets:
 
 | target | what it does |
 |---|---|
