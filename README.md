@@ -14,7 +14,7 @@ Release 1.1 is a functional ECO on the 1.0 layout: the descriptor ready now wait
 
 Release 1.1 was signed off twice. The whole run of the ECO configuration, `make eco-signoff` in a clean clone of commit d5760c5 with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record`` ([runs/signoff_eco.rst](runs/signoff_eco.rst)), and the release run of commit 267a8f1 matched it ([runs/signoff_eco_release.rst](runs/signoff_eco_release.rst)). The mutants check at two more draws then missed the control bar at seed 12 (13 of 20, 65%), so the bench gained five checks at commit c10b6b0, from the interface, with which it passes at all four draws ([runs/eco_bench.rst](runs/eco_bench.rst)); design, layout and views did not change. The whole run of c10b6b0, `make eco-signoff` in a clean clone with `--record`, ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record``, with all 17 recorded figures as before ([runs/signoff_eco.rst](runs/signoff_eco.rst), section *Second whole run, with the bench of c10b6b0*; its figures are the `golmud_cfo-eco` rows of [runs/signoff.csv](runs/signoff.csv)), and the own checks on its build passed. The release run with this bench, `make eco-release` on a clean clone of commit ed07e1a (the design and bench of c10b6b0 with documents), ended in ``SIGNOFF PASS golmud_cfo-eco: 31 passed; not applicable: antenna, levels, faults``, its `record` check passing with all 17 figures the same, and the own checks, the views check and the clock-pair report passed on its build ([runs/signoff_eco_release.rst](runs/signoff_eco_release.rst), section *Second release run, with the bench of c10b6b0*). An earlier release run of 9425f1f was cut off when the machine was shut down and decided nothing.
 
-Every figure below comes from the recorded run of commit c10b6b0 or the own checks on its build, unless the row names another run; the runs of d5760c5 and 267a8f1 gave the same figure in every row that they measure, the mutants row aside. The targets and conditions are those of 1.0 (next section).
+Every figure below comes from the recorded run of commit c10b6b0 or the own checks on its build, unless the row names another run; the runs of d5760c5, 267a8f1 and ed07e1a gave the same figure in every row that they measure, the mutants row aside. The targets and conditions are those of 1.0 (next section).
 
 | target | limit | 1.1 measured | from |
 |---|---|---|---|
