@@ -2,7 +2,16 @@
 
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/golmud_cfo.toml
+SIGNOFF_RUNS   := build/signoff
 SIGNOFF_JOBS ?= 8
+
+# SPEED GRADES
+# GRADE=fast selects the 12.5 GBd grade (flow/grade_fast.mk): its sources, constraints, layout settings,
+# configuration and build folder. Without GRADE, everything is release 1.0 and the ECO of 1.1 as before.
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
 
 include flow/flow.mk
 include flow/views.mk
@@ -45,7 +54,7 @@ cases:
 	diff -r -x README.rst build/cases tests/cases
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/function
 
 # Router violations and negative slack of the flow's last stage, the ECO, unless signoff/pending lists them.
 check-route: $(FLOW_BUILD)/eco.odb
@@ -56,7 +65,7 @@ check-route: $(FLOW_BUILD)/eco.odb
 # The own checks run after sign-off whatever its verdict, and any failure fails the target.
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out build/signoff/golmud_cfo || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out $(SIGNOFF_RUNS)/golmud_cfo || status=1; \
 	$(MAKE) -k clock-report checks equivalence || status=1; \
 	exit $$status
 
@@ -64,12 +73,12 @@ signoff: gds
 # with the committed runs/signoff.csv and cannot write it.
 release: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff/golmud_cfo || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out $(SIGNOFF_RUNS)/golmud_cfo || status=1; \
 	$(MAKE) -k clock-report checks equivalence || status=1; \
 	exit $$status
 
 early: $(FLOW_BUILD)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/early
 
 # RELEASE 1.1
 # The functional ECO of flow/eco_functional.mk on the 1.0 layout has its own sign-off configuration. The

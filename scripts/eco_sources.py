@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True)
     parser.add_argument("--patch", action="append", default=[])
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD_NS",
+                        help="set a clock's period and target in the copy's design.json (a speed grade's bench period)")
     args = parser.parse_args()
 
     # COPY
@@ -54,6 +56,12 @@ def main():
     design["inc"] = [str(out / name) for name in design["inc"]]
     for key in ("files", "inc", "data"):
         design["bench"][key] = [str(out / name) for name in design["bench"][key]]
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"eco_sources: --clock {setting} names no single clock of design.json with a period")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_sources: {len(args.patch)} patches applied in {out}")
 
