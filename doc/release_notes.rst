@@ -6,11 +6,13 @@ Release 1.1
 
 Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. It was first signed off by the whole run with the record of commit d5760c5 and the release run of commit 267a8f1, both SIGNOFF PASS. The mutants check then missed its control bar at one of two further draws, so the bench gained five checks at commit c10b6b0; design, layout and views stayed as they were, and the whole run with the record was made again on c10b6b0. The release run of commit ed07e1a, which holds the design and bench of c10b6b0, matched that record (SIGNOFF PASS golmud_cfo-eco, 31 passed). The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
 
+The RTL and bench changes are patches in ``eco/`` that make applies to a copy of the 1.0 sources, and the ECO itself is ``flow/eco_functional.tcl`` on the 1.0 routed database. Its sign-off configuration, ``signoff/golmud_cfo_eco.toml``, has the same locked limits, a ``[frozen]`` table, goals on the frozen figures and ``[[rebuilt]]`` entries for the hand-off views in ``views/``. The layout picture in the README stands for 1.1 too, because the ECO moved no cell and its 22 gates do not show at that scale.
+
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
 
 - In 1.0 a MAC that sent error descriptors on every clk_h cycle could keep a no-burst report off the report queue, and the pairing behind it, for as long as they came, so a good burst's coarse word came too late for the buffer delay. In 1.1 the descriptor ready is also low from the second cycle after a descriptor is taken for retirement until the cycle after its no-burst report enters the report queue (``eco/rtl.patch``). The interface's rule on back-to-back error descriptors is replaced by a bound, and the order of reports on the MAC link is stated exactly (interface specification, MAC link).
-- The bench gains the held-pairing and late-descriptor cases in the pairing run, and its missed-search and reset-pulse cases no longer rest on the 1.0 fault (``eco/bench.patch``). It also gains checks, inside its twelve runs, for the behaviours that the survivors of the review draw of mutants pointed at: the outputs' phase against clk_dsp, strobes while one divided clock is in reset, ring reads cut by a reset, refused bursts and their tags, an event lost at the full queue, a clk_dsp reset while a combined word is held, and pilot memory writes across a ring node reset (review row E7). On the 1.0 RTL the pairing and reset_dsp runs fail; on 1.1 all 12 runs pass.
+- The bench gains the held-pairing and late-descriptor cases in the pairing run, and its missed-search and reset-pulse cases no longer rest on the 1.0 fault (``eco/bench.patch``). It also gains checks, inside its twelve runs, for the behaviours that the survivors of the review draw of mutants pointed at: the outputs' phase against clk_dsp, strobes while one divided clock is in reset, ring reads cut by a reset, refused bursts and their tags, an event lost at the full queue, a clk_dsp reset while a combined word is held, and pilot memory writes across a ring node reset (review row E7). On the 1.0 RTL exactly the pairing and reset_dsp runs fail (``make eco-bench-1.0``), and the held-pairing case shows the 1.0 fault. On 1.1 all 12 runs pass.
 - After the first release run, the mutants check at seed 12 caught only 13 of 20 control mutants (65%, bar 70%). The bench of commit c10b6b0 adds, from the interface: the descriptor ready must be high whenever none of the stated reasons for a low ready applies; error and no-burst reports keep their stated order; a case that fills the descriptor queue and then the report queue with the report link held, so that pushes meet pops at every fill level; a register write cut by a clk_dsp reset leaves its reset value; reads cut by such a reset end with a result. The interface now states the last two behaviours and when the ready is high. The mutants check then passes at the default draw and seeds 11, 12 and 13 (``runs/eco_bench.rst``).
 - The hand-off LEF, Liberty models, SDC and pin order are committed in ``views/`` and compared with the layout by sign-off.
 
@@ -22,7 +24,9 @@ One register changed, the descriptor ready in the estimator. ``make eco-gds`` co
 Sign-off
 ~~~~~~~~
 
-The whole run of the ECO configuration with the record, ``make eco-signoff`` in a clean clone of commit d5760c5, is described in ``runs/signoff_eco.rst``. It was made again on commit c10b6b0, with the bench's five new checks, and gave SIGNOFF PASS with the same 17 recorded figures; the own checks on that build passed too (the same file, second section). The own checks on its build passed: clock report (mean insertion 379.5, 449.0 and 444.0 ps; skew 40.5, 34.3, 6.2 and 1.6 ps; 4,870 crossing flop pairs within 49.3 ps; worst hold over every pair of clocks +7.0 ps), scan shift through 32 chains of 663 or 664 flops, the four-state reset run, utilization 71.0% of the core and an SLVT share of 7.7% of the logic cells, the floorplan check, and the proof that the ECO's routed netlist equals the patched RTL (76 s).
+The whole run of the ECO configuration with the record, ``make eco-signoff`` in a clean clone of commit d5760c5, is described in ``runs/signoff_eco.rst`` and ended in ``SIGNOFF PASS golmud_cfo-eco: 30 passed; not applicable: antenna, levels, faults, record``. The own checks on its build passed: clock report (mean insertion 379.5, 449.0 and 444.0 ps; skew 40.5, 34.3, 6.2 and 1.6 ps; 4,870 crossing flop pairs within 49.3 ps; worst hold over every pair of clocks +7.0 ps), scan shift through 32 chains of 663 or 664 flops, the four-state reset run, utilization 71.0% of the core and an SLVT share of 7.7% of the logic cells, the floorplan check, and the proof that the ECO's routed netlist equals the patched RTL (76 s).
+
+The whole run was made again on commit c10b6b0, with the bench's five new checks, and gave the same verdict with the same 17 recorded figures, which are the ``golmud_cfo-eco`` rows of ``runs/signoff.csv``. The own checks on that build passed too (the same file, section *Second whole run, with the bench of c10b6b0*).
 
 Release run
 ~~~~~~~~~~~
@@ -31,24 +35,245 @@ Release run
 
 The release run was made again on commit ed07e1a, which holds the design and bench of c10b6b0 and adds only documents: ``make eco-release`` in a clean clone with an empty build folder gave ``SIGNOFF PASS golmud_cfo-eco: 31 passed; not applicable: antenna, levels, faults`` in 113 minutes for the whole target, its ``record`` check again finding all 17 figures unchanged, and the own checks, the views check and the clock-pair report passed on its build with the same figures (``runs/signoff_eco_release.rst``, section *Second release run, with the bench of c10b6b0*). A release run of 9425f1f before it was cut off by a shutdown of the machine and decided nothing.
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from the recorded run of commit c10b6b0 or the own checks on its build, unless the row names another run. The runs of d5760c5, 267a8f1 and ed07e1a gave the same figure in every row that they measure, the mutants row aside. The targets and conditions are those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 42 20
+
+   * - clk_dsp period
+     - 677.966 ps
+     - met, worst setup slack +16.4 ps over both modes and three corners
+     - sign-off ``slack``
+   * - hold
+     - 0 ps with 8 ps uncertainty
+     - +7.1 ps worst
+     - sign-off ``slack``
+   * - clk_h, clk_q at their real ratio
+     - every pair timed, none excluded
+     - every pair positive in both modes at every corner; least +11.0 ps setup and +7.0 ps hold (clk_dsp to clk_dsp); clk_dsp to clk_h +149.6 ps and clk_h to clk_dsp +78.7 ps
+     - sign-off ``clocks``; ``make eco-clock-pairs`` on the builds of the release runs of 267a8f1 and ed07e1a
+   * - mean insertion, clk_dsp
+     - 380 ± 20 ps
+     - 379.5 ps
+     - sign-off ``clocks`` and the clock report
+   * - mean insertion, clk_h and clk_q
+     - 450 ± 20 ps
+     - 449.0 and 444.0 ps
+     - same
+   * - skew in each domain
+     - 60 ps
+     - 40.5 (clk_dsp), 34.3 (clk_h), 6.2 (clk_q), 1.6 (clk_ring) ps at SS
+     - same
+   * - skew at crossing flops
+     - 60 ps
+     - 49.3 ps worst of 4,870 pairs
+     - same
+   * - port budgets
+     - from the mean clock arrival
+     - met
+     - sign-off ``sdc``, ``slack``
+   * - slew and capacitance
+     - kit limits
+     - met
+     - sign-off ``electrical``
+   * - SLVT share
+     - at most 35% of cells
+     - 7.7% of the logic cells
+     - ``make eco-own-checks``
+   * - outline and frozen layout
+     - 1.0's outline, ports, pins, tree and placement
+     - 332.10 x 132.84 um; 22 gates added, 6 removed, none moved or resized, 55 nets rerouted
+     - sign-off ``frozen``, ``goals``
+   * - utilization
+     - recorded
+     - 71.0% of the core
+     - ``make eco-own-checks``
+   * - throughput
+     - 8 symbols per clk_dsp cycle
+     - 8.000
+     - bench ``workload``
+   * - size
+     - about 85,000 cells
+     - 107,039 synthesized, 121,886 placed
+     - sign-off ``size``
+   * - static IR drop
+     - 3% per rail
+     - 2.78% (VSS, 19.4 mV) and 2.11% (VDD)
+     - sign-off ``ir``
+   * - power
+     - recorded
+     - 150.3 mW on the workload at TT
+     - sign-off ``power``
+   * - coverage
+     - 90% of lines and branches
+     - 100% of lines, 100% of branches
+     - sign-off ``coverage``
+   * - mutants
+     - 85%, and 70% in control logic
+     - with the bench of c10b6b0, each draw with its own output folder: default 30 of 30 and 18 of 20 in control logic; seed 11: 27 of 30 (90%) and 19 of 20 (95%); seed 12: 27 of 30 (90%) and 17 of 20 (85%); seed 13: 27 of 30 (90%) and 18 of 20 (90%). With the bench of d5760c5 seed 12 gave 13 of 20 (65%), below the bar, and seed 13 16 of 20
+     - sign-off ``mutants``; ``runs/eco_bench.rst``
+   * - DRC, LVS, router
+     - clean
+     - pass; 0 violations in the 96 windows of the run and in ten further draws (312 of 476 windows, none over the SRAMs)
+     - sign-off ``drc``, ``lvs``, ``routing``; ``runs/eco_drc_seeds.rst``
+   * - hand-off views
+     - equal to the layout
+     - 14 of 14 views in ``views/`` rebuilt equal; views check 114 of 120 within 7.0 ps, the 6 reset comparisons listed
+     - sign-off ``rebuilt``; ``make eco-views-check`` on the builds of the release runs of 267a8f1 and ed07e1a
+   * - equivalence
+     - routed netlist equal to the patched RTL
+     - proved (EQUIVALENT, 23 s)
+     - sign-off ``equiv``, own proof
+
+CI
+~~
+
+With the ECO's function group in place of 1.0's, CI passed on a clean clone of commit 6046559 in 31 minutes, on landing of commit 267a8f1 in 1,733 s (29 minutes), and on a clean clone of commit ed07e1a in 1,555 s (26 minutes, ``bash .ci/run``, beside a 3-minute views check for its first minutes).
+
+Closed
+~~~~~~
+
+- Function: the bench's 12 runs pass on the patched RTL and on the synthesized and routed netlists of 1.1, with 8 symbols per cycle on a workload whose bursts are drawn once and whose payloads are checked against the symbols sent. Coverage passes, and mutants pass their bars at the default draw and at seeds 11, 12 and 13 with the bench of c10b6b0.
+- The faults of 1.0 that 1.1 closes, each with its run in the review table: E1 (error descriptors holding a good burst's pairing, shown failing on the 1.0 RTL and fixed), E2 (the late descriptor at the lowest delay, measured at 35 to 36 beats to spare and stated in the specification), E3 (the scan figures of the layout that ships), E4 (CI at about 30 minutes), E5 (the hand-off views committed and compared by sign-off), E6 (DRC at ten further draws) and E7 (the bench's checks for the survivors of the review draw of mutants and of seed 12, with four draws passing).
+- Acquisition (review finding F1): the pilot search gives, at 4 hypotheses, hit rates no worse than a bank of 16 without it at every Np and SNR of the error budget.
+- Timing, layout and logic: every check of the whole run, and the own checks after it (clock report, scan shift through every chain, four-state reset run, utilization and SLVT share, floorplan check, equivalence of the routed netlist with the RTL).
+- Review findings F1 to F8 of the closure work.
+- Hand-off: ``make eco-views`` builds the GDS, LEF, Liberty for each mode and corner, netlists, SPEF, SDC and pin order from the ECO layout. The LEF, Liberty models, SDC and pin order are committed in ``views/`` and held to the layout by sign-off's ``rebuilt``, ``make eco-views-check`` compares the models with flat timing, and ``make eco-clock-pairs`` reports every ordered pair of clocks (see the integration notes).
+
 Open
 ~~~~
 
-- The mutants check with the bench of c10b6b0 passes at four draws (default 30 of 30 and 18 of 20, seed 11 27 and 19, seed 12 27 and 17, seed 13 27 and 18). Ten survivors have no check (among them the pilot search's phase step and the normalizer's sign test, and two control terms of the estimator at seed 13), and seven are argued equivalent at the ports, not proved (review row E7). With the bench of d5760c5, seed 12 gave 13 of 20 in control logic, below the bar; that run stays recorded.
-- Release 1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at its default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11, below the bar of 85%.
+- The mutants check with the bench of c10b6b0 passes at four draws (default 30 of 30 and 18 of 20, seed 11 27 and 19, seed 12 27 and 17, seed 13 27 and 18). Ten survivors have no check: the pilot search's phase step and history, the normalizer's sign test, window sums of the autocorrelator and of a hypothesis, a run length, the fine estimate's shift, the beat time's reset value, and, in control logic, the estimator's tag compare in ``burst_armed`` and its table-write term in ``retire_go``, both at seed 13. Seven are argued equivalent at the ports, not proved (review row E7, ``runs/eco_bench.rst``). With the bench of d5760c5, seed 12 gave 13 of 20 in control logic, below the bar; that run stays recorded.
+- Release 1.0's mutants check caught 30 of 30 and 19 of 20 in control logic at its default draw, and 24 of 30 (80%) and 14 of 20 (70%) at the review draw of seed 11 on the build of a clean ``make signoff`` of b32dc98, below the bar of 85%.
 - DRC ran on ten draws of windows on the ECO GDS besides the runs' own, 0 violations, 312 of 476 windows; the 164 windows over the SRAMs were never drawn and not checked (review row E6).
 - A chain of more than three retirements ahead of a pairing can still make a coarse word late; the interface asks the MAC for a spacing of windows that prevents it (review row V3).
-- The resets' bound is outside the timing model, the memories have one typical timing view, and the chip's GDS merge must supply their layouts, as in 1.0.
+- Review rows F9 to F11, in what 1.1 leaves of them: the search's worst time of about 98 clk_dsp cycles (80 first specified), for which the delay bound keeps 35 to 36 beats of margin with the late descriptor included; a plateau event within 14 beats of a strobe that restarts the beat time; and one mutant of the cross-correlator's step count that survives because it changes nothing that any output can show. The pairing held behind a no-burst report by error descriptors is closed by 1.1 (row E1).
+- The resets' bound is outside the Liberty model, so the views check lists six reset comparisons as misses, and a top must time the resets from the flat figures. No test top holds the block as a hardened macro.
+- The memories have one typical timing view, and the chip's GDS merge must supply their layouts, as in 1.0.
 
 Release 1.0
 -----------
 
-The first release of the block for chip integration: the RTL with the pilot search at ``HYPOTHESES`` = 4, the routed layout that the recorded whole sign-off run judged, and the scripts that build the hand-off views from it. The README names the commit of the run and gives its figures, and the integration notes (``doc/integration.rst``) list the views and how each is made.
+The first release of the block for chip integration: the RTL with the pilot search at ``HYPOTHESES`` = 4, the routed layout that the recorded whole sign-off run judged, and the scripts that build the hand-off views from it. The targets and results below name the commit of the run and give its figures, and the integration notes (``doc/integration.rst``) list the views and how each is made.
+
+Whole run
+~~~~~~~~~
+
+``make signoff`` in a clean clone of commit 041d52c, with ``--record``, ended in ``SIGNOFF PASS golmud_cfo: 28 passed``, with frozen, antenna, rebuilt, levels, faults and record not applicable. Its figures are recorded in ``runs/signoff.csv``, and the own checks after it passed (``runs/signoff_closure.rst``).
+
+The layout picture in the README is the routed layout that this run signed off (332.1 x 132.8 um, drawn by ``make pictures``). Cells are coloured by unit: autocorrelator green, pilot search yellow, buffer cyan (its 16 memories along the north edge), derotator magenta, cross-correlator red (with the pilot memory), estimator dark green (with the ONU table), gearbox purple and register ring node blue. The input stage and the clock and reset cells are grey.
 
 Release run
 ~~~~~~~~~~~
 
 ``make release`` in a clean clone of commit c034d58 ran the whole sign-off with the release bars and ended in ``SIGNOFF PASS golmud_cfo: 29 passed``. Its ``record`` check found all 16 figures of ``runs/signoff.csv`` (the recorded run of 041d52c) unchanged: setup slack +16.6 ps, hold slack +7.0 ps, 107,179 synthesized cells, 150.3 mW. The own checks and the views check on the same build passed (runs/signoff_release.rst). The release is commit c034d58 with the documents and run records that follow it, which change no design, constraint, flow or test file.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from the whole run of commit 041d52c, or from the own checks and targets run on the same build, unless the row names another run. The release run of commit c034d58 gave the same figure in every row that it measures (all but the pilot-position row, which comes from the model), with the mutants row as stated. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV and the specification's uncertainties, in both modes at all three corners. Figures that rest on the memories' single typical timing view are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 42 20
+
+   * - clk_dsp period
+     - 677.966 ps
+     - met, worst setup slack +16.6 ps over both modes and three corners
+     - sign-off ``slack``
+   * - hold
+     - 0 ps with 8 ps uncertainty
+     - +7.0 ps worst
+     - sign-off ``slack``
+   * - clk_h, clk_q at their real ratio
+     - every pair timed, none excluded
+     - every pair positive in both modes at every corner; least +11.0 ps setup (clk_dsp to clk_dsp, SS) and +7.0 ps hold (clk_dsp to clk_dsp, FF); clk_dsp to clk_h +149.6 ps and clk_h to clk_dsp +76.6 ps over one clk_dsp period
+     - ``make clock-pairs``
+   * - mean insertion, clk_dsp
+     - 380 ± 20 ps
+     - 379.4 ps
+     - sign-off ``clocks`` and ``make clock-report``
+   * - mean insertion, clk_h and clk_q
+     - 450 ± 20 ps
+     - 449.0 and 444.0 ps
+     - same
+   * - skew in each domain
+     - 60 ps
+     - 40.5 (clk_dsp), 34.2 (clk_h), 6.2 (clk_q), 1.6 (clk_ring) ps at SS
+     - same
+   * - skew at crossing flops
+     - 60 ps
+     - 49.3 ps worst of 4,870 pairs
+     - same
+   * - port budgets (270, 1,220, 680, 2,500 ps)
+     - from the mean clock arrival
+     - met
+     - sign-off ``sdc``, ``slack``
+   * - slew and capacitance
+     - kit limits
+     - met, every pin at every corner
+     - sign-off ``electrical``
+   * - SLVT share
+     - at most 35% of cells
+     - 7.8% of the placed logic cells
+     - ``make check-cells``
+   * - outline
+     - 2.5:1, at most 44,120 um2
+     - 332.10 x 132.84 um, 44,116 um2
+     - sign-off ``goals``, floorplan check
+   * - utilization
+     - 62% at the start
+     - 62.1% at the first floorplan; 68.4% placed, 70.9% routed
+     - floorplan check, flow report
+   * - signal layers
+     - up to M7, supply on M8 and M9
+     - met, no router violation
+     - sign-off ``routing``
+   * - throughput
+     - 8 symbols per clk_dsp cycle
+     - 8.000, on the unselected workload
+     - bench ``workload``
+   * - pilot position found
+     - no worse than 16 hypotheses without the search
+     - 0.990 at 10 dB and 1.000 at 16 and 20 dB (Np = 256), no point worse at any Np
+     - ``runs/model_error_budget.rst``, commit f1a7772
+   * - size
+     - about 85,000 cells
+     - 107,179 synthesized at ``HYPOTHESES`` = 4, per unit in the specification
+     - sign-off ``size``, ``make unit-sizes``
+   * - static IR drop
+     - 3% per rail
+     - 2.11% (VDD) and 2.78% (VSS, 19.4 mV)
+     - sign-off ``ir``
+   * - power
+     - recorded
+     - 150.3 mW on the workload at TT, the memories at their stated power
+     - sign-off ``power``
+   * - coverage
+     - 90% of lines and branches
+     - 100% of lines, 100% of branches
+     - sign-off ``coverage``
+   * - mutants
+     - 85%, and 70% in control logic
+     - 30 of 30, and 19 of 20 in control logic (release run of c034d58; 17 of 20 in the run of 041d52c, before the missed-search and reset-pulse cases); at the review draw of seed 11, 24 of 30 (80%) and 14 of 20 (70%), below the bar
+     - sign-off ``mutants``
+   * - DRC, LVS
+     - clean
+     - both pass, the memories streamed as outline and pin labels
+     - sign-off ``drc``, ``lvs``
+   * - equivalence
+     - routed netlist equal to the RTL
+     - proved
+     - sign-off ``equiv``, ``make equivalence``
+
+CI
+~~
+
+CI passed on clean clones of commits 14d9f05, c034d58 and 898837c, the last in 36 minutes.
 
 Function
 ~~~~~~~~
