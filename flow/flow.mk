@@ -23,7 +23,7 @@ export DESIGN_PARAMETERS = HYPOTHESES=$(HYPOTHESES)
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: synth unit-sizes floorplan scan place cts route eco gds check-floorplan check-floorplan-bad clock-report pictures FORCE
+.PHONY: endpoint-classes synth unit-sizes floorplan scan place cts route eco gds check-floorplan check-floorplan-bad clock-report pictures FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -63,7 +63,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v flow/setup.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/floorplan.tcl flow/pdn.tcl \
 	flow/pins.tcl flow/pin_order.txt $(SDC_FUNC) $(SDC_SHIFT)
-FLOORPLAN_SETTINGS = $(DIE_WIDTH) $(DIE_HEIGHT) $(call layout_command,flow/floorplan.tcl) $(layout_version)
+FLOORPLAN_SETTINGS = $(DIE_WIDTH) $(DIE_HEIGHT) $(call layout_command,flow/floorplan.tcl) $(layout_version)$(if $(PDN_MESH_PITCH), $(PDN_MESH_PITCH))
 
 $(FLOW_BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -208,3 +208,11 @@ pictures: $(FLOW_BUILD)/eco.odb
 	PICTURE_DEF=$(FLOW_BUILD)/place.def PICTURE_VIEW=layout PICTURE_PNG=$(FLOW_BUILD)/reports/place.png $(picture_command)
 	PICTURE_DEF=$(FLOW_BUILD)/place.def PICTURE_VIEW=congestion PICTURE_PNG=$(FLOW_BUILD)/reports/congestion.png $(picture_command)
 	PICTURE_DEF=$(FLOW_BUILD)/route.def PICTURE_VIEW=routing PICTURE_PNG=$(FLOW_BUILD)/reports/route.png $(picture_command)
+
+# ENDPOINT CLASSES
+# Failing setup endpoints of one stage by class, with the worst of each, at the slow corner.
+CLASS_STAGE ?= tree
+endpoint-classes: $(FLOW_BUILD)/$(CLASS_STAGE).odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	FLOW_INPUT=$< $(call layout_command,scripts/endpoint_classes.tcl) > $(FLOW_BUILD)/reports/classes_$(CLASS_STAGE).txt 2>&1
+	@sed -n '/^endpoint classes/,$$p' $(FLOW_BUILD)/reports/classes_$(CLASS_STAGE).txt

@@ -17,6 +17,13 @@ DESIGN_JSON    := $(GRADE_SOURCES)/design.json
 DESIGN_FILES   := $(addprefix $(GRADE_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SDC_FUNC       := constraints/golmud_cfo_fast_func.sdc
 SDC_SHIFT      := constraints/golmud_cfo_fast_shift.sdc
+CHECK_LIMITS   := signoff/golmud_cfo_fast.limits.toml
+export CHECK_LIMITS
+
+# LAYOUT SETTINGS
+# The M8 and M9 mesh at twice the density of 1.0's, for a static drop of at most 2.5% a rail.
+PDN_MESH_PITCH := 10.8
+export PDN_MESH_PITCH
 
 # SOURCES
 # The copy with both patches of release 1.1 and the grade's bench period. The stamp covers every file
@@ -28,11 +35,11 @@ GRADE_SOURCE_INPUTS = design.json scripts/eco_sources.py $(GRADE_PATCHES) \
 	    print(" ".join(names))')
 
 $(GRADE_BUILD)/stamps/sources: design.json scripts/eco_sources.py $(GRADE_PATCHES) FORCE
-	$(call stamp,$(GRADE_SOURCE_INPUTS),$(GRADE_PATCHES) $(GRADE_CLOCK))
+	$(call stamp,$(GRADE_SOURCE_INPUTS),$(GRADE_PATCHES) $(GRADE_CLOCK) $(SDC_FUNC))
 
 $(DESIGN_JSON): $(GRADE_BUILD)/stamps/sources
 	$(call run_stage,grade_sources,python3 scripts/eco_sources.py --out $(GRADE_SOURCES) \
-	    $(addprefix --patch ,$(GRADE_PATCHES)) --clock $(GRADE_CLOCK))
+	    $(addprefix --patch ,$(GRADE_PATCHES)) --clock $(GRADE_CLOCK) --flow-sdc $(SDC_FUNC))
 
 $(DESIGN_FILES): $(DESIGN_JSON) ;
 

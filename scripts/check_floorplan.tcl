@@ -37,6 +37,7 @@ proc goal_bounds {file figure} {
 
 # TARGETS
 set limits_file [file dirname [info script]]/../signoff/golmud_cfo.limits.toml
+if {[info exists ::env(CHECK_LIMITS)]} { set limits_file $::env(CHECK_LIMITS) }
 set area_bounds [goal_bounds $limits_file die_area_um2]
 set aspect_bounds [goal_bounds $limits_file die_aspect]
 set channel_range {fakeram_256x64 {4.0 6.0} fakeram7_256x32 {4.0 12.0}}

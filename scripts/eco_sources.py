@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--patch", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD_NS",
                         help="set a clock's period and target in the copy's design.json (a speed grade's bench period)")
+    parser.add_argument("--flow-sdc", action="append", default=[],
+                        help="constraints that the copy's design.json names for the flow, in place of the project's")
     args = parser.parse_args()
 
     # COPY
@@ -62,6 +64,8 @@ def main():
         if len(clocks) != 1 or not period:
             sys.exit(f"eco_sources: --clock {setting} names no single clock of design.json with a period")
         clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.flow_sdc:
+        design["flow"]["sdc"] = args.flow_sdc
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_sources: {len(args.patch)} patches applied in {out}")
 

@@ -5,10 +5,14 @@ patience = 4
 # The 12.5 GBd grade: the sources of release 1.1 (the 1.0 RTL with the patches of eco/) built by
 # make GRADE=fast at clk_dsp 1.5625 GHz, with its own design description (the bench at 0.640 ns),
 # constraints and build folder.
+# flow = another build folder judges a trial layout of the grade.
+[vars]
+flow = "build/fast/flow"
+
 [files]
-synth = "build/fast/flow/synth.v"
-def = "build/fast/flow/eco.def"
-gds = "build/fast/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/eco.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
