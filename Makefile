@@ -22,23 +22,25 @@ include flow/eco_functional.mk
 .PHONY: ci ci-layout check-tools model-test cases function early check-route signoff release
 
 # CI
-# Release 1.1 is the functional ECO on the 1.0 layout, and 1.0's RTL and bench do not change, so CI proves
-# the ECO: its function group (bench, coverage and mutants on the patched RTL), the 1.0 flow at full size
-# through detailed routing and the ECO stage, the functional ECO on it, the route check and the proof of the
-# ECO netlist against the patched RTL, the early sign-off run on the placed design and the floorplan check.
-# The function group runs beside the layout, each at about half the machine.
+# CI proves what a landing can change for the 12.5 GBd grade, the design under work: its function group
+# (bench, coverage and mutants on the sources of 1.1 with the bench at 0.640 ns), its flow at full size
+# through detailed routing and the repair stage, the route check and the proof of its final netlist against
+# its RTL, the early sign-off run on its placed design and the floorplan check. Releases 1.0 and 1.1 do not
+# change and are left to their whole and release runs. The function group runs beside the layout, each at
+# about half the machine.
 CI_SIGNOFF_JOBS ?= 7
+CI_GRADE ?= fast
 
 ci: model-test
-	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) grade-sources
 	@mkdir -p build; status=0; \
-	$(MAKE) --no-print-directory eco-function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci_function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory -k ci-layout || status=1; \
+	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) -k ci-layout || status=1; \
 	wait $$function || status=1; \
-	echo "function group of the ECO (build/ci_function.log):"; cat build/ci_function.log; \
+	echo "function group of the grade (build/ci_function.log):"; cat build/ci_function.log; \
 	exit $$status
 
-ci-layout: eco eco-check-route eco-equivalence early check-floorplan
+ci-layout: eco check-route equivalence early check-floorplan
 
 check-tools:
 	@for tool in python3 tclsh signoff verilator openroad klayout $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) \
@@ -58,7 +60,8 @@ function:
 
 # Router violations and negative slack of the flow's last stage, the ECO, unless signoff/pending lists them.
 check-route: $(FLOW_BUILD)/eco.odb
-	python3 scripts/check_route.py --report $(FLOW_BUILD)/reports/eco.txt --drc $(FLOW_BUILD)/reports/eco_drc.rpt
+	python3 scripts/check_route.py --report $(FLOW_BUILD)/reports/eco.txt --drc $(FLOW_BUILD)/reports/eco_drc.rpt \
+	    --name $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # The whole sign-off run and the own checks, from whatever the flow has to rebuild through the ECO stage
 # and the GDS. Outside CI. The run records its main figures in runs/signoff.csv, which is committed.

@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--report", default="build/flow/reports/route.txt")
 parser.add_argument("--drc", default="build/flow/reports/route_drc.rpt")
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--name", default="golmud_cfo", help="the configuration whose pending rows apply")
 arguments = parser.parse_args()
 
 # PENDING ROWS
@@ -41,7 +42,7 @@ for line in text.splitlines():
     row = re.match(r"^\s+(\S.*?)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\d+)\s+(\d+)$", line)
     if section and row:
         group, worst = row.group(1), float(row.group(2))
-        key = "golmud_cfo:slack:%s/%s" % (section, group.replace(" ", "_"))
+        key = "%s:slack:%s/%s" % (arguments.name, section, group.replace(" ", "_"))
         if worst < 0 and not listed(key):
             failures.append("%s %.1f ps" % (key, worst))
         print("%-40s %9.1f ps" % (key, worst))
@@ -54,7 +55,7 @@ try:
 except OSError as error:
     sys.exit("FAIL cannot read %s: %s" % (arguments.drc, error))
 print("%-40s %9d" % ("router violations", markers))
-if markers and not listed("golmud_cfo:routing"):
+if markers and not listed("%s:routing" % arguments.name):
     failures.append("%d router violations" % markers)
 
 for failure in failures:
