@@ -456,3 +456,61 @@ The change touches the estimator's protocol with the MAC, so before its RTL was 
      - A clk_h reset did not say whether the last accepted window, which the order check compares with, is kept.
      - minor
      - fixed: the interface lists it among what a clk_h reset clears, as the RTL does.
+
+Findings after release 1.1
+--------------------------
+
+Rows G1 to G7 come from reading release 1.1 against the 12.5 GBd grade (clk_dsp at 1.5625 GHz in the footprint of 1.1). The grade is built by ``make GRADE=fast`` from the sources of 1.1, with its own design description, constraints, layout settings, build folder and configuration (``signoff/golmud_cfo_fast.toml``). Rows E6, E7 (the survivors without a check), V3 and F9 to F11 stay as they stand in 1.1, since the bench is locked for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - The README held two full tables, the history of four sign-off runs and long paragraphs, where a short page that opens with the design, one small picture and one table of targets against results is asked for.
+     - minor
+     - The README is cut to about one page: the block, the picture, one table of targets with a column for 1.1 and one for the grade, what is open, how to build and test. The history and the full tables of 1.0 and 1.1 move to the release notes.
+     - README and release notes as committed
+     - fixed (21 KB to 8 KB)
+   * - G2
+     - The worst path of 1.1 (+16.4 ps) is the broadcast of ``i_eq_valid`` from one south-edge pin to the 256 input-register bits along the 332 um edge, expected to be about 5 ps short at the grade's input budget of 255 ps.
+     - moderate
+     - First measured before any change: the grade's first run, with 1.1's layout settings at the new clocks, closes that class at +16.2 ps in sign-off's slack check (``i_eq_valid`` to ``u_input/in_beat[141]``, SS), with the flow's own buffering. The shortfall did not appear, so no designed broadcast tree was built.
+     - grade run 1, sign-off ``slack`` (runs/fast_first_run.rst)
+     - measured, no fix needed at run 1; it stays the grade's worst setup path
+   * - G3
+     - Every part of the power that the analysis counts scales with the clock, so the grade's static drop would reach about 2.95% a rail on 1.1's grid, leaving the chip's grid almost nothing of the shared 3%.
+     - serious
+     - The grade's M8 and M9 mesh is set to twice 1.1's density (``PDN_MESH_PITCH`` 10.8 um against 21.6 um, same strap width and vias), leaving the M5 to M7 straps over the memory row as they are. The aim is at most 2.5% a rail; the locked bar stays 3%.
+     - sign-off ``power`` and ``ir`` on grade runs 1 and 2 (runs/fast_first_run.rst)
+     - run 1 (1.1's grid) gives VSS 2.94% and VDD 2.23%; run 2 (denser mesh) in the run record
+   * - G4
+     - The grade's levers live in files that build 1.0 and 1.1, and the design description's bench period of 0.677966 ns would fail the grade's power check.
+     - moderate
+     - The grade has its own settings file (``flow/grade_fast.mk``), a copy of the 1.1 sources with its own design description (bench clk_dsp at 0.640 ns, written by ``scripts/eco_sources.py --clock``), its own constraints for each mode, its own build folder (``build/fast``) and a layout setting (``PDN_MESH_PITCH``) whose default is 1.0's value. ``-skip_vt_swap`` is kept, since the grade closed without it.
+     - 1.0's floorplan rebuilt bit-identical after the shared grid script changed (same SHA-256 of ``floorplan.odb`` and ``floorplan.def``); the make stamps of 1.0 and 1.1 past the floorplan did not change
+     - fixed; ``make signoff``, ``make release``, ``make eco-signoff`` and ``make eco-release`` not rerun yet on this commit
+   * - G5
+     - Every ``set_max_delay`` of 1.1 (resets and ring crossings) is 677.966 ps, 1.06 periods at 640 ps.
+     - minor
+     - The grade's constraints bound them at 640 ps, and its limits hold the longest at 0.640 ns.
+     - sign-off early run on the grade's placed design (``max_delays_ns`` 0.64), ``slack`` of run 1
+     - fixed; the chip's reset figures for the grade are in the integration notes
+   * - G6
+     - The area and aspect goals alone allowed a smaller die (320.0 x 128.0 um), which would move every south pin.
+     - minor
+     - The grade's limits hold the die at 332.10 x 132.84 um, and its ``[frozen]`` table keeps ports, pins, pin order and outline of the 1.0 layout, which 1.1 kept.
+     - sign-off ``goals`` and ``frozen`` in the grade's whole run
+     - fixed in the configuration; the whole run has not been made
+   * - G7
+     - A hypothesis metric register of the cross-correlator at +11.0 ps in 1.1's clock-pair report comes to about -26 ps at 640 ps, inside the loop from the last pilot symbol to the NCO load, which has one cycle to spare (23 of 24).
+     - moderate
+     - First measured: at the tree stage of run 1, before timing repair, 33 setup endpoints fail (21 in the cross-correlator, worst -8.0 ps; 10 buffer address registers fed from ``u_clocks/beat_time``, worst -15.2 ps; 2 NCO accumulator bits, worst -15.3 ps) and none of the equalizer broadcast, memory read bus, gearbox fan-in, crossings or MAC and FEC ports. The flow's repair closes all of them, and sign-off's slack gives the hypothesis metric ``u_xcorr/g_hypothesis[2].u_hypothesis/metric[19]`` +22.5 ps. No register is added, so the loop keeps its spare cycle.
+     - ``make GRADE=fast endpoint-classes`` on run 1's tree stage; sign-off ``slack`` of run 1
+     - closed by repair at run 1
