@@ -166,3 +166,33 @@ Release 1.1
 Release 1.1 changes one rule on the MAC link, and nothing at the pins. The descriptor ready is also low from the second cycle after a descriptor is taken for retirement until the cycle after its no-burst report enters the report queue, so a MAC may now send error descriptors on every clk_h cycle: at most one error report enters the report queue ahead of a waiting no-burst report. The MAC must still have a descriptor in the queue when its burst's plateau event reaches the estimator, and should keep successive windows at least 4 clk_h cycles apart (interface specification, MAC link).
 
 The views of 1.1 come from the ECO's layout (``make eco-views``, in ``build/eco/flow/views``). The LEF, the six Liberty models, the six hand-off SDC files and the pin order are committed in ``views/``, each with a header that names its generator, and the ECO's sign-off configuration holds them to the layout (``rebuilt``). The LEF and the pin order are the same as those of 1.0, since the ECO keeps ports, pins and outline. ``make eco-views-check eco-clock-pairs`` on the ECO's layout of commit 6046559 gave the same views check result as 1.0 (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and CLOCK PAIRS PASS in both modes at SS, TT and FF, with the least setup slack +11.0 ps (clk_dsp to clk_dsp, SS), clk_dsp to clk_h +149.6 ps, clk_h to clk_dsp +78.7 ps (76.6 ps in 1.0) and the least hold slack +7.0 ps (clk_dsp to clk_dsp, FF). The release run of 1.1, ``make eco-release`` in a clean clone of commit 267a8f1 (SIGNOFF PASS golmud_cfo-eco with the release bars, run record *Release run of release 1.1 with the release bars*), rebuilt these views from the ECO layout and found every committed file in ``views/`` equal to its rebuilt copy, and ``make eco-views-check eco-clock-pairs`` on its build gave the same views check result and clock-pair figures again. The release run of commit ed07e1a, with the bench of c10b6b0 (SIGNOFF PASS golmud_cfo-eco with the release bars, run record section *Second release run, with the bench of c10b6b0*), rebuilt them once more, every committed view equal, and the same two targets on its build gave the same results. The views of 1.1 are signed off with that layout. Clock insertion and skew of 1.1 (clock report on the same build): mean insertion 379.5 ps (clk_dsp), 449.0 ps (clk_h) and 444.0 ps (clk_q); skew at SS 40.5, 34.3, 6.2 and 1.6 ps (clk_ring) and at FF 31.0, 30.5, 6.0 and 3.4 ps; 4,870 crossing pairs within 49.3 ps at SS and 28.2 ps at FF.
+
+The 12.5 GBd grade (release 2.0, in progress)
+---------------------------------------------
+
+The grade is the same block at clk_dsp 1.5625 GHz for a 12.5 GBd spine, with the function, ports, pin order and outline of 1.1, so it drops into the same slot. It is built by ``make GRADE=fast`` with its own constraints (``constraints/golmud_cfo_fast_func.sdc`` and ``constraints/golmud_cfo_fast_shift.sdc``). It has not been signed off, and its views have not been built. The figures below come from the grade's first run (run record *First runs of the 12.5 GBd grade*, run 1, commit b668285) unless a row says otherwise.
+
+=============================  ===========================  ===========================
+item                           1.1                          12.5 GBd grade
+=============================  ===========================  ===========================
+clk_dsp / clk_h / clk_q        677.966 / 1,355.932 /        640 / 1,280 / 2,560 ps
+                               2,711.864 ps
+clk_ring, clk_scan             200 MHz, 100 MHz             the same
+setup uncertainty              20.3 / 40.7 / 81.4 ps        19.2 / 38.4 / 76.8 ps
+``i_eq_*`` budget              270 ps                       255 ps
+``o_fec_*`` budget             1,220 ps                     1,152 ps
+``i_mac_*``, ``o_mac_*``       680 ps                       642 ps
+``i_ring_*``, ``o_ring_*``     2,500 ps                     2,500 ps
+insertion targets              380 ± 20 ps (clk_dsp),       the same
+                               450 ± 20 ps (clk_h, clk_q)
+reset bound to the first       677.966 ps                   640 ps
+synchronizer stage
+reset wiring the top may take  642.6 / 650.6 / 657.4 ps     608.5 / 615.3 / 621.1 ps
+(SS / TT / FF)                 (flat timing)                (sign-off slack, run 1)
+power on the workload at TT    150.3 mW                     157 mW (run 1)
+static drop, VSS / VDD         2.78% / 2.11%                2.94% / 2.23% on 1.1's grid
+                                                            (run 1); the grade's grid
+                                                            aims at 2.5%
+=============================  ===========================  ===========================
+
+The grade's M8 and M9 mesh is twice as dense as 1.1's (1.6 um straps at a 10.8 um pitch), so its LEF will carry twice as many supply pins on M9; the rule that the top joins them on M9 or above and routes nothing over the block below M8 stays. The block's drop and that of the chip's grid add, so the chip's grid may take no more than the part of 3% that the grade's measured drop leaves.
