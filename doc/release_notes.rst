@@ -1,6 +1,20 @@
 golmud_cfo release notes
 ========================
 
+Release 2.0, the 12.5 GBd grade (in progress)
+---------------------------------------------
+
+Release 2.0 is a speed grade of the same block for a 12.5 GBd line: clk_dsp at 1.5625 GHz (640 ps), clk_h and clk_q at half and a quarter of it, with the function, ports, pin order and outline of 1.1. It is not an ECO but a full implementation at the new clocks from the sources of 1.1, selected by ``make GRADE=fast`` (settings in ``flow/grade_fast.mk``, build folder ``build/fast``, constraints ``constraints/golmud_cfo_fast_*.sdc``, configuration ``signoff/golmud_cfo_fast.toml`` with the locked limits of the grade). Releases 1.0 and 1.1 keep their sources, constraints, configurations and make targets; shared scripts gained settings whose defaults are 1.0's, and 1.0's floorplan, the one stage of 1.0 whose script changed, rebuilds bit for bit.
+
+The grade is not signed off. What stands so far:
+
+- The grade's first run, with 1.1's settings at the new clocks, closed timing in the flow, and sign-off's ``slack`` and ``electrical`` checks passed on its routed layout (worst setup +16.2 ps on the ``i_eq_valid`` broadcast, worst hold +7.4 ps). Before repair, 33 setup endpoints failed at the tree stage, in the cross-correlator, the buffer address registers and the NCO accumulator (run record *First runs of the 12.5 GBd grade*).
+- Its static drop on 1.1's grid was 2.94% on VSS and 2.23% on VDD at 157 mW, above the grade's aim of 2.5%, so the grade's M8 and M9 mesh is twice as dense as 1.1's (run 2).
+- The locked bench's ``cordic_meet`` run fails at the grade's clock on its 9,000-cycle watchdog, and coverage and mutants stop at that run. These stand in ``signoff/pending`` with their cause; the bench is locked for the grade.
+- CI now proves the grade: its function group, its flow at full size through detailed routing, the route check, the proof of its final netlist, the early run and the floorplan check.
+
+Not done: the grade's whole sign-off run and release run, its hand-off views, and the release runs of 1.0 and 1.1 from the release commit.
+
 Release 1.1
 -----------
 
