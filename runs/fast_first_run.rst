@@ -110,7 +110,16 @@ The drop of run 1 is what was expected from 1.1's 2.78% scaled by the clock. We 
      - 0
      - 0
 
-On run 2's build the route check, the floorplan check and the proof of the final netlist against the grade's RTL pass (EQUIVALENT, 57 s). Its power and drop are in the next section once measured.
+On run 2's build the route check, the floorplan check and the proof of the final netlist against the grade's RTL pass (EQUIVALENT, 57 s), and so do the own checks (``make GRADE=fast FLOW_BUILD=build/fast2/flow CHECKS_STAGE=eco clock-report checks``): scan shift through all 32 chains, the four-state reset run, and the SLVT share (9.4% of the logic cells, 71.9% utilization). Sign-off's ``frozen`` check passes on it against the 1.0 layout (ports, pins, pin order and outline, 4 of 4), so the denser mesh leaves the supply pins within what the table keeps. The clock report at SS::
+
+    clock       sinks      mean  earliest    latest      skew
+    clk_dsp     16369     380.9     362.8     404.8      42.0
+    clk_h        3969     449.5     422.0     457.2      35.1
+    clk_q         783     452.4     451.1     453.8       2.6
+    clk_ring      125     415.3     414.5     416.2       1.6
+    PASS crossing_flops         4870 pairs, 0 over 60 ps, largest 54.0 ps (clk_dsp to clk_q, gearbox)
+
+At FF the largest crossing skew is 35.4 ps and every pair of clocks has positive hold slack (least +6.9 ps, clk_h to clk_h). The crossing skew of 54.0 ps is 5 ps more than 1.1's 49.3 ps and 6 ps inside the limit.
 
 Not run
 -------

@@ -12,26 +12,26 @@ Setup is checked at SS, 0.63 V, 100 C and hold at FF, with 5% OCV and the specif
 
 | target | release 1.1 | 12.5 GBd grade (2.0) |
 |---|---|---|
-| clk_dsp period | 677.966 ps: met, worst setup slack +16.4 ps | 640 ps: not yet run |
-| hold | 8 ps uncertainty: +7.1 ps worst | not yet run |
-| clock pairs | every pair timed at its real ratio, none excluded: all positive in both modes at every corner, least +11.0 ps setup and +7.0 ps hold | not yet run |
-| insertion | 380 ± 20 ps for clk_dsp: 379.5 ps; 450 ± 20 ps for clk_h and clk_q: 449.0 and 444.0 ps | not yet run |
-| skew in each domain | 60 ps: 40.5 (clk_dsp), 34.3 (clk_h), 6.2 (clk_q), 1.6 (clk_ring) ps at SS | not yet run |
-| skew at crossing flops | 60 ps: 49.3 ps worst of 4,870 pairs | not yet run |
-| port budgets | 270, 1,220, 680 and 2,500 ps from the mean clock arrival: met | not yet run |
-| SLVT share | at most 35% of cells: 7.7% of the logic cells | not yet run |
-| outline | 1.0's outline and placement frozen: 332.10 x 132.84 um, 22 gates added, 6 removed, none moved or resized | not yet run |
-| throughput | 8 symbols per clk_dsp cycle: 8.000 | not yet run |
-| size | about 85,000 cells: 107,039 synthesized, 121,886 placed | not yet run |
+| clk_dsp period | 677.966 ps: met, worst setup slack +16.4 ps | 640 ps: met in sign-off's slack check on run 1, worst setup +16.2 ps (the `i_eq_valid` broadcast); run 2 +11.5 ps in the flow |
+| hold | 8 ps uncertainty: +7.1 ps worst | +7.4 ps worst (run 1, sign-off); +6.9 ps in the flow (run 2) |
+| clock pairs | every pair timed at its real ratio, none excluded: all positive in both modes at every corner, least +11.0 ps setup and +7.0 ps hold | every pair positive at SS and FF in the clock report of run 2, least +11.5 ps setup and +6.9 ps hold; sign-off's `clocks` not yet run |
+| insertion | 380 ± 20 ps for clk_dsp: 379.5 ps; 450 ± 20 ps for clk_h and clk_q: 449.0 and 444.0 ps | 380 ± 20 and 450 ± 20 ps: 380.9, 449.5 and 452.4 ps (run 2, clock report) |
+| skew in each domain | 60 ps: 40.5 (clk_dsp), 34.3 (clk_h), 6.2 (clk_q), 1.6 (clk_ring) ps at SS | 42.0 (clk_dsp), 35.1 (clk_h), 2.6 (clk_q), 1.6 (clk_ring) ps at SS (run 2) |
+| skew at crossing flops | 60 ps: 49.3 ps worst of 4,870 pairs | 54.0 ps worst of 4,870 pairs (run 2) |
+| port budgets | 270, 1,220, 680 and 2,500 ps from the mean clock arrival: met | 255, 1,152, 642 and 2,500 ps: met (run 1, sign-off `sdc` on the placed design and `slack`) |
+| SLVT share | at most 35% of cells: 7.7% of the logic cells | 9.4% of the logic cells (run 2) |
+| outline | 1.0's outline and placement frozen: 332.10 x 132.84 um, 22 gates added, 6 removed, none moved or resized | 332.10 x 132.84 um; ports, pins, pin order and outline of 1.1 kept (sign-off `frozen` on run 2) |
+| throughput | 8 symbols per clk_dsp cycle: 8.000 | 8 symbols per clk_dsp cycle at 0.640 ns: 8 (bench `workload`) |
+| size | about 85,000 cells: 107,039 synthesized, 121,886 placed | 108,746 synthesized, 122,936 after repair (run 2) |
 | static IR drop | 3% per rail: 2.78% (VSS, 19.4 mV) and 2.11% (VDD) | not yet run |
-| power | recorded: 150.3 mW on the workload at TT | not yet run |
-| coverage | 90% of lines and branches: 100% of lines, 100% of branches | not yet run |
-| mutants | 85%, and 70% in control logic: 30 of 30 and 18 of 20 at the default draw, at least 27 of 30 and 17 of 20 at seeds 11 to 13 ([draws](runs/eco_bench.rst)) | not yet run |
-| DRC, LVS, router | clean: pass, 0 violations in the run's 96 windows and in ten further draws ([draws](runs/eco_drc_seeds.rst)) | not yet run |
-| hand-off views | equal to the layout: 14 of 14 rebuilt equal, 114 of 120 timing comparisons within 7.0 ps, the 6 reset comparisons listed | not yet run |
-| equivalence | routed netlist equal to the patched RTL: proved | not yet run |
+| power | recorded: 150.3 mW on the workload at TT | 157 mW on the workload at TT (run 1) |
+| coverage | 90% of lines and branches: 100% of lines, 100% of branches | not measured: stops at the bench's failing `cordic_meet` run (pending) |
+| mutants | 85%, and 70% in control logic: 30 of 30 and 18 of 20 at the default draw, at least 27 of 30 and 17 of 20 at seeds 11 to 13 ([draws](runs/eco_bench.rst)) | not measured: stops at the same run (pending) |
+| DRC, LVS, router | clean: pass, 0 violations in the run's 96 windows and in ten further draws ([draws](runs/eco_drc_seeds.rst)) | router clean (run 2); DRC and LVS not yet run |
+| hand-off views | equal to the layout: 14 of 14 rebuilt equal, 114 of 120 timing comparisons within 7.0 ps, the 6 reset comparisons listed | not yet built |
+| equivalence | routed netlist equal to the patched RTL: proved | run 2's final netlist proved equal to the grade's RTL (57 s) |
 
-The release 1.1 column comes from the recorded whole run of commit c10b6b0 and the own checks on its build, with the clock pairs and the views check from the release run of commit ed07e1a, which gave the same figure in every row that it measures. The 12.5 GBd grade column names no run or commit yet, because the grade has not been through sign-off.
+The release 1.1 column comes from the recorded whole run of commit c10b6b0 and the own checks on its build, with the clock pairs and the views check from the release run of commit ed07e1a, which gave the same figure in every row that it measures. The 12.5 GBd grade column comes from the grade's runs 1 (files of commit b668285, 1.1's settings) and 2 (commit 80c1702, the denser M8 and M9 mesh), with sign-off's checks run one group at a time and the own checks on run 2's build ([runs/fast_first_run.rst](runs/fast_first_run.rst)). No whole sign-off run of the grade has been made, so the grade is not signed off.
 
 ## Closed and open
 
@@ -53,7 +53,7 @@ The release 1.1 column comes from the recorded whole run of commit c10b6b0 and t
 - `make unit-sizes` gives the cells per unit, `make pictures` draws the layout, and `make cases` writes the bench's cases again and compares them with `tests/cases`.
 - `make GRADE=fast <target>` builds the 12.5 GBd grade in `build/fast`, with its own constraints `constraints/golmud_cfo_fast_*.sdc` and configuration `signoff/golmud_cfo_fast.toml`.
 
-CI runs `make ci` on every landing. It runs the reference model's self-test and `signoff run signoff/golmud_cfo_eco.toml --only lock,design,bench,mutants,coverage` on the patched RTL and bench. Beside them it runs the 1.0 flow at full size through detailed routing and the ECO, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the ECO's routed netlist equals the patched RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`, which holds the placed design to the floorplan and scan targets. The 1.0 bench and mutants, which no landing changes, are not run. Because the block is flat, there is no flat-timing check across a hierarchy.
+CI runs `make ci` on every landing, and proves what a landing can change for the 12.5 GBd grade. It runs the reference model's self-test and `signoff run signoff/golmud_cfo_fast.toml --only lock,design,bench,mutants,coverage` on the grade's sources (those of 1.1, with the bench at 0.640 ns), where the bench's `cordic_meet` run and with it coverage and mutants are pending. Beside them it runs the grade's flow at full size through detailed routing and the repair stage, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the grade's final netlist equals its RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`. It passed in 1,348 s (22 minutes) on a clean clone of commit 6e0b84b. The whole sign-off of the grade, its own checks and views, and the builds of 1.0 and 1.1, which no landing of the grade changes, are left to `make signoff`, `make eco-signoff`, their release runs and the grade's own whole run. Because the block is flat, there is no flat-timing check across a hierarchy.
 
 Required tools are the sign-off command `signoff` (only SIGNOFF PASS signs the block off), Verilator, OpenROAD, KLayout, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
