@@ -489,7 +489,7 @@ Rows G1 to G7 come from reading release 1.1 against the 12.5 GBd grade (clk_dsp 
      - serious
      - The grade's M8 and M9 mesh is set to twice 1.1's density (``PDN_MESH_PITCH`` 10.8 um against 21.6 um, same strap width and vias), leaving the M5 to M7 straps over the memory row as they are. The aim is at most 2.5% a rail; the locked bar stays 3%.
      - sign-off ``power`` and ``ir`` on grade runs 1 and 2 (runs/fast_first_run.rst)
-     - run 1 (1.1's grid) gives VSS 2.94% and VDD 2.23%; run 2 (denser mesh) in the run record
+     - fixed at run 2: VSS 1.92% (13.4 mV) and VDD 1.42% on the grade's grid, against 2.94% and 2.23% on 1.1's grid in run 1
    * - G4
      - The grade's levers live in files that build 1.0 and 1.1, and the design description's bench period of 0.677966 ns would fail the grade's power check.
      - moderate

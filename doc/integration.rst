@@ -189,10 +189,10 @@ reset bound to the first       677.966 ps                   640 ps
 synchronizer stage
 reset wiring the top may take  642.6 / 650.6 / 657.4 ps     608.5 / 615.3 / 621.1 ps
 (SS / TT / FF)                 (flat timing)                (sign-off slack, run 1)
-power on the workload at TT    150.3 mW                     157 mW (run 1)
-static drop, VSS / VDD         2.78% / 2.11%                2.94% / 2.23% on 1.1's grid
-                                                            (run 1); the grade's grid
-                                                            aims at 2.5%
+power on the workload at TT    150.3 mW                     166.7 mW (run 2)
+static drop, VSS / VDD         2.78% / 2.11%                1.92% / 1.42% (run 2, the
+                                                            grade's grid); 2.94% / 2.23%
+                                                            on 1.1's grid (run 1)
 =============================  ===========================  ===========================
 
-The grade's M8 and M9 mesh is twice as dense as 1.1's (1.6 um straps at a 10.8 um pitch), so its LEF will carry twice as many supply pins on M9; the rule that the top joins them on M9 or above and routes nothing over the block below M8 stays. The block's drop and that of the chip's grid add, so the chip's grid may take no more than the part of 3% that the grade's measured drop leaves.
+The grade's M8 and M9 mesh is twice as dense as 1.1's (1.6 um straps at a 10.8 um pitch), so its LEF will carry twice as many supply pins on M9; the rule that the top joins them on M9 or above and routes nothing over the block below M8 stays. The block's drop and that of the chip's grid add, so with the grade's measured 1.92% on VSS and 1.42% on VDD (run 2) the chip's grid may take up to 1.08% and 1.58% at the block's M9 pins.

@@ -9,7 +9,7 @@ Release 2.0 is a speed grade of the same block for a 12.5 GBd line: clk_dsp at 1
 The grade is not signed off. What stands so far:
 
 - The grade's first run, with 1.1's settings at the new clocks, closed timing in the flow, and sign-off's ``slack`` and ``electrical`` checks passed on its routed layout (worst setup +16.2 ps on the ``i_eq_valid`` broadcast, worst hold +7.4 ps). Before repair, 33 setup endpoints failed at the tree stage, in the cross-correlator, the buffer address registers and the NCO accumulator (run record *First runs of the 12.5 GBd grade*).
-- Its static drop on 1.1's grid was 2.94% on VSS and 2.23% on VDD at 157 mW, above the grade's aim of 2.5%, so the grade's M8 and M9 mesh is twice as dense as 1.1's (run 2).
+- Its static drop on 1.1's grid was 2.94% on VSS and 2.23% on VDD at 157 mW, above the grade's aim of 2.5%, so the grade's M8 and M9 mesh is twice as dense as 1.1's. Run 2, with that mesh, measured 1.92% on VSS and 1.42% on VDD at 166.7 mW, and its own checks (clock report, scan shift, four-state reset run, SLVT share), route check, floorplan check, proof and sign-off's ``frozen`` check passed.
 - The locked bench's ``cordic_meet`` run fails at the grade's clock on its 9,000-cycle watchdog, and coverage and mutants stop at that run. These stand in ``signoff/pending`` with their cause; the bench is locked for the grade.
 - CI now proves the grade: its function group, its flow at full size through detailed routing, the route check, the proof of its final netlist, the early run and the floorplan check.
 

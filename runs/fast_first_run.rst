@@ -109,6 +109,12 @@ The drop of run 1 is what was expected from 1.1's 2.78% scaled by the clock. We 
    * - router violations
      - 0
      - 0
+   * - static drop, VSS / VDD (sign-off ``ir``)
+     - 2.94% / 2.23%
+     - 1.92% / 1.42%
+   * - power on the workload at TT
+     - 157 mW
+     - 166.7 mW
 
 On run 2's build the route check, the floorplan check and the proof of the final netlist against the grade's RTL pass (EQUIVALENT, 57 s), and so do the own checks (``make GRADE=fast FLOW_BUILD=build/fast2/flow CHECKS_STAGE=eco clock-report checks``): scan shift through all 32 chains, the four-state reset run, and the SLVT share (9.4% of the logic cells, 71.9% utilization). Sign-off's ``frozen`` check passes on it against the 1.0 layout (ports, pins, pin order and outline, 4 of 4), so the denser mesh leaves the supply pins within what the table keeps. The clock report at SS::
 
@@ -118,6 +124,8 @@ On run 2's build the route check, the floorplan check and the proof of the final
     clk_q         783     452.4     451.1     453.8       2.6
     clk_ring      125     415.3     414.5     416.2       1.6
     PASS crossing_flops         4870 pairs, 0 over 60 ps, largest 54.0 ps (clk_dsp to clk_q, gearbox)
+
+Sign-off's ``power`` and ``ir`` checks on run 2 (run folder ``build/signoff/fast/run2_ir``) measured 166.7 mW on the workload at TT and a static drop of 1.92% on VSS (13.4 mV) and 1.42% on VDD (9.9 mV), inside the grade's aim of 2.5%. On run 1 the worst drops had been at the buffer memories' supply pins in the north row (20.6 and 20.3 mV at the two outer groups) and at the pilot memory (17.6 mV), with the logic at 7 mV or less; the denser mesh gives the memory grid's M7 straps twice as many M8 straps to reach. The power differs from run 1's 157 mW by 6%; run 2 has 2,653 fewer cells after repair and 0.7 points more SLVT, and the cause of the difference was not looked into.
 
 At FF the largest crossing skew is 35.4 ps and every pair of clocks has positive hold slack (least +6.9 ps, clk_h to clk_h). The crossing skew of 54.0 ps is 5 ps more than 1.1's 49.3 ps and 6 ps inside the limit.
 

@@ -24,3 +24,5 @@ signoff_eco_release_bench,ed07e1a,signoff --release (make eco-release),16.4,0.0,
 ci_eco_bench,ed07e1a,CI (bash .ci/run on a clean clone),-,-,-,-,-,-,-,CI passed in 1555 s (26 min): ECO function group with the bench of c10b6b0 and the 1.0 flow with the ECO route check proof early run and floorplan check
 fast_run1,b668285,eco (make GRADE=fast eco) and sign-off power ir slack clocks electrical,16.2,0.0,7.4,1,0,18970.8,108746 synthesized 125589 routed,12.5 GBd grade at 640 ps with 1.1's settings: tree stage 33 failing setup endpoints (21 cross-correlator -8.0; 10 buffer address -15.2; 2 NCO -15.3) all closed by repair; sign-off slack and electrical pass; IR VSS 2.94% VDD 2.23%; 157 mW
 fast_run2,80c1702,eco (make GRADE=fast eco),11.5 (flow),0.0,6.9 (flow),2,0,18860.6,108746 synthesized 122936 routed,M8 and M9 mesh pitch 10.8 um; route check floorplan check and proof (57 s) pass
+ci_fast,6e0b84b,CI (bash .ci/run on a clean clone),-,-,-,-,-,-,-,CI passed in 1348 s (22 min): grade function group (cordic_meet coverage mutants pending) and the grade's flow with route check proof early run and floorplan check
+fast_run2_ir,80c1702,sign-off power ir on run 2,-,-,-,-,-,-,-,M8/M9 mesh at 10.8 um pitch: IR VSS 1.92% (13.4 mV) VDD 1.42%; 166.7 mW (run 1 on 1.1's grid: 2.94% and 2.23%)

@@ -23,8 +23,8 @@ Setup is checked at SS, 0.63 V, 100 C and hold at FF, with 5% OCV and the specif
 | outline | 1.0's outline and placement frozen: 332.10 x 132.84 um, 22 gates added, 6 removed, none moved or resized | 332.10 x 132.84 um; ports, pins, pin order and outline of 1.1 kept (sign-off `frozen` on run 2) |
 | throughput | 8 symbols per clk_dsp cycle: 8.000 | 8 symbols per clk_dsp cycle at 0.640 ns: 8 (bench `workload`) |
 | size | about 85,000 cells: 107,039 synthesized, 121,886 placed | 108,746 synthesized, 122,936 after repair (run 2) |
-| static IR drop | 3% per rail: 2.78% (VSS, 19.4 mV) and 2.11% (VDD) | not yet run |
-| power | recorded: 150.3 mW on the workload at TT | 157 mW on the workload at TT (run 1) |
+| static IR drop | 3% per rail: 2.78% (VSS, 19.4 mV) and 2.11% (VDD) | 1.92% (VSS, 13.4 mV) and 1.42% (VDD) on the grade's denser M8 and M9 mesh, against the design aim of 2.5% (run 2) |
+| power | recorded: 150.3 mW on the workload at TT | 166.7 mW on the workload at TT (run 2) |
 | coverage | 90% of lines and branches: 100% of lines, 100% of branches | not measured: stops at the bench's failing `cordic_meet` run (pending) |
 | mutants | 85%, and 70% in control logic: 30 of 30 and 18 of 20 at the default draw, at least 27 of 30 and 17 of 20 at seeds 11 to 13 ([draws](runs/eco_bench.rst)) | not measured: stops at the same run (pending) |
 | DRC, LVS, router | clean: pass, 0 violations in the run's 96 windows and in ten further draws ([draws](runs/eco_drc_seeds.rst)) | router clean (run 2); DRC and LVS not yet run |
