@@ -75,6 +75,8 @@ Sign-off's checks on this layout (run folder ``build/signoff/fast/run1_timing``)
      - PASS, 157 mW on the workload at TT (1.1: 150.3 mW)
    * - ir
      - PASS against 3%: VSS 2.94% (20.6 mV), VDD 2.23% (15.6 mV), above the grade's aim of 2.5%
+   * - clocks
+     - PASS, 19 of 19 (mean arrival at SS 376.6 ps clk_dsp, 448.7 ps clk_h, 449.7 ps clk_q; 3,384 s)
 
 The routed layout of run 1 (units coloured as in the README's picture):
 
@@ -132,4 +134,4 @@ At FF the largest crossing skew is 35.4 ps and every pair of clocks has positive
 Not run
 -------
 
-The sign-off early run judges constraints and taps and gives no drop figure, so the grid was judged on routed layouts with the ``power`` and ``ir`` checks. The ``clocks`` check of run 1 had not ended when this record was written. No whole run of the grade has been made.
+The sign-off early run judges constraints and taps and gives no drop figure, so the grid was judged on routed layouts with the ``power`` and ``ir`` checks. No whole run of the grade has been made.
