@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/golmud_cfo.toml
 SIGNOFF_RUNS   := build/signoff
+SIGNOFF_NEEDS  :=
+OWN_CHECKS     := clock-report checks equivalence
 SIGNOFF_JOBS ?= 8
 
 # SPEED GRADES
@@ -66,18 +68,18 @@ check-route: $(FLOW_BUILD)/eco.odb
 # The whole sign-off run and the own checks, from whatever the flow has to rebuild through the ECO stage
 # and the GDS. Outside CI. The run records its main figures in runs/signoff.csv, which is committed.
 # The own checks run after sign-off whatever its verdict, and any failure fails the target.
-signoff: gds
+signoff: gds $(SIGNOFF_NEEDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out $(SIGNOFF_RUNS)/golmud_cfo || status=1; \
-	$(MAKE) -k clock-report checks equivalence || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # The same with the release bars, under which any open item fails. A release run compares its figures
 # with the committed runs/signoff.csv and cannot write it.
-release: gds
+release: gds $(SIGNOFF_NEEDS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out $(SIGNOFF_RUNS)/golmud_cfo || status=1; \
-	$(MAKE) -k clock-report checks equivalence || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 early: $(FLOW_BUILD)/place.odb

@@ -43,5 +43,14 @@ $(DESIGN_JSON): $(GRADE_BUILD)/stamps/sources
 
 $(DESIGN_FILES): $(DESIGN_JSON) ;
 
-.PHONY: grade-sources
+.PHONY: grade-sources frozen-start
 grade-sources: $(DESIGN_JSON)
+
+# WHOLE RUN
+# The [frozen] table compares the grade with the 1.0 layout, so a make of its own builds that layout in
+# build/flow, without the grade's settings, which this make exports.
+SIGNOFF_NEEDS := frozen-start
+OWN_CHECKS    := clock-report checks equivalence check-floorplan
+frozen-start:
+	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_BUILD -u DESIGN_FILES -u SDC_FUNC -u SDC_SHIFT -u PDN_MESH_PITCH \
+	    -u CHECK_LIMITS $(MAKE) --no-print-directory eco
