@@ -482,8 +482,8 @@ Rows G1 to G7 come from reading release 1.1 against the 12.5 GBd grade (clk_dsp 
      - The worst path of 1.1 (+16.4 ps) is the broadcast of ``i_eq_valid`` from one south-edge pin to the 256 input-register bits along the 332 um edge, expected to be about 5 ps short at the grade's input budget of 255 ps.
      - moderate
      - First measured before any change: the grade's first run, with 1.1's layout settings at the new clocks, closes that class at +16.2 ps in sign-off's slack check (``i_eq_valid`` to ``u_input/in_beat[141]``, SS), with the flow's own buffering. The shortfall did not appear, so no designed broadcast tree was built.
-     - grade run 1, sign-off ``slack`` (runs/fast_first_run.rst)
-     - measured, no fix needed at run 1; it stays the grade's worst setup path
+     - grade runs 1 and 2, sign-off ``slack`` (runs/fast_first_run.rst)
+     - open: met in both runs but with +7.1 ps on run 2 (+16.2 ps on run 1) and no change of its own, so the margin follows the placement; a designed broadcast (buffer tree along the edge, layer and placement) is still to be built
    * - G3
      - Every part of the power that the analysis counts scales with the clock, so the grade's static drop would reach about 2.95% a rail on 1.1's grid, leaving the chip's grid almost nothing of the shared 3%.
      - serious

@@ -12,8 +12,8 @@ Setup is checked at SS, 0.63 V, 100 C and hold at FF, with 5% OCV and the specif
 
 | target | release 1.1 | 12.5 GBd grade (2.0) |
 |---|---|---|
-| clk_dsp period | 677.966 ps: met, worst setup slack +16.4 ps | 640 ps: met in sign-off's slack check on run 1, worst setup +16.2 ps (the `i_eq_valid` broadcast); run 2 +11.5 ps in the flow |
-| hold | 8 ps uncertainty: +7.1 ps worst | +7.4 ps worst (run 1, sign-off); +6.9 ps in the flow (run 2) |
+| clk_dsp period | 677.966 ps: met, worst setup slack +16.4 ps | 640 ps: met in sign-off's slack check, worst setup +7.1 ps on run 2 and +16.2 ps on run 1, both on the `i_eq_valid` broadcast |
+| hold | 8 ps uncertainty: +7.1 ps worst | +5.6 ps worst (run 2, sign-off; clk_dsp to clk_q in the gearbox); +7.4 ps on run 1 |
 | clock pairs | every pair timed at its real ratio, none excluded: all positive in both modes at every corner, least +11.0 ps setup and +7.0 ps hold | every pair positive at SS and FF in the clock report of run 2, least +11.5 ps setup and +6.9 ps hold; sign-off's `clocks` not yet run |
 | insertion | 380 ± 20 ps for clk_dsp: 379.5 ps; 450 ± 20 ps for clk_h and clk_q: 449.0 and 444.0 ps | 380 ± 20 and 450 ± 20 ps: 380.9, 449.5 and 452.4 ps (run 2, clock report) |
 | skew in each domain | 60 ps: 40.5 (clk_dsp), 34.3 (clk_h), 6.2 (clk_q), 1.6 (clk_ring) ps at SS | 42.0 (clk_dsp), 35.1 (clk_h), 2.6 (clk_q), 1.6 (clk_ring) ps at SS (run 2) |
