@@ -40,7 +40,7 @@ The release 1.1 column comes from the recorded whole run of commit c10b6b0 and t
 - Open in 1.1 (see the [release notes](doc/release_notes.rst)): review row E6 (the DRC windows over the SRAMs were never drawn), the survivors of review row E7, review row V3, what 1.1 leaves of review rows F9 to F11, the resets' bound outside the Liberty model, and the memories' single typical timing view.
 - The 12.5 GBd grade (release 2.0) is in progress and not signed off. Open for it: its whole sign-off run and release run, its hand-off views, a designed `i_eq_valid` broadcast (review row G2, +7.1 ps on run 2), the release runs of 1.0 and 1.1 from its release commit, and the locked bench's `cordic_meet` run at 0.640 ns, which `signoff/pending` lists with coverage and mutants.
 
-[signoff/pending](signoff/pending) lists what the sign-off run leaves open, and is empty at this commit.
+[signoff/pending](signoff/pending) lists what the sign-off runs leave open: three rows of the grade (the bench's `cordic_meet` run at 0.640 ns, and coverage and mutants, which stop at it). Releases 1.0 and 1.1 have none.
 
 ## Build and test
 
