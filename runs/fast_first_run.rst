@@ -129,7 +129,7 @@ On run 2's build the route check, the floorplan check and the proof of the final
 
 Sign-off's ``power`` and ``ir`` checks on run 2 (run folder ``build/signoff/fast/run2_ir``) measured 166.7 mW on the workload at TT and a static drop of 1.92% on VSS (13.4 mV) and 1.42% on VDD (9.9 mV), inside the grade's aim of 2.5%. On run 1 the worst drops had been at the buffer memories' supply pins in the north row (20.6 and 20.3 mV at the two outer groups) and at the pilot memory (17.6 mV), with the logic at 7 mV or less; the denser mesh gives the memory grid's M7 straps twice as many M8 straps to reach. The power differs from run 1's 157 mW by 6%; run 2 has 2,653 fewer cells after repair and 0.7 points more SLVT, and the cause of the difference was not looked into.
 
-Sign-off's ``slack`` and ``electrical`` checks on run 2 (``build/signoff/fast/run2_timing``) pass: worst setup +7.1 ps at SS, again ``i_eq_valid`` to ``u_input/in_beat[30]``, and worst hold +5.6 ps at FF, ``u_gearbox/staging_data[324]`` to ``u_gearbox/fec_data[324]`` (clk_dsp to clk_q). The broadcast lost 9 ps against run 1 with no change of its own, so its margin rests on where the placer puts the input registers, and row G2 stays open for a designed broadcast.
+Sign-off's ``slack``, ``electrical`` and ``clocks`` checks on run 2 (``build/signoff/fast/run2_timing``) pass: worst setup +7.1 ps at SS, again ``i_eq_valid`` to ``u_input/in_beat[30]``, and worst hold +5.6 ps at FF, ``u_gearbox/staging_data[324]`` to ``u_gearbox/fec_data[324]`` (clk_dsp to clk_q). The broadcast lost 9 ps against run 1 with no change of its own, so its margin rests on where the placer puts the input registers, and row G2 stays open for a designed broadcast.
 
 At FF the largest crossing skew is 35.4 ps and every pair of clocks has positive hold slack (least +6.9 ps, clk_h to clk_h). The crossing skew of 54.0 ps is 5 ps more than 1.1's 49.3 ps and 6 ps inside the limit.
 

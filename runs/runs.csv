@@ -26,4 +26,4 @@ fast_run1,b668285,eco (make GRADE=fast eco) and sign-off power ir slack clocks e
 fast_run2,80c1702,eco (make GRADE=fast eco),11.5 (flow),0.0,6.9 (flow),2,0,18860.6,108746 synthesized 122936 routed,M8 and M9 mesh pitch 10.8 um; route check floorplan check and proof (57 s) pass
 ci_fast,6e0b84b,CI (bash .ci/run on a clean clone),-,-,-,-,-,-,-,CI passed in 1348 s (22 min): grade function group (cordic_meet coverage mutants pending) and the grade's flow with route check proof early run and floorplan check
 fast_run2_ir,80c1702,sign-off power ir on run 2,-,-,-,-,-,-,-,M8/M9 mesh at 10.8 um pitch: IR VSS 1.92% (13.4 mV) VDD 1.42%; 166.7 mW (run 1 on 1.1's grid: 2.94% and 2.23%)
-fast_run2_timing,80c1702,sign-off slack electrical on run 2,7.1,0.0,5.6,-,-,-,-,setup +7.1 ps on the i_eq_valid broadcast (run 1 +16.2); hold +5.6 ps gearbox clk_dsp to clk_q; clocks check not ended at the session's end
+fast_run2_timing,80c1702,sign-off slack electrical on run 2,7.1,0.0,5.6,-,-,-,-,setup +7.1 ps on the i_eq_valid broadcast (run 1 +16.2); hold +5.6 ps gearbox clk_dsp to clk_q; clocks check passes
