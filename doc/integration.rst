@@ -92,7 +92,7 @@ Every path between clk_dsp, clk_h and clk_q inside the block is timed at the rea
 Resets
 ------
 
-Each domain has its own asynchronous, active-low reset, asserted at once and released through that domain's reset synchronizer. No port accepts a transfer while the logic behind it is in reset.
+Each domain has its own asynchronous, active-low reset. Its synchronizer takes the pin at once, and the reset leaves behind it assert at the second edge of the domain's clock after the pin falls and release at the fourth edge after it rises. The clk_h and clk_q leaves also wait for the strobe. No port accepts a transfer while the logic behind it is in reset.
 
 ==============  =====================================================================================
 reset           alone it clears
@@ -103,7 +103,7 @@ reset           alone it clears
 ``rst_ring_n``  the ring node alone
 ==============  =====================================================================================
 
-All three of ``rst_dsp_n``, ``rst_h_n`` and ``rst_q_n`` together return the block to its power-up state, which waits for a strobe. The full rules are in the interface specification (section *Ready and valid around resets*).
+All three of ``rst_dsp_n``, ``rst_h_n`` and ``rst_q_n`` together return the logic to its state after power-up, which waits for a strobe. The pilot memory and the ONU table keep their contents through every reset, all three together included. The full rules are in the interface specification (section *Ready and valid around resets*).
 
 The constraints bound each reset from its pin to the first synchronizer stage by one clk_dsp period, ignoring clock latency. Flat timing leaves 642.6 ps of that period at SS, 650.6 ps at TT and 657.4 ps at FF, which is what the top's reset wiring up to the pin may take. The timing model cannot carry this bound, because its reset arcs hold the block's own clock latency, which the bound ignores: through the model the slack reads 224 to 430 ps too high. The top must time the resets against the flat figures above.
 
@@ -133,7 +133,7 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and an M8 and M9 mesh of 1.6 um straps at 21.6 um. The supply pins ``VDD`` and ``VSS`` are the M9 straps, which run north to south over the core and alternate between the two nets. The top joins them on M9 or above, and must not route over the block below M8.
 
-The whole sign-off run of commit 041d52c, on this layout, measured 150.3 mW on the bench's workload at TT at the signed-off period, with the memories at their stated power, and a static IR drop of 2.11% on VDD and 2.78% (19.4 mV) on VSS. The drops of the block and of the chip's grid add, so the chip's grid must deliver the block's M9 pins within the part of the 3% limit that the block leaves.
+The whole sign-off run of commit 041d52c, on this layout, measured 150.3 mW on the bench's workload at TT at the signed-off period, with the memories at their stated power, and a static IR drop of 2.11% on VDD and 2.78% (19.4 mV) on VSS. The drops of the block and of the chip's grid add, so the chip's grid must deliver the block's M9 pins within the part of the 3% limit that the block leaves. Release 1.1 keeps this grid and these figures, so with 2.78% on VSS and 2.11% on VDD the chip's grid may take 0.22% and 0.89% at the block's M9 pins.
 
 Memories
 --------

@@ -49,7 +49,7 @@ clk_h and clk_q are clk_dsp divided by 2 and 4 on the block. The spine sends ``i
 
 - After power-up, and after all of ``rst_dsp_n``, ``rst_h_n`` and ``rst_q_n`` have been asserted together, the divider runs in a free phase and the clk_h and clk_q ports stay idle (ready and valid low) until the first strobe. That strobe sets the phase and starts the timestamp at 0.
 - A later strobe that agrees with the running phase changes nothing.
-- A strobe that disagrees is obeyed only while clk_h and clk_q are both in reset, and then restarts the phase and the timestamp. Otherwise it is ignored and sets ``strobe_error``.
+- A strobe that disagrees is obeyed only while clk_h and clk_q are both in reset, and then restarts the phase and the timestamp. Otherwise it is ignored and sets ``strobe_error``. A strobe while the clk_dsp leaf is asserted sets no ``strobe_error``.
 
 The timestamp counts clk_h cycles from the strobe, modulo 2^16. Timestamp t covers the beats sampled at the clk_dsp edge that starts clk_h cycle t and the one after it. The MAC keeps the same count and restarts it on the same strobes.
 
@@ -61,7 +61,7 @@ There is no back-pressure. A beat is taken every clk_dsp cycle, and one with ``i
 FEC output
 ----------
 
-Each payload of 32 x length symbols leaves as length words, one per clk_q cycle with ``o_fec_valid`` high, in order, lane j holding symbol 32 x word + j of the payload. ``o_fec_sob`` marks the first word and ``o_fec_eob`` the last (both on a one-word payload). ``o_fec_onu`` holds the descriptor's ONU on every word. Words of one payload leave in consecutive clk_q cycles. ``o_fec_data``, ``o_fec_sob``, ``o_fec_eob`` and ``o_fec_onu`` are 0 while ``o_fec_valid`` is low. The payload leaves a fixed delay after it entered, set by ``delay``, so a whole burst leaves whatever ``i_eq_valid`` does after it.
+Each payload of 32 x length symbols leaves as length words, one per clk_q cycle with ``o_fec_valid`` high, in order, lane j holding symbol 32 x word + j of the payload. ``o_fec_sob`` marks the first word and ``o_fec_eob`` the last (both on a one-word payload). ``o_fec_onu`` holds the descriptor's ONU on every word. Words of one payload leave in consecutive clk_q cycles. ``o_fec_data``, ``o_fec_sob``, ``o_fec_eob`` and ``o_fec_onu`` are 0 while ``o_fec_valid`` is low. The payload leaves a fixed delay after it entered, set by ``delay``, so a whole burst leaves whatever ``i_eq_valid`` does after it. The first word of every payload is on ``o_fec_*`` from the first clk_q edge at least 2D + 19 clk_dsp cycles after the edge that samples the beat holding the payload's first symbol (D in 16-symbol words).
 
 MAC link
 --------
@@ -86,7 +86,7 @@ A descriptor is also an error when Np is 512 and slot is above 12, or when its w
 
 An error descriptor is answered with status 2. A MAC may send error descriptors on every clk_h cycle. At most one error report enters the report queue ahead of a waiting no-burst report, so each retirement ahead of a pairing holds the pairing for at most four clk_h cycles, one more for each report of the fine exit in that time (three cycles without error descriptors). Error descriptors do hold back the aborted reports of a clk_dsp reset sweep, which take only free cycles of the report queue. Release 1.0 needed a MAC not to send error descriptors back to back for long, because they could keep a no-burst report, and the pairing behind it, waiting for as long as they came.
 
-A descriptor must be in the descriptor queue when its burst's plateau event reaches the estimator, since an event that finds the queue empty is dropped. Successive windows should be at least 4 clk_h cycles apart (from the end of one to the start of the next). Then at most three retirements can stand between a plateau event and its pairing, which the lower bound of ``delay`` allows for. Closer windows are accepted, but a burst behind a longer chain of retirements can have its coarse word too late for the buffer delay.
+A descriptor must be in the descriptor queue when its burst's plateau event reaches the estimator, since an event that finds the queue empty is dropped. At the ports, with n_e the plateau end of the burst (symbol index, specification *Autocorrelator*), a descriptor transferred in the clk_h cycle of timestamp floor(n_e / 16) + 3 or earlier pairs, and one transferred at floor(n_e / 16) + 5 or later finds the event dropped. At floor(n_e / 16) + 4 the outcome depends on n_e's place in its clk_h cycle. Successive windows should be at least 4 clk_h cycles apart (from the end of one to the start of the next). Then at most three retirements can stand between a plateau event and its pairing, which the lower bound of ``delay`` allows for. Closer windows are accepted, but a burst behind a longer chain of retirements can have its coarse word too late for the buffer delay.
 
 Report (block to MAC):
 
@@ -97,7 +97,7 @@ bits    field         meaning
 9:8     status        0 done, 1 no burst, 2 descriptor error, 3 aborted
 33:10   word          combined frequency word (status 0), else 0
 57:34   previous      the ONU table entry's word when the descriptor was taken (0 for status 2)
-58      previous_ok   the ONU table entry held a word
+58      previous_ok   the ONU table entry held a word (0 for status 2)
 62:59   hypothesis    chosen hypothesis h* modulo 16 (status 0), else 0
 63      reserved      0
 ======  ============  ================================================================
@@ -109,7 +109,7 @@ Every accepted descriptor returns exactly one report, and so does every error de
 3. a no-burst report, two cycles after its descriptor is taken for retirement;
 4. an aborted report of the clk_dsp reset sweep.
 
-A MAC can match them by status and ONU, because errors keep their transfer order, no-burst reports the order of the descriptor queue, and reports from the fine exit the order of their pairing. Status 3 is given to bursts in flight when clk_dsp is reset alone, to a burst that came while the cross-correlator was still busy, and to a burst whose pilot search found no capture (``search_missed``). ``o_mac_desc_ready`` is high only while the descriptor queue has room and a report entry can be reserved, it drops for one clk_h cycle ahead of each report from the fine exit (done or aborted) so that an error report and such a report never meet at the report queue, and it is low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report enters the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing. Outside its resets and before the strobe (table below), the ready is high in every cycle in which none of these applies.
+A MAC can match them by status and ONU, because errors keep their transfer order, no-burst reports the order of the descriptor queue, and reports from the fine exit the order of their pairing. Status 3 is given to bursts in flight when clk_dsp is reset alone, to a burst that came while the cross-correlator was still busy, and to a burst whose pilot search found no capture (``search_missed``). ``o_mac_desc_ready`` is high only while the descriptor queue has room (the queue's entries in the cycle before and the descriptors transferred in the two cycles before, error descriptors included, are fewer than 8) and a report entry can be reserved, it drops for one clk_h cycle ahead of each report from the fine exit (done or aborted) so that an error report and such a report never meet at the report queue, and it is low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report enters the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing. Outside its resets and before the strobe (table below), the ready is high in every cycle in which none of these applies.
 
 Register ring
 -------------
@@ -133,7 +133,9 @@ In a frame for this node the node replaces byte 3 with a status, and bits 3:0 ke
 - bit 6 result valid: a fetch found a completed read, whose data are in bytes 4 to 7;
 - bit 7 result error: the last read failed, because its domain entered reset during it.
 
-A write or read takes its domain's handshake in the background. Its result is in the node within 16 clk_ring cycles, and the node accepts the next write or read within 17. A new write or read while one is in progress is refused. A write or read that a reset of its domain cuts is not performed after the reset, so a written register then holds its reset value. A fetch is answered at once with the last read's result, and bytes 4 to 7 are 0 when no result is valid. Frames for other nodes pass unchanged apart from the hop count. While ``rst_ring_n`` is asserted ``o_ring_frame`` and ``o_ring_data`` are 0.
+A no-operation command returns bits 3:0 of the command with bits 7:4 at 0.
+
+A write or read takes its domain's handshake in the background. Its result is in the node within 16 clk_ring cycles, and the node accepts the next write or read within 17, counted from the edge that samples the frame's byte 7 to the command byte of the fetch, or of the next write or read. A new write or read while one is in progress is refused. A write or read that a reset of its domain cuts is not performed after the reset, so a written register then holds its reset value. A fetch is answered at once with the last read's result, and bytes 4 to 7 are 0 when no result is valid. Frames for other nodes pass unchanged apart from the hop count. While ``rst_ring_n`` is asserted ``o_ring_frame`` and ``o_ring_data`` are 0.
 
 Register map
 ------------
@@ -147,12 +149,12 @@ address           name                domain   content
 0x000C            plateau_count       clk_dsp  [15:0] plateau events, wrapping; read only
 0x0400 - 0x07FC   pilot memory        clk_dsp  word (address - 0x400) / 4
 0x1000            h_config            clk_h    [3:0] retire_margin, reset 8
-0x1004            dropped_plateaus    clk_h    [15:0] unclaimed plateau events, wrapping; read only
+0x1004            dropped_plateaus    clk_h    [15:0] events that pairing rule 1 drops, wrapping; read only
 0x1008            h_status            clk_h    sticky, write 1 to clear: [0] event_overflow (event queue full, event lost)
-0x1400 - 0x17FC   ONU table           clk_h    entry (address - 0x1400) / 4: [23:0] word, [24] valid; reads 0 until written after a clk_h reset
+0x1400 - 0x17FC   ONU table           clk_h    entry (address - 0x1400) / 4: [23:0] word, [24] valid
 ================  ==================  =======  ===============================================================
 
-Unmapped addresses are refused. Configuration registers live in their domain and reset with it, so a ring reset clears only the node. A change of ``lag``, ``threshold``, ``min_power`` or ``delay`` while bursts are in flight corrupts those bursts.
+Bits outside the fields read 0 and ignore writes. A ring write sets an ONU table entry's valid bit from data bit 24, and an entry whose valid bit is clear reads 0 in every bit. ``dropped_plateaus`` counts the events that pairing rule 1 drops (specification, *Estimator*). Events lost to a full event queue or to a reset are not counted. Unmapped addresses are refused. Configuration registers live in their domain and reset with it, so a ring reset clears only the node. A change of ``lag``, ``threshold``, ``min_power`` or ``delay`` while bursts are in flight corrupts those bursts.
 
 Shared resources
 ----------------
@@ -174,13 +176,13 @@ report queue            new report and MAC pop                      both in one 
 coarse-word queue       push from clk_h, search write-back, load    push and pop in one cycle; the queue never overflows; the head
                         pop                                         loads only after its write-back
 combined-word register  new word and load                           the load takes the held word; a new word for the next burst cannot come before it
-event queue             new event and pairing pop                   both in one cycle; a new event to a full queue is lost and counted
+event queue             new event and pairing pop                   both in one cycle; a new event to a full queue is lost and sets ``event_overflow``
 ======================  ==========================================  =====================================================
 
 Ready and valid around resets
 -----------------------------
 
-No port accepts a transfer while the logic behind it is in reset. Every ready and valid output is forced low while its domain's reset leaf is asserted, and that leaf is released no earlier than the logic behind it, so the first cycle after release already accepts and offers transfers normally.
+No port accepts a transfer while the logic behind it is in reset. Every ready and valid output is forced low while its domain's reset leaf is asserted, and that leaf is released no earlier than the logic behind it, so the first cycle after release already accepts and offers transfers normally. A leaf asserts at the second edge of its domain's clock after the pin falls and releases at the fourth edge after it rises. The clk_h and clk_q leaves also wait for the strobe.
 
 ========================  =====================================  ====================================================
 output                    low while                              after release
@@ -188,7 +190,7 @@ output                    low while                              after release
 ``o_mac_desc_ready``      rst_h_n leaf asserted, or no strobe    high in the first clk_h cycle if there is room
 ``o_mac_rpt_valid``       rst_h_n leaf asserted, or no strobe    reports queued before the reset are gone
 ``o_fec_valid``           rst_q_n leaf asserted, or no strobe    words in the staging register are gone
-``o_ring_frame``          rst_ring_n leaf asserted               forwarding resumes with the next frame
+``o_ring_frame``          rst_ring_n leaf asserted               forwarding resumes with a frame whose byte 0 comes from the fifth clk_ring edge after rst_ring_n rises; an earlier one is lost
 ========================  =====================================  ====================================================
 
 What each reset alone does to a burst in flight:

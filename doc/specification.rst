@@ -156,7 +156,7 @@ with x the 8-bit input sample. Two outputs leave the multipliers:
 
 The derotator pipeline is: NCO phase (runs one beat ahead), table, multiply, multiply and add. The loader holds two sources of words:
 
-- The coarse-word queue, 16 entries in burst order. Each entry carries the coarse word, s_w, Np, the pilot slot, the payload length, the ONU and the burst tag from the estimator. The pilot search replaces s_w by s_r in the entry. Its effect beat is e_c = max(floor((s_r - HYPOTHESES - 8) / 8), b_end + 1), where b_end is the beat of the previous burst's last payload symbol (no bound after a reset). This is HYPOTHESES/2 + 8 symbols before the earliest hypothesis, and never inside the previous payload.
+- The coarse-word queue, 16 entries in burst order. Each entry carries the coarse word, s_w, Np, the pilot slot, the payload length, the ONU and the burst tag from the estimator. The pilot search replaces s_w by s_r in the entry. Its effect beat is e_c = max(floor((s_r - HYPOTHESES - 8) / 8), b_end + 1), where b_end is the beat of the previous burst's last payload symbol (no bound after a reset, after a strobe that restarts the beat time, or while the previous burst is not yet decided). This is HYPOTHESES/2 + 8 symbols before the earliest hypothesis, and never inside the previous payload.
 - The combined-word register, one entry. Its effect beat e_f = floor(u / 8) is the beat of the burst's first payload symbol u, known from the cross-correlator's decision. The word itself comes from the estimator. A combined word that arrives after its effect beat has passed is dropped and sets ``combined_late``. The burst's payload then leaves with the coarse word alone.
 
 When both are due, the one with the earlier effect beat loads, and by the bounds above they are never due in the same beat. The coarse-word queue is as deep as the estimator's table of bursts in flight, so it cannot overflow. Note that after a reset of clk_h alone the entries still queued, the burst in the cross-correlator and a coarse word that loads while the clk_h leaf is asserted are marked orphan, and their fine vectors are not sent, since the estimator has forgotten their tags and may reuse them.
@@ -174,7 +174,7 @@ The peak is decided early. Let s_0 be the earliest hypothesis and n_d = s_0 + Np
 
 which is normalized to 18-bit parts: V is shifted right (arithmetic) by the smallest s >= 0 that brings both parts into -2^17 to 2^17 - 1. The polarizations are kept apart up to here, so a phase difference between X and Y cannot cancel the sums.
 
-The decision fixes the payload: its first symbol is u = s_h* + Np + 192, its last u + 32 length - 1. These go to the derotator (combined-word effect beat, end of payload) and to the gearbox. A fine vector goes to the estimator with the burst's tag, unless the burst is orphan. If a coarse word loads while the previous burst is still being correlated, the new burst is marked overrun, sets ``xcorr_overrun``, and its fine vector is sent as zero with the overrun flag.
+The decision fixes the payload: its first symbol is u = s_h* + Np + 192, its last u + 32 length - 1. These go to the derotator (combined-word effect beat, end of payload) and to the gearbox. A fine vector goes to the estimator with the burst's tag, unless the burst is orphan. If a coarse word loads while the previous burst is still being correlated, the new burst is marked overrun, sets ``xcorr_overrun``, and its fine vector is sent as zero with the overrun flag. An overrun burst's payload does not leave.
 
 Estimator
 ~~~~~~~~~
@@ -204,11 +204,11 @@ Pairing works by time. Each clk_h cycle the estimator looks at the oldest event 
 1. with no descriptor, or t_e before the window, E is dropped and counted in ``dropped_plateaus``;
 2. with t_e inside the window, E and H pair, and a coarse request enters the CORDIC;
 3. with t_e after the window, H is retired with a no-burst report and E waits for the next cycle;
-4. with no event, H is retired with a no-burst report once the timestamp passes start + tolerance + ``retire_margin`` (8 clk_h cycles by default), which is later than any event from inside the window can arrive.
+4. with no event, H is retired with a no-burst report once the timestamp passes start + tolerance + ``retire_margin`` (8 clk_h cycles by default), which is later than any event from inside the window can arrive. With ``retire_margin`` below 8, an event from the last cycles of the window can come after its descriptor is retired.
 
 Rule 4 retires H when the signed 16-bit difference between the timestamp and start + tolerance + retire_margin is positive. Descriptors therefore must come in start order with windows that do not overlap, checked against the most recent descriptor accepted into the queue (error descriptors do not count). That window is forgotten 2^14 clk_h cycles after it ends, so a link idle for longer than half the timestamp range does not turn the signed comparison into false errors. A taken descriptor (paired or retired) reads its ONU's entry in the ONU table, which goes into its report as the previous word. The estimator keeps a valid bit for each ONU in registers, cleared by its reset, and an entry whose bit is clear reads as 0 (word 0, previous_ok 0), so a power-up value of the macro never reaches a report.
 
-The CORDIC computes the angle of an 18-bit vector (x, y). A pre-fold takes x < 0 to (-x, -y) with z = 0x8000, else z = 0. Micro-rotation i then, on 21-bit x and y and from the values of rotation i - 1 for both, does x += y >>> i, y -= x >>> i, z += A_i when y >= 0, and the opposite otherwise, with A_i = round(2^16 atan(2^-i) / 2π). A fine request takes 8 micro-rotations and a coarse one 16. The pipeline has 3 micro-rotations a clk_h stage (pre-fold and rotations 0 to 2, then 3 to 5, then 6 and 7 with the fine exit), and the coarse path continues with rotations 8 to 10, 11 to 13 and 14 and 15 to its own exit. Coarse and fine results never meet at an exit. Only the entry is shared, and when a coarse and a fine request meet there the fine one goes first and the coarse one waits.
+The coarse vector A is normalized to 18-bit parts as V is. The CORDIC computes the angle of an 18-bit vector (x, y). A pre-fold takes x < 0 to (-x, -y) with z = 0x8000, else z = 0. Micro-rotation i then, on 21-bit x and y and from the values of rotation i - 1 for both, does x += y >>> i, y -= x >>> i, z += A_i when y >= 0, and the opposite otherwise, with A_i = round(2^16 atan(2^-i) / 2π). A fine request takes 8 micro-rotations and a coarse one 16. The pipeline has 3 micro-rotations a clk_h stage (pre-fold and rotations 0 to 2, then 3 to 5, then 6 and 7 with the fine exit), and the coarse path continues with rotations 8 to 10, 11 to 13 and 14 and 15 to its own exit. Coarse and fine results never meet at an exit. Only the entry is shared, and when a coarse and a fine request meet there the fine one goes first and the coarse one waits.
 
 The words are:
 
