@@ -43,12 +43,12 @@ $(DESIGN_JSON): $(GRADE_BUILD)/stamps/sources
 
 $(DESIGN_FILES): $(DESIGN_JSON) ;
 
-.PHONY: grade-sources frozen-start
-grade-sources: $(DESIGN_JSON)
+.PHONY: sources grade-sources frozen-start
+sources grade-sources: $(DESIGN_JSON)
 
 # WHOLE RUN
-# The [frozen] table compares the grade with the 1.0 layout, so a make of its own builds that layout in
-# build/flow, without the grade's settings, which this make exports.
+# The [frozen] table compares the grade with the layout of release 1.2, so a make of its own builds that
+# layout in build/flow, without the grade's settings, which this make exports.
 SIGNOFF_NEEDS := frozen-start
 OWN_CHECKS    := clock-report checks equivalence check-floorplan
 frozen-start:

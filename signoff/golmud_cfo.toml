@@ -1,6 +1,11 @@
 include = "signoff/golmud_cfo.limits.toml"
-design = "design.json"
+design = "build/$sources/design.json"
 patience = 4
+
+# Release 1.2: the copy in build/src that make sources writes, the 1.0 RTL and bench with the patches of eco/.
+# sources = bench_1_1 runs the bench of 1.2 on the RTL of 1.1.
+[vars]
+sources = "src"
 
 [files]
 synth = "build/flow/synth.v"
@@ -84,3 +89,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the 32 chains are added in the layout; functional mode holds scan_en and test_mode at 0"
+
+# HAND-OFF VIEWS
+# The views that integration receives, committed in views/ and built again by make views-handoff.
+[[rebuilt]]
+committed = "views/golmud_cfo.lef"
+built = "build/flow/handoff/golmud_cfo.lef"
+
+[[rebuilt]]
+committed = "views/golmud_cfo_*.lib"
+built = "build/flow/handoff/golmud_cfo_*.lib"
+
+[[rebuilt]]
+committed = "views/golmud_cfo_*.sdc"
+built = "build/flow/handoff/golmud_cfo_*.sdc"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built = "build/flow/handoff/pin_order.txt"

@@ -93,9 +93,9 @@ stage = "layout"
 reason = "scan flip-flops and the 32 chains are added in the layout; functional mode holds scan_en and test_mode at 0"
 
 # FOOTPRINT
-# The grade drops into the slot of release 1.1, whose ports, pins, pin order and outline are those of the
-# 1.0 layout (the ECO of 1.1 kept them). Everything inside the outline is the grade's own layout.
+# The grade drops into the slot of releases 1.0 to 1.2, which share ports, pins, pin order and outline. The
+# layout of 1.2 that make builds in build/flow stands for them. Everything inside the outline is the grade's.
 [frozen]
 start = "build/flow/eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade drops into the spine slot of release 1.1: same ports, pin positions, pin order and outline as the 1.1 layout, which kept those of 1.0; cells, tree and routing are the grade's own"
+reason = "the grade drops into the spine slot of releases 1.0 to 1.2: same ports, pin positions, pin order and outline as their layouts; cells, tree and routing are the grade's own"

@@ -1,0 +1,44 @@
+# RELEASE 1.2
+# Settings of the design that make builds without GRADE, read by the Makefile before flow/flow.mk. Release
+# 1.2 is the 1.0 RTL and bench in rtl/ and tb/ with the patches of eco/ applied to a copy in build/src: those
+# of release 1.1, then the mends of 1.2 and their tests. Its layout is a run of the flow at full size in
+# build/flow. The 1.0 sources in rtl/ and tb/ are not edited, so the patches of 1.1 keep applying.
+RELEASE_SOURCES := build/src
+RELEASE_PATCHES := eco/bench.patch eco/rtl.patch eco/bench_1_2.patch eco/rtl_1_2.patch
+
+DESIGN_JSON  := $(RELEASE_SOURCES)/design.json
+DESIGN_FILES := $(addprefix $(RELEASE_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# SOURCES
+# The stamp covers every file that the copy takes.
+RELEASE_SOURCE_INPUTS = design.json scripts/eco_sources.py $(RELEASE_PATCHES) \
+	$(shell python3 -c 'import json, pathlib; d = json.load(open("design.json")); b = d["bench"]; \
+	    names = d["files"] + d["inc"] + b["files"] + b["inc"]; \
+	    names += [str(p) for n in b["data"] for p in sorted(pathlib.Path(n).rglob("*")) if p.is_file()]; \
+	    print(" ".join(names))')
+
+build/stamps/sources: design.json scripts/eco_sources.py $(RELEASE_PATCHES) FORCE
+	$(call stamp,$(RELEASE_SOURCE_INPUTS),$(RELEASE_PATCHES))
+
+$(DESIGN_JSON): build/stamps/sources
+	$(call run_stage,sources,python3 scripts/eco_sources.py --out $(RELEASE_SOURCES) \
+	    $(addprefix --patch ,$(RELEASE_PATCHES)))
+
+$(DESIGN_FILES): $(DESIGN_JSON) ;
+
+.PHONY: sources bench-1.1
+sources: $(DESIGN_JSON)
+
+# BENCH OF 1.2 ON THE RTL OF 1.1
+# The bench's new cases sit in existing runs. It passes when exactly the runs named in FAILS_ON_1_1 fail
+# on the 1.1 RTL and every other run passes.
+FAILS_ON_1_1 ?= reset_ring pairing largest_delay
+BENCH_1_1 := build/bench_1_1
+
+$(BENCH_1_1)/design.json: build/stamps/sources
+	$(call run_stage,bench_1_1,python3 scripts/eco_sources.py --out $(BENCH_1_1) \
+	    $(addprefix --patch ,$(filter-out eco/rtl_1_2.patch,$(RELEASE_PATCHES))))
+
+bench-1.1: $(BENCH_1_1)/design.json
+	-signoff run $(SIGNOFF_CONFIG) -D sources=bench_1_1 --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_1_1
+	python3 scripts/bench_outcome.py --report build/signoff/bench_1_1/report.json --fail $(FAILS_ON_1_1)
