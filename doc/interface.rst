@@ -135,7 +135,7 @@ In a frame for this node the node replaces byte 3 with a status, and bits 3:0 ke
 
 A no-operation command returns bits 3:0 of the command with bits 7:4 at 0.
 
-A write or read takes its domain's handshake in the background. Its result is in the node within 16 clk_ring cycles, and the node accepts the next write or read within 17, counted from the edge that samples the frame's byte 7 to the command byte of the fetch, or of the next write or read. A new write or read while one is in progress is refused. A write or read that a reset of its domain cuts is not performed after the reset, so a written register then holds its reset value. A fetch is answered at once with the last read's result, and bytes 4 to 7 are 0 when no result is valid. Frames for other nodes pass unchanged apart from the hop count. While ``rst_ring_n`` is asserted ``o_ring_frame`` and ``o_ring_data`` are 0.
+A write or read takes its domain's handshake in the background. Its result is in the node within 16 clk_ring cycles, and the node accepts the next write or read within 17, counted from the edge that samples the frame's byte 7 to the command byte of the fetch, or of the next write or read. A new write or read while one is in progress is refused. A write or read that a reset of its domain cuts is not performed after the reset, so a written register then holds its reset value. The node sees a domain's reset through the domain's ready, which passes a two-flop synchronizer on clk_ring. The ready falls at the third edge of the domain's clock after the reset pin falls, and the node sees it 2 to 3 clk_ring cycles later. A write or read whose command byte comes in that window may be accepted, and is then cut, or refused. After the pin rises the ready stays low up to the fifth edge of the domain's clock, and for at least 25 clk_dsp or 13 clk_h cycles from the start of the reset, so accesses are refused up to 2 clk_ring cycles after that and may be accepted or refused in the next. A cut write returns bit 4 and leaves nothing else. A cut read returns bit 4 and makes the next fetch return bit 7 with data 0. A write, cut or not, does not change the last read's result. A fetch is answered at once with the last read's result, and bytes 4 to 7 are 0 when no result is valid. Frames for other nodes pass unchanged apart from the hop count. While ``rst_ring_n`` is asserted ``o_ring_frame`` and ``o_ring_data`` are 0.
 
 Register map
 ------------

@@ -156,7 +156,7 @@ with x the 8-bit input sample. Two outputs leave the multipliers:
 
 The derotator pipeline is: NCO phase (runs one beat ahead), table, multiply, multiply and add. The loader holds two sources of words:
 
-- The coarse-word queue, 16 entries in burst order. Each entry carries the coarse word, s_w, Np, the pilot slot, the payload length, the ONU and the burst tag from the estimator. The pilot search replaces s_w by s_r in the entry. Its effect beat is e_c = max(floor((s_r - HYPOTHESES - 8) / 8), b_end + 1), where b_end is the beat of the previous burst's last payload symbol (no bound after a reset, after a strobe that restarts the beat time, or while the previous burst is not yet decided). This is HYPOTHESES/2 + 8 symbols before the earliest hypothesis, and never inside the previous payload.
+- The coarse-word queue, 16 entries in burst order. Each entry carries the coarse word, s_w, Np, the pilot slot, the payload length, the ONU and the burst tag from the estimator. The pilot search replaces s_w by s_r in the entry. A push and a search write-back in one clk_dsp cycle go to different entries and are both taken, so an entry always loads with its s_r. Its effect beat is e_c = max(floor((s_r - HYPOTHESES - 8) / 8), b_end + 1), where b_end is the beat of the previous burst's last payload symbol (no bound after a reset, after a strobe that restarts the beat time, or while the previous burst is not yet decided). This is HYPOTHESES/2 + 8 symbols before the earliest hypothesis, and never inside the previous payload.
 - The combined-word register, one entry. Its effect beat e_f = floor(u / 8) is the beat of the burst's first payload symbol u, known from the cross-correlator's decision. The word itself comes from the estimator. A combined word that arrives after its effect beat has passed is dropped and sets ``combined_late``. The burst's payload then leaves with the coarse word alone.
 
 When both are due, the one with the earlier effect beat loads, and by the bounds above they are never due in the same beat. The coarse-word queue is as deep as the estimator's table of bursts in flight, so it cannot overflow. Note that after a reset of clk_h alone the entries still queued, the burst in the cross-correlator and a coarse word that loads while the clk_h leaf is asserted are marked orphan, and their fine vectors are not sent, since the estimator has forgotten their tags and may reuse them.
@@ -174,7 +174,7 @@ The peak is decided early. Let s_0 be the earliest hypothesis and n_d = s_0 + Np
 
 which is normalized to 18-bit parts: V is shifted right (arithmetic) by the smallest s >= 0 that brings both parts into -2^17 to 2^17 - 1. The polarizations are kept apart up to here, so a phase difference between X and Y cannot cancel the sums.
 
-The decision fixes the payload: its first symbol is u = s_h* + Np + 192, its last u + 32 length - 1. These go to the derotator (combined-word effect beat, end of payload) and to the gearbox. A fine vector goes to the estimator with the burst's tag, unless the burst is orphan. If a coarse word loads while the previous burst is still being correlated, the new burst is marked overrun, sets ``xcorr_overrun``, and its fine vector is sent as zero with the overrun flag. An overrun burst's payload does not leave.
+The decision fixes the payload: its first symbol is u = s_h* + Np + 192, its last u + 32 length - 1. These go to the derotator (combined-word effect beat, end of payload) and to the gearbox. A fine vector goes to the estimator with the burst's tag, unless the burst is orphan. If a coarse word loads while the previous burst is still being correlated, the new burst is marked overrun, sets ``xcorr_overrun``, and its fine vector is sent as zero with the overrun flag. An overrun burst's payload does not leave. Fine vectors, zero or not, leave in the order in which their coarse words loaded: a 16-entry order queue holds each loaded burst's tag, a refused burst's zero vector leaves at the next clk_h edge once it reaches the head, and a correlated burst's entry waits at the head until its vector is ready.
 
 Estimator
 ~~~~~~~~~
@@ -226,7 +226,7 @@ The gearbox takes the rounded symbols and packs payload symbols u + 32j to u + 3
 Register ring node
 ~~~~~~~~~~~~~~~~~~
 
-The node sits on a daisy-chained ring of 8-bit frames on clk_ring. It forwards every byte one cycle later and takes a frame whose hop count is zero. Reads and writes into clk_dsp and clk_h use four-phase handshakes (request and acknowledge through ``cfo_sync``), which return to idle when either side resets. Each domain's reset state is synchronized into clk_ring, and an access into a domain in reset is refused at once with an error status. Memory accesses wait for a cycle that the datapath does not use:
+The node sits on a daisy-chained ring of 8-bit frames on clk_ring. It forwards every byte one cycle later and takes a frame whose hop count is zero. Reads and writes into clk_dsp and clk_h use four-phase handshakes (request and acknowledge through ``cfo_sync``), which return to idle when either side resets. Each domain's reset state reaches clk_ring through that domain's ready. The domain side drops its ready in the first cycle of a reset and keeps it low for at least 24 clk_dsp or 12 clk_h cycles (about 16 ns, over three clk_ring periods), so that the node sees every reset, however short. The node watches the ready from the command byte to the end of the handshake. This holds for clk_ring at 135 MHz or faster. An access into a domain in reset is refused at once, and one whose domain resets after it was accepted, before the domain side took its request, is dropped, so it is never performed after the reset. Only a read leaves a result, so a write never changes the last read's result. Memory accesses wait for a cycle that the datapath does not use:
 
 - the pilot memory is busy while the cross-correlator reads a sequence, at most 64 beats, and a ring access goes ahead of the pilot search;
 - the ONU table is busy at most one clk_h cycle in two.
