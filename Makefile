@@ -31,19 +31,19 @@ include tools/equivalence.mk
 # its sources at its own clock), its flow at full size through detailed routing and the repair stage, the
 # route check, the proof of its final netlist against its RTL, the early sign-off run on its placed design
 # and the floorplan check. For the 12.5 GBd grade: its function group on its sources with the bench at
-# 0.640 ns. The function groups run one after the other beside the layout, each at about half the machine.
-CI_SIGNOFF_JOBS ?= 7
+# 0.640 ns. The two function groups run side by side with the layout.
+CI_SIGNOFF_JOBS ?= 4
 CI_GRADE ?= fast
 
 ci: model-test
 	$(MAKE) --no-print-directory sources
 	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) sources
 	@mkdir -p build; status=0; \
-	{ $(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci_function.log 2>&1; first=$$?; \
-	  $(MAKE) --no-print-directory GRADE=$(CI_GRADE) function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci_function_grade.log 2>&1 \
-	  && exit $$first; } & function=$$!; \
+	$(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci_function.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci_function_grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory -k ci-layout || status=1; \
-	wait $$function || status=1; \
+	wait $$release || status=1; \
+	wait $$grade || status=1; \
 	echo "function group of release 1.2 (build/ci_function.log):"; cat build/ci_function.log; \
 	echo "function group of the grade (build/ci_function_grade.log):"; cat build/ci_function_grade.log; \
 	exit $$status
