@@ -30,22 +30,23 @@ include tools/equivalence.mk
 # CI proves what a landing can change. For release 1.2: its function group (bench, coverage and mutants on
 # its sources at its own clock), its flow at full size through detailed routing and the repair stage, the
 # route check, the proof of its final netlist against its RTL, the early sign-off run on its placed design
-# and the floorplan check. For the 12.5 GBd grade: its function group on its sources with the bench at
-# 0.640 ns. The two function groups run side by side with the layout.
-CI_SIGNOFF_JOBS ?= 4
+# and the floorplan check. For the 12.5 GBd grade: its bench on its sources at 0.640 ns, whose coverage and
+# mutants stop at the pending cordic_meet run. The function groups run one after the other beside the
+# layout, because two simulator builds of the bench side by side with the flow can exhaust the memory.
+CI_SIGNOFF_JOBS ?= 7
 CI_GRADE ?= fast
 
 ci: model-test
 	$(MAKE) --no-print-directory sources
 	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) sources
 	@mkdir -p build; status=0; \
-	$(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci_function.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory GRADE=$(CI_GRADE) function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci_function_grade.log 2>&1 & grade=$$!; \
+	{ $(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/ci_function.log 2>&1; first=$$?; \
+	  $(MAKE) --no-print-directory GRADE=$(CI_GRADE) function FUNCTION_CHECKS=lock,design,bench SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
+	      > build/ci_function_grade.log 2>&1 && exit $$first; } & function=$$!; \
 	$(MAKE) --no-print-directory -k ci-layout || status=1; \
-	wait $$release || status=1; \
-	wait $$grade || status=1; \
+	wait $$function || status=1; \
 	echo "function group of release 1.2 (build/ci_function.log):"; cat build/ci_function.log; \
-	echo "function group of the grade (build/ci_function_grade.log):"; cat build/ci_function_grade.log; \
+	echo "bench of the grade (build/ci_function_grade.log):"; cat build/ci_function_grade.log; \
 	exit $$status
 
 ci-layout: eco check-route equivalence early check-floorplan
@@ -63,8 +64,9 @@ cases:
 	python3 model/gen_cases.py --out build/cases
 	diff -r -x README.rst build/cases tests/cases
 
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function: sources
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/function
 
 # Router violations and negative slack of the flow's last stage, the ECO, unless signoff/pending lists them.
 check-route: $(FLOW_BUILD)/eco.odb

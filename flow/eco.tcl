@@ -12,6 +12,14 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set scenes {func_slow func_fast shift_slow shift_fast}
 
+# Hold buffers that flow/eco_ports.tcl found removable on input port paths, if that pass ran.
+set port_buffers {}
+if {[info exists ::env(ECO_PORTS_LIST)] && $::env(ECO_PORTS_LIST) ne ""} {
+    set file [open $::env(ECO_PORTS_LIST)]
+    set port_buffers [split [string trim [read $file]]]
+    close $file
+}
+
 set log {}
 proc log {line} {
     lappend ::log $line
@@ -51,7 +59,7 @@ log [format "input %s: worst setup %.1f ps, worst hold %.1f ps, margins %s and %
 # The routed database is passed on as it is, with its parasitics and router report, so that the
 # output equals the input byte for byte. The copies get the current date, because a copy that kept the
 # input's date would be older than the stage's stamp and make would redo the stage on every call.
-if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin} {
+if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && ![llength $port_buffers]} {
     foreach {from to} [list $input $build/eco.odb [file rootname $input].def $build/eco.def \
                            $input_spef $build/eco.spef $input_drc $build/reports/eco_drc.rpt] {
         file copy -force $from $to
@@ -87,8 +95,18 @@ log [format "snapshot of %d instances at %.1f s" [dict size $original] [elapsed]
 # REPAIR
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_vt_swap -skip_cell_moves
+if {[llength $port_buffers]} {
+    remove_buffers {*}$port_buffers
+    log "hold buffers removed from input port paths: [llength $port_buffers]"
+}
+# After the port pass, a repair runs only where its own margin is missed, because the hold repair with
+# both corners loaded would put the removed buffers back.
+if {![llength $port_buffers] || $worst_setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_cell_moves
+}
+if {![llength $port_buffers] || $worst_hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -skip_vt_swap -skip_cell_moves
+}
 log [format "repair done at %.1f s" [elapsed]]
 
 # PLACEMENT OF NEW AND RESIZED CELLS

@@ -115,15 +115,25 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/stamps/route
 # ECO
 # Setup and hold repair on the routed database with incremental routing. A database with nothing to
 # mend is passed on unchanged.
+# With ECO_PORTS_SETUP_MARGIN set, flow/eco_ports.tcl first lists the hold buffers on input port paths
+# that the repair may remove, timed one corner a session as sign-off times them.
+ECO_PORTS_SETUP_MARGIN ?=
+ECO_PORTS_HOLD_MARGIN  ?= 5
 ECO_INPUTS = $(FLOW_BUILD)/route.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/platform.tcl flow/eco.tcl flow/report.tcl \
-	$(SDC_FUNC) $(SDC_SHIFT)
-ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(call layout_command,flow/eco.tcl) $(layout_version)
+	$(SDC_FUNC) $(SDC_SHIFT)$(if $(ECO_PORTS_SETUP_MARGIN), flow/eco_ports.tcl)
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(call layout_command,flow/eco.tcl) $(layout_version)$(if \
+	$(ECO_PORTS_SETUP_MARGIN), ports $(ECO_PORTS_SETUP_MARGIN) $(ECO_PORTS_HOLD_MARGIN))
+eco_ports = ECO_PORTS_CORNER=$(1) FLOW_INPUT=$(FLOW_BUILD)/route.odb ECO_PORTS_SETUP_MARGIN=$(ECO_PORTS_SETUP_MARGIN) \
+	ECO_PORTS_HOLD_MARGIN=$(ECO_PORTS_HOLD_MARGIN) $(call layout_command,flow/eco_ports.tcl)
 
 $(FLOW_BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS) $(FLOW_BUILD)/route.spef $(FLOW_BUILD)/reports/route_drc.rpt,$(ECO_SETTINGS))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco
-	$(call run_stage,eco,FLOW_INPUT=$(FLOW_BUILD)/route.odb $(call layout_command,flow/eco.tcl))
+	$(if $(ECO_PORTS_SETUP_MARGIN),$(call run_stage,eco_ports_slow,$(call eco_ports,slow)))
+	$(if $(ECO_PORTS_SETUP_MARGIN),$(call run_stage,eco_ports_fast,$(call eco_ports,fast)))
+	$(call run_stage,eco,FLOW_INPUT=$(FLOW_BUILD)/route.odb \
+	    $(if $(ECO_PORTS_SETUP_MARGIN),ECO_PORTS_LIST=$(FLOW_BUILD)/reports/eco_ports.txt) $(call layout_command,flow/eco.tcl))
 
 # The proof of equivalence reads the netlist of this last stage.
 EQ_STAGE ?= eco

@@ -26,6 +26,15 @@ $(DESIGN_JSON): build/stamps/sources
 
 $(DESIGN_FILES): $(DESIGN_JSON) ;
 
+# LAYOUT SETTINGS
+# The flow repairs with both corners in one session, where the input ports' budgets count from another
+# reference arrival than with one corner loaded, as sign-off times them. On the first layout of 1.2 the
+# i_eq_valid broadcast read +25.6 ps there and -7.4 ps at the slow corner alone, because hold buffers of
+# i_eq_data sat behind the valid's gate. The ECO stage removes such a buffer where the endpoint misses
+# setup by 10 ps at the slow corner and keeps 5 ps of hold at the fast corner without it.
+ECO_PORTS_SETUP_MARGIN := 10
+
+
 .PHONY: sources bench-1.1
 sources: $(DESIGN_JSON)
 
