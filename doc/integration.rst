@@ -3,7 +3,7 @@ golmud_cfo integration notes
 
 golmud_cfo is a flat hard block of 332.10 x 132.84 um on ASAP7, one per upstream port on the DSP spine, between the adaptive equalizer and the FEC decoder. It runs on clk_dsp (1.475 GHz) from the spine, makes clk_h and clk_q (clk_dsp divided by 2 and 4) inside itself, and has clk_ring (200 MHz) for the register ring and clk_scan for scan shift. It holds 16 ``fakeram_256x64`` and two ``fakeram7_256x32`` memories. Signals are routed up to M7, and M8 and M9 carry the supply mesh.
 
-Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of commit 041d52c signed this layout off (SIGNOFF PASS, run record *Whole sign-off run of the closed design*): its flow built the same DEF byte for byte, and the same targets run again on that run's build gave the same views check result (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the same clock-pair figures. The release run of commit c034d58 (``make release`` in a clean clone, SIGNOFF PASS with the release bars, run record *Release run with the release bars*) built the same layout again, its figures equal to the record, and ``make views clock-pairs views-check`` on its build gave the same views check result and clock-pair figures once more. Release 1.1, the current release, is a functional ECO on that layout; its views, its figures and its one change on the MAC link are in the section *Release 1.1* at the end, and its views are the ones committed in ``views/``.
+Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of commit 041d52c signed this layout off (SIGNOFF PASS, run record *Whole sign-off run of the closed design*): its flow built the same DEF byte for byte, and the same targets run again on that run's build gave the same views check result (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the same clock-pair figures. The release run of commit c034d58 (``make release`` in a clean clone, SIGNOFF PASS with the release bars, run record *Release run with the release bars*) built the same layout again, its figures equal to the record, and ``make views clock-pairs views-check`` on its build gave the same views check result and clock-pair figures once more. Release 1.1 is a functional ECO on that layout, with its views, figures and one change on the MAC link in the section *Release 1.1*. Release 1.2, the current release, is a new layout on the same floorplan, grid, pins and constraints. Its views, its figures and its changes at the ports are in the section *Release 1.2* at the end, and its views are the ones committed in ``views/``.
 
 Views
 -----
@@ -167,8 +167,17 @@ Release 1.1 changes one rule on the MAC link, and nothing at the pins. The descr
 
 The views of 1.1 come from the ECO's layout (``make eco-views``, in ``build/eco/flow/views``). The LEF, the six Liberty models, the six hand-off SDC files and the pin order are committed in ``views/``, each with a header that names its generator, and the ECO's sign-off configuration holds them to the layout (``rebuilt``). The LEF and the pin order are the same as those of 1.0, since the ECO keeps ports, pins and outline. ``make eco-views-check eco-clock-pairs`` on the ECO's layout of commit 6046559 gave the same views check result as 1.0 (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and CLOCK PAIRS PASS in both modes at SS, TT and FF, with the least setup slack +11.0 ps (clk_dsp to clk_dsp, SS), clk_dsp to clk_h +149.6 ps, clk_h to clk_dsp +78.7 ps (76.6 ps in 1.0) and the least hold slack +7.0 ps (clk_dsp to clk_dsp, FF). The release run of 1.1, ``make eco-release`` in a clean clone of commit 267a8f1 (SIGNOFF PASS golmud_cfo-eco with the release bars, run record *Release run of release 1.1 with the release bars*), rebuilt these views from the ECO layout and found every committed file in ``views/`` equal to its rebuilt copy, and ``make eco-views-check eco-clock-pairs`` on its build gave the same views check result and clock-pair figures again. The release run of commit ed07e1a, with the bench of c10b6b0 (SIGNOFF PASS golmud_cfo-eco with the release bars, run record section *Second release run, with the bench of c10b6b0*), rebuilt them once more, every committed view equal, and the same two targets on its build gave the same results. The views of 1.1 are signed off with that layout. Clock insertion and skew of 1.1 (clock report on the same build): mean insertion 379.5 ps (clk_dsp), 449.0 ps (clk_h) and 444.0 ps (clk_q); skew at SS 40.5, 34.3, 6.2 and 1.6 ps (clk_ring) and at FF 31.0, 30.5, 6.0 and 3.4 ps; 4,870 crossing pairs within 49.3 ps at SS and 28.2 ps at FF.
 
-The 12.5 GBd grade (release 2.0, in progress)
----------------------------------------------
+Release 1.2
+-----------
+
+Release 1.2 keeps pins, pin order, outline, grid and constraints, and changes three behaviours at the ports, as the interface specification states them. An overrun burst's aborted report now comes after the report of the burst that was being correlated, and refused bursts report in pairing order. A ring write no longer clears the last read's result. A ring access whose domain is reset after its command byte is never performed after the reset, however short the reset. For that, each domain side keeps its ready low for at least 24 clk_dsp or 12 clk_h cycles after the start of a reset, so clk_ring must run at 135 MHz or faster (200 MHz nominal).
+
+The views of 1.2 come from its ECO-stage layout (``make views-handoff``, in ``build/flow/views``), and the LEF, Liberty models, hand-off SDC files and pin order in ``views/`` are those views, which sign-off holds to the layout (``rebuilt``). On the layout of commit 214e969, ``make views-check clock-pairs`` gave 114 of 120 comparisons within 7.0 ps with the 6 reset comparisons listed, and CLOCK PAIRS PASS in both modes at SS, TT and FF. The least setup slack is +5.8 ps (clk_dsp to clk_dsp at SS, ``u_input/in_beat[2]``), clk_dsp to clk_h +73.5 ps, clk_h to clk_dsp +99.7 ps, and the least hold slack +4.3 ps (clk_dsp to clk_dsp at FF, ``u_input/in_beat[95]``). The clock report on the same build gave mean insertion 381.4 ps (clk_dsp), 450.8 ps (clk_h) and 456.1 ps (clk_q), skew at SS of 47.0, 40.0, 5.8 and 1.1 ps (clk_ring) and at FF of 36.9, 29.9, 4.7 and 1.9 ps, and 4,947 crossing pairs within 54.1 ps at SS and 28.7 ps at FF.
+
+The whole run of 1.2 had not reached its power and IR checks when these notes were written, so the power and static drop of 1.2 are not yet measured. The grid is that of 1.0 and 1.1, whose figures are in the section *Power*.
+
+The 12.5 GBd grade (release 2.0, not signed off)
+------------------------------------------------
 
 The grade is the same block at clk_dsp 1.5625 GHz for a 12.5 GBd spine, with the function, ports, pin order and outline of 1.1, so it drops into the same slot. It is built by ``make GRADE=fast`` with its own constraints (``constraints/golmud_cfo_fast_func.sdc`` and ``constraints/golmud_cfo_fast_shift.sdc``). It has not been signed off, and its views have not been built. The figures below come from the grade's first run (run record *First runs of the 12.5 GBd grade*, run 1, commit b668285) unless a row says otherwise.
 

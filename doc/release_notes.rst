@@ -1,10 +1,40 @@
 golmud_cfo release notes
 ========================
 
-Release 2.0, the 12.5 GBd grade (in progress)
----------------------------------------------
+Release 1.2
+-----------
 
-Release 2.0 is a speed grade of the same block for a 12.5 GBd line: clk_dsp at 1.5625 GHz (640 ps), clk_h and clk_q at half and a quarter of it, with the function, ports, pin order and outline of 1.1. It is not an ECO but a full implementation at the new clocks from the sources of 1.1, selected by ``make GRADE=fast`` (settings in ``flow/grade_fast.mk``, build folder ``build/fast``, constraints ``constraints/golmud_cfo_fast_*.sdc``, configuration ``signoff/golmud_cfo_fast.toml`` with the locked limits of the grade). Releases 1.0 and 1.1 keep their sources, constraints, configurations and make targets; shared scripts gained settings whose defaults are 1.0's, and 1.0's floorplan, the one stage of 1.0 whose script changed, rebuilds bit for bit.
+Release 1.2 mends four faults of 1.1 at the ports, each at its cause, in a new run of the flow at full size on the 1.0 RTL with the patches of 1.1 and ``eco/rtl_1_2.patch``. Ports, pins, pin order, outline, floorplan, grid and constraints are those of 1.0 and 1.1. ``make`` now builds 1.2 by default, from a patched copy of the sources in ``build/src``. The functional ECO of 1.1 (``flow/eco_functional.mk``, ``flow/eco_functional.tcl`` and their scripts, ``signoff/golmud_cfo_eco.toml``) starts from the 1.0 layout, which make no longer builds, so it stays in the tree outside the build and CI and runs at commit ed07e1a, as 1.0 runs at commit c034d58.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- A coarse-word push and a pilot search write-back in the same clk_dsp cycle went to two entries of the coarse-word queue, the push won, and the entry loaded with s_w instead of s_r, so the bank stood around s_w. Both writes are now taken.
+- A refused (overrun) burst's zero vector left at the next clk_h edge, ahead of the burst still in correlation, and several refused bursts left lowest tag first. Fine vectors now leave in load order through a 16-entry order queue.
+- A ring write cleared the last read's result (``result_valid``, ``result_error``). Only a read now sets them.
+- A domain reset that ended before the node's launch was never seen, and the write was performed after the reset. The domain side now keeps its ready low for at least 24 clk_dsp or 12 clk_h cycles from the start of every reset, and the node watches the ready from the command byte to the end of the handshake.
+- The bench gains cases for each fault inside its twelve runs (``eco/bench_1_2.patch``). On the 1.1 RTL exactly pairing, largest_delay and reset_ring fail (``make bench-1.1``). On 1.2 all twelve pass.
+- The ECO stage gains a pass over the hold buffers on input port paths, timed one corner a session as sign-off times them (``flow/eco_ports.tcl``). It removed 25 buffers from the ``i_eq_valid`` and ``i_eq_sync`` paths, which the flow's two-corner view had judged met (run record *Release 1.2: four RTL faults of 1.1 mended in a new layout*).
+- CI judges the bench, coverage and mutants of 1.2 at its own clock on every landing, then the grade's bench.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` in a clean clone of commit 214e969, with an empty build folder, rebuilt the layout and the views and ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``. When these notes were written it had passed lock, rebuilt (14 of 14 views equal to the committed ones), size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack (worst setup +16.1 ps at SS, worst hold +6.2 ps in shift mode and +7.1 ps in the functional mode at FF) and corners, and coverage, mutants, gatesim, power, ir, drc, clocks, the constraint checks and record were still running. Release 1.2 is therefore not signed off yet. The function group on the same sources (commit 31c3bdc) passed: bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic. On a build of the same layout, the clock report, ``make clock-pairs`` (least setup +5.8 ps, least hold +4.3 ps), ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed), the route check, the proof of the final netlist (EQUIVALENT) and the early run passed.
+
+Open
+~~~~
+
+- Mutant survivor 8 of the default draw, the decision's last step one later at hypothesis 0, is argued not visible at the ports and has no test. Survivors 94 and 99 are those of 1.1 (review rows E7, F11).
+- The bench's twelve runs take 42 s together, over the 40 s that sign-off asks for.
+- The write-back case reaches the fault by cycle timing alone. A later change of the search or queue latency by more than about four clk_dsp cycles could make it pass without meeting the fault.
+- The ring targets' ready hold is counted in cycles of the domain's clock, so it covers clk_ring down to about 135 MHz.
+- What 1.1 left open stays open: review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, and the memories' single typical timing view.
+
+Release 2.0, the 12.5 GBd grade (not signed off)
+------------------------------------------------
+
+Release 2.0 is a speed grade of the same block for a 12.5 GBd line: clk_dsp at 1.5625 GHz (640 ps), clk_h and clk_q at half and a quarter of it, with the function, ports, pin order and outline of 1.1. It is not an ECO but a full implementation at the new clocks from the sources of 1.1, selected by ``make GRADE=fast`` (settings in ``flow/grade_fast.mk``, build folder ``build/fast``, constraints ``constraints/golmud_cfo_fast_*.sdc``, configuration ``signoff/golmud_cfo_fast.toml`` with the locked limits of the grade). Shared scripts gained settings for the grade whose defaults are those of the releases, and the floorplan of 1.0, the one stage whose script changed, rebuilt bit for bit at the time.
 
 The grade is not signed off. What stands so far:
 
@@ -13,12 +43,12 @@ The grade is not signed off. What stands so far:
 - The locked bench's ``cordic_meet`` run fails at the grade's clock on its 9,000-cycle watchdog, and coverage and mutants stop at that run. These stand in ``signoff/pending`` with their cause; the bench is locked for the grade.
 - CI now proves the grade: its function group, its flow at full size through detailed routing, the route check, the proof of its final netlist, the early run and the floorplan check.
 
-Not done: the grade's whole sign-off run and release run, its hand-off views, and the release runs of 1.0 and 1.1 from the release commit.
+Not done: the grade's whole sign-off run and release run, its hand-off views, and a designed ``i_eq_valid`` broadcast (review row G2). The grade builds the sources of 1.1, without the mends of 1.2.
 
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. It was first signed off by the whole run with the record of commit d5760c5 and the release run of commit 267a8f1, both SIGNOFF PASS. The mutants check then missed its control bar at one of two further draws, so the bench gained five checks at commit c10b6b0; design, layout and views stayed as they were, and the whole run with the record was made again on c10b6b0. The release run of commit ed07e1a, which holds the design and bench of c10b6b0, matched that record (SIGNOFF PASS golmud_cfo-eco, 31 passed). The 1.0 RTL, bench, constraints, flow and configuration are unchanged, and ``make signoff`` still builds 1.0.
+Release 1.1 is a functional ECO on the 1.0 layout, so that error descriptors can no longer hold a good burst's pairing. It was first signed off by the whole run with the record of commit d5760c5 and the release run of commit 267a8f1, both SIGNOFF PASS. The mutants check then missed its control bar at one of two further draws, so the bench gained five checks at commit c10b6b0; design, layout and views stayed as they were, and the whole run with the record was made again on c10b6b0. The release run of commit ed07e1a, which holds the design and bench of c10b6b0, matched that record (SIGNOFF PASS golmud_cfo-eco, 31 passed). The make targets named below (``make eco-gds``, ``make eco-signoff``, ``make eco-release`` and the other ``eco-`` targets) run at commit ed07e1a.
 
 The RTL and bench changes are patches in ``eco/`` that make applies to a copy of the 1.0 sources, and the ECO itself is ``flow/eco_functional.tcl`` on the 1.0 routed database. Its sign-off configuration, ``signoff/golmud_cfo_eco.toml``, has the same locked limits, a ``[frozen]`` table, goals on the frozen figures and ``[[rebuilt]]`` entries for the hand-off views in ``views/``. The layout picture in the README stands for 1.1 too, because the ECO moved no cell and its 22 gates do not show at that scale.
 

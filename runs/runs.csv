@@ -27,3 +27,8 @@ fast_run2,80c1702,eco (make GRADE=fast eco),11.5 (flow),0.0,6.9 (flow),2,0,18860
 ci_fast,6e0b84b,CI (bash .ci/run on a clean clone),-,-,-,-,-,-,-,CI passed in 1348 s (22 min): grade function group (cordic_meet coverage mutants pending) and the grade's flow with route check proof early run and floorplan check
 fast_run2_ir,80c1702,sign-off power ir on run 2,-,-,-,-,-,-,-,M8/M9 mesh at 10.8 um pitch: IR VSS 1.92% (13.4 mV) VDD 1.42%; 166.7 mW (run 1 on 1.1's grid: 2.94% and 2.23%)
 fast_run2_timing,80c1702,sign-off slack electrical on run 2,7.1,0.0,5.6,-,-,-,-,setup +7.1 ps on the i_eq_valid broadcast (run 1 +16.2); hold +5.6 ps gearbox clk_dsp to clk_q; clocks check passes
+r12_layout_first,31c3bdc,eco (make eco),-7.4 (clock report; +12.1 flow),0.0,4.3,0,0,18812.3,107052 synthesized 124266 routed,release 1.2 first layout: i_eq_valid broadcast behind hold buffers of i_eq_data fails setup with one corner loaded; flow's two-corner view reads +25.6 ps there
+r12_function,31c3bdc,function group (make function),-,-,-,-,-,-,-,bench 17 of 17 items; coverage 100% of 1626 lines and 615 branches; mutants 29 of 30 and 18 of 20 (survivors 8 94 99); 3091 s beside a whole run
+r12_whole_oom,31c3bdc,signoff (make signoff) stopped,-,-,-,-,-,-,-,stopped by the kernel for memory with a CI rehearsal beside it after lock rebuilt size placement structure grid design crossings lvs passed
+r12_layout_ports,214e969,eco (make eco with the port pass),5.8 (clock report),0.0,4.3,0,0,18810.4,107052 synthesized 124241 routed,25 hold buffers removed from input port paths; clock pairs and views check pass; proof EQUIVALENT 58 s
+r12_whole,214e969,signoff (make signoff) partial,16.1,0.0,6.2,-,-,-,-,whole run in progress at the stop: 14 checks passed (lock rebuilt size placement structure grid design crossings lvs equiv electrical parasitics slack corners); not recorded

@@ -1,0 +1,92 @@
+Release 1.2: four RTL faults of 1.1 mended in a new layout
+==========================================================
+
+Release 1.1 broke four rules of its own specification at the ports: a search write-back lost to a coarse-word push in the same clk_dsp cycle (whole bursts placed off their pilots, about one burst in a hundred in back-to-back traffic at the reset value of ``delay``), an overrun burst's aborted report overtaking the burst still in correlation, a ring write clearing the last read's result, and a write performed after a short reset of its domain. The mends are ``eco/rtl_1_2.patch`` and their bench cases ``eco/bench_1_2.patch``, applied after the patches of 1.1. Because the cross-correlator gains an order queue and the ring targets a ready hold, the change is a new run of the flow at full size rather than a functional ECO on the 1.1 database.
+
+Bench cases on the 1.1 RTL and on the mends
+-------------------------------------------
+
+The bench allows twelve runs, so the new cases sit in existing runs: the write-back rounds in pairing, the overrun order in largest_delay, the ring result and ring reset cases in reset_ring. Each case also runs alone by its own ``+test=`` name. The simulator ran the twelve runs one by one on the 1.1 RTL with the new bench, and on the mended RTL:
+
+================  ===========  ==========================================================================
+run               on 1.1       first failing line on 1.1
+================  ===========  ==========================================================================
+pairing           FAIL         ``report_hypothesis: onu 50 burst 64 reports hypothesis 3, its pilots lie in hypothesis 2 around s_r 67679``
+largest_delay     FAIL         ``fine_report_order: report ... of descriptor 75 (onu 38) came after that of descriptor 76 (onu 55), which paired later``
+reset_ring        FAIL         ``ring_result_kept: fetch after a completed write, after a completed read: status 03 data 00000000, expected 43 data 00000008``
+other nine        pass
+================  ===========  ==========================================================================
+
+With the mends all twelve pass. ``make bench-1.1`` repeats the comparison with sign-off's bench check and passes when exactly these three runs fail; it was not run through sign-off in this work, only through the simulator as above.
+
+The write-back case first failed its own plan check when placed in the pairing run (``no preamble puts s_r 2 symbols after s_w``), because a burst's preamble and noise came from its place in the burst list. The case now draws its burst B from its own variant number.
+
+Function group
+--------------
+
+``make function`` (``signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage -j 7``) on the sources of commit 31c3bdc, the same RTL and bench as the whole run below:
+
+::
+
+    PASS  coverage     3 of 3 items passed, 1768 s
+    PASS  bench        17 of 17 items passed, 1770 s
+            note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 3091 s
+            note: survivor 8 (all): cfo_xcorr.sv:340: bit 0 of '20'(words) + 20'(winner_delay)' stuck at 1 ...
+            note: survivor 94 (control): cfo_estimator.sv:282: '!dsp_in_reset' stuck at 1, in the logic of u_estimator.pair_go
+            note: survivor 99 (control): cfo_xcorr.sv:115: u_xcorr.step[18] stuck at 0 ...
+
+Coverage is 100% of 1,626 lines and 100% of 615 branches. Mutants: 29 of 30 (96.7%) and 18 of 20 in control logic (90%), one of each proved equivalent and replaced. Survivors 94 and 99 are those of 1.1 (review rows E7 and F11). Survivor 8 is new in the draw: it makes the decision's last step one later when the winner is hypothesis 0, for which the extra step accumulates nothing, so only the fine vector's cycle can move. We argue it is not visible at the ports, since the interface fixes no report cycle, and did not prove it; it has no test. The bench's runs take 42 s together, over the 40 s that sign-off asks for.
+
+The grade's bench (``make GRADE=fast function FUNCTION_CHECKS=lock,design,bench``) is unchanged: 16 of 17 items, the pending ``cordic_meet`` run open.
+
+Layout and the input port paths
+-------------------------------
+
+The flow at full size on these sources (``make eco``, 8 threads, about 12 minutes from synthesis through the ECO stage) gave 107,052 synthesized cells, 124,266 after repair, 71.7% utilization and 7.5% SLVT, no router violation, and in the flow's own report setup +12.1 ps and hold +5.1 ps. The clock report (one corner a session, extracted wires) disagreed:
+
+::
+
+    launch    capture     setup ps endpoints
+    clk_dsp   clk_dsp         -7.4     34144
+    FAIL setup_all              worst -7.4 ps over every pair of clocks
+
+The worst path is the ``i_eq_valid`` broadcast to ``u_input/in_beat[132]``. Behind the AND of valid and data sit three hold buffers of the ``i_eq_data`` input, 90 ps at SS. The flow times both corners in one session, and there the input budget counts from a reference arrival of 403.4 ps. With the slow corner alone, as sign-off and the clock report time it, the reference arrival is 435.5 ps, so the same path read +25.6 ps in the flow. At the fast corner alone that endpoint had 22.7 ps of hold.
+
+Repair in the flow's view did not reach it. An ECO setup margin of 25 ps gave -7.0 ps in the clock report, 45 ps gave -10.9 ps, and after removing buffers the flow's hold repair put them back (-13.3 ps).
+
+The fix is ``flow/eco_ports.tcl`` ahead of the ECO stage, one corner a session. At the slow corner it lists the port paths below 10 ps with hold buffers on them. At the fast corner it keeps, for each endpoint, the buffer that leaves the most hold through it, if at least 5 ps are left. ``flow/eco.tcl`` removes those buffers and runs its repairs only where their own margins are missed. On this layout 25 buffers went (21 of them BUFx2), 25 nets were rerouted without a router violation, and the clock report read:
+
+==========================  ==============  ==============
+figure                      before          after
+==========================  ==============  ==============
+setup over every pair (SS)  -7.4 ps         +5.8 ps
+hold over every pair (FF)   +4.3 ps         +4.3 ps
+``i_eq_sync`` to beat time  -4.0 ps         met
+insertion clk_dsp/h/q       381.4/450.8/456.1 ps  381.4/450.8/456.1 ps
+==========================  ==============  ==============
+
+The route check, the proof of the ECO netlist against the RTL of 1.2 (EQUIVALENT, 58 s), the early run on the placed DEF (lock, placement, sdc, constrained, exceptions) and the floorplan check passed on that build.
+
+A first whole run, stopped
+--------------------------
+
+``make signoff`` in a clean clone of commit 31c3bdc, before the port pass, was stopped by the kernel for lack of memory when a CI rehearsal ran beside it. It had passed lock, rebuilt, size, placement, structure, grid, design, crossings and lvs, and its coverage build was killed. Its own clock report showed the -7.4 ps above. It decided nothing else, and CI now runs its two function groups one after the other.
+
+Whole run of commit 214e969
+---------------------------
+
+``make signoff`` in a clean clone of commit 214e969, placed beside the project's checkout, with ``build`` a link to an empty folder. The flow and the views took about 12 minutes, and ``signoff run signoff/golmud_cfo.toml -j 6 --record`` started at about 03:27. These lines were written while it ran:
+
+::
+
+    PASS  lock         3 of 3 items passed, 10 s
+    PASS  rebuilt      14 of 14 items passed, 17 s
+    PASS  crossings    9 of 9 items passed, 397 s
+    PASS  lvs          7 of 7 items passed, 931 s
+    PASS  equiv        6 of 6 items passed, 4086 s
+    PASS  electrical   13 of 13 items passed, 4627 s
+    PASS  slack        42 of 42 items passed, 4644 s
+    PASS  corners      11 of 11 items passed, 4644 s
+
+with size, placement, structure, grid, design and parasitics passed too. Its timing tables give, for the functional mode, worst setup +16.1 ps at SS (``u_xcorr/u_fine/imag_product[1][27]``), +127.9 ps at TT and +180.5 ps at FF, and worst hold +26.0 ps at SS, +14.5 ps at TT and +7.1 ps at FF (``u_input/in_beat[95]``); in shift mode the worst hold is +6.2 ps at FF. The port paths that the ECO stage mended are not among the worst. Coverage, mutants, gatesim, power, ir, drc, clocks, the constraint checks and record had not ended, and the own checks had not run on this build, so the run is not recorded and 1.2 is not signed off.

@@ -4,57 +4,59 @@ golmud_cfo is the upstream burst carrier-frequency acquisition block of a cohere
 
 ![routed layout](runs/layout.png)
 
-*Routed layout of release 1.0 (commit 041d52c, 332.1 x 132.8 um), kept by the ECO of 1.1, with cells coloured by unit.*
+*Routed layout of release 1.2 (commit 214e969, 332.1 x 132.8 um), memories along the north edge, cells coloured by unit.*
 
 ## Targets and results
 
 Setup is checked at SS, 0.63 V, 100 C and hold at FF, with 5% OCV and the specification's uncertainties, in both modes at all three corners. Figures that rest on the memories' single typical timing view are estimates.
 
-| target | release 1.1 | 12.5 GBd grade (2.0) |
+| target | release 1.2 | 12.5 GBd grade (2.0, not signed off) |
 |---|---|---|
-| clk_dsp period | 677.966 ps: met, worst setup slack +16.4 ps | 640 ps: met in sign-off's slack check, worst setup +7.1 ps on run 2 and +16.2 ps on run 1, both on the `i_eq_valid` broadcast |
-| hold | 8 ps uncertainty: +7.1 ps worst | +5.6 ps worst (run 2, sign-off; clk_dsp to clk_q in the gearbox); +7.4 ps on run 1 |
-| clock pairs | every pair timed at its real ratio, none excluded: all positive in both modes at every corner, least +11.0 ps setup and +7.0 ps hold | every pair positive at SS and FF in the clock report of run 2, least +11.5 ps setup and +6.9 ps hold; sign-off's `clocks` not yet run |
-| insertion | 380 ± 20 ps for clk_dsp: 379.5 ps; 450 ± 20 ps for clk_h and clk_q: 449.0 and 444.0 ps | 380 ± 20 and 450 ± 20 ps: 380.9, 449.5 and 452.4 ps (run 2, clock report) |
-| skew in each domain | 60 ps: 40.5 (clk_dsp), 34.3 (clk_h), 6.2 (clk_q), 1.6 (clk_ring) ps at SS | 42.0 (clk_dsp), 35.1 (clk_h), 2.6 (clk_q), 1.6 (clk_ring) ps at SS (run 2) |
-| skew at crossing flops | 60 ps: 49.3 ps worst of 4,870 pairs | 54.0 ps worst of 4,870 pairs (run 2) |
-| port budgets | 270, 1,220, 680 and 2,500 ps from the mean clock arrival: met | 255, 1,152, 642 and 2,500 ps: met (run 1, sign-off `sdc` on the placed design and `slack`) |
-| SLVT share | at most 35% of cells: 7.7% of the logic cells | 9.4% of the logic cells (run 2) |
-| outline | 1.0's outline and placement frozen: 332.10 x 132.84 um, 22 gates added, 6 removed, none moved or resized | 332.10 x 132.84 um; ports, pins, pin order and outline of 1.1 kept (sign-off `frozen` on run 2) |
-| throughput | 8 symbols per clk_dsp cycle: 8.000 | 8 symbols per clk_dsp cycle at 0.640 ns: 8 (bench `workload`) |
-| size | about 85,000 cells: 107,039 synthesized, 121,886 placed | 108,746 synthesized, 122,936 after repair (run 2) |
-| static IR drop | 3% per rail: 2.78% (VSS, 19.4 mV) and 2.11% (VDD) | 1.92% (VSS, 13.4 mV) and 1.42% (VDD) on the grade's denser M8 and M9 mesh, against the design aim of 2.5% (run 2) |
-| power | recorded: 150.3 mW on the workload at TT | 166.7 mW on the workload at TT (run 2) |
-| coverage | 90% of lines and branches: 100% of lines, 100% of branches | not measured: stops at the bench's failing `cordic_meet` run (pending) |
-| mutants | 85%, and 70% in control logic: 30 of 30 and 18 of 20 at the default draw, at least 27 of 30 and 17 of 20 at seeds 11 to 13 ([draws](runs/eco_bench.rst)) | not measured: stops at the same run (pending) |
-| DRC, LVS, router | clean: pass, 0 violations in the run's 96 windows and in ten further draws ([draws](runs/eco_drc_seeds.rst)) | router clean (run 2); DRC and LVS not yet run |
-| hand-off views | equal to the layout: 14 of 14 rebuilt equal, 114 of 120 timing comparisons within 7.0 ps, the 6 reset comparisons listed | not yet built |
-| equivalence | routed netlist equal to the patched RTL: proved | run 2's final netlist proved equal to the grade's RTL (57 s) |
+| clk_dsp period | 677.966 ps: met in sign-off's slack check, worst setup +16.1 ps (SS, a fine-estimate product register of the cross-correlator) | 640 ps: met in sign-off's slack check, worst setup +7.1 ps on run 2 and +16.2 ps on run 1, both on the `i_eq_valid` broadcast |
+| hold | 8 ps uncertainty: +6.2 ps worst (shift mode, FF), +7.1 ps in the functional mode | +5.6 ps worst (run 2, sign-off; clk_dsp to clk_q in the gearbox); +7.4 ps on run 1 |
+| clock pairs | every pair timed at its real ratio, none excluded: all positive in both modes at every corner, least +5.8 ps setup and +4.3 ps hold | every pair positive at SS and FF in the clock report of run 2, least +11.5 ps setup and +6.9 ps hold |
+| insertion | 380 ± 20 ps for clk_dsp: 381.4 ps; 450 ± 20 ps for clk_h and clk_q: 450.8 and 456.1 ps | 380.9, 449.5 and 452.4 ps (run 2, clock report) |
+| skew in each domain | 60 ps: 47.0 (clk_dsp), 40.0 (clk_h), 5.8 (clk_q), 1.1 (clk_ring) ps at SS | 42.0 (clk_dsp), 35.1 (clk_h), 2.6 (clk_q), 1.6 (clk_ring) ps at SS (run 2) |
+| skew at crossing flops | 60 ps: 54.1 ps worst of 4,947 pairs | 54.0 ps worst of 4,870 pairs (run 2) |
+| SLVT share | at most 35% of cells: 7.5% | 9.4% of the logic cells (run 2) |
+| outline | 332.10 x 132.84 um, 2.5:1, ports, pins and pin order of 1.0 and 1.1 | 332.10 x 132.84 um; ports, pins, pin order and outline kept (sign-off `frozen` on run 2) |
+| throughput | 8 symbols per clk_dsp cycle: 8 (bench `workload`) | 8 at 0.640 ns (bench `workload`) |
+| size | about 85,000 cells: 107,052 synthesized, 124,241 after the ECO stage | 108,746 synthesized, 122,936 after repair (run 2) |
+| static IR drop | 3% per rail: not yet measured for 1.2 (its whole run had not reached `ir`) | 1.92% (VSS) and 1.42% (VDD) on the grade's denser mesh (run 2) |
+| power | recorded: not yet measured for 1.2 | 166.7 mW on the workload at TT (run 2) |
+| coverage | 90% of lines and branches: 100% of 1,626 lines, 100% of 615 branches | not measured: stops at the bench's failing `cordic_meet` run (pending) |
+| mutants | 85%, and 70% in control logic: 29 of 30 and 18 of 20 at the default draw | not measured (pending) |
+| DRC, LVS, router | clean: LVS passes (7 of 7 items), no router violation; DRC not yet finished for 1.2 | router clean (run 2); DRC and LVS not run |
+| hand-off views | equal to the layout: 14 of 14 rebuilt equal (sign-off `rebuilt`); 114 of 120 timing comparisons within 7.0 ps, the 6 reset comparisons listed | not built |
+| equivalence | final netlist equal to the RTL of 1.2: proved (58 s) | run 2's final netlist proved equal to the grade's RTL (57 s) |
 
-The release 1.1 column comes from the recorded whole run of commit c10b6b0 and the own checks on its build, with the clock pairs and the views check from the release run of commit ed07e1a, which gave the same figure in every row that it measures. The 12.5 GBd grade column comes from the grade's runs 1 (files of commit b668285, 1.1's settings) and 2 (commit 80c1702, the denser M8 and M9 mesh), with sign-off's checks run one group at a time and the own checks on run 2's build ([runs/fast_first_run.rst](runs/fast_first_run.rst)). No whole sign-off run of the grade has been made, so the grade is not signed off.
+The release 1.2 column comes from the whole sign-off run of commit 214e969 (`make signoff` in a clean clone) as far as it had come when these lines were written, with the clock report, clock pairs, views check, route check, proof and early run on a build of the same layout ([runs/release_1_2.rst](runs/release_1_2.rst)). The grade column comes from the grade's runs 1 (commit b668285) and 2 (commit 80c1702) ([runs/fast_first_run.rst](runs/fast_first_run.rst)).
 
 ## Closed and open
 
-- Release 1.0 is signed off by the whole run of commit 041d52c and the release run of commit c034d58, both SIGNOFF PASS.
-- Release 1.1, a functional ECO on the 1.0 layout, is signed off by the whole runs of commits d5760c5 and c10b6b0 and the release runs of commits 267a8f1 and ed07e1a, all SIGNOFF PASS.
-- Open in 1.1 (see the [release notes](doc/release_notes.rst)): review row E6 (the DRC windows over the SRAMs were never drawn), the survivors of review row E7, review row V3, what 1.1 leaves of review rows F9 to F11, the resets' bound outside the Liberty model, and the memories' single typical timing view.
-- The 12.5 GBd grade (release 2.0) is in progress and not signed off. Open for it: its whole sign-off run and release run, its hand-off views, a designed `i_eq_valid` broadcast (review row G2, +7.1 ps on run 2), the release runs of 1.0 and 1.1 from its release commit, and the locked bench's `cordic_meet` run at 0.640 ns, which `signoff/pending` lists with coverage and mutants.
+- Release 1.2 mends four faults of 1.1 at the ports (a search write-back lost to a coarse-word push, an overrun burst's report overtaking the burst in correlation, a ring write clearing the last read's result, a write performed after a short reset of its domain), in a new layout on the floorplan, grid, pins and constraints of 1.1. Its bench cases fail on the 1.1 RTL and pass on 1.2 ([release notes](doc/release_notes.rst)).
+- Release 1.2 is not yet signed off: its whole run (commit 214e969) had passed lock, rebuilt, size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack and corners, with coverage, mutants, gatesim, power, ir, drc, clocks, the constraint checks and record still running, and its own checks not yet run on that build. The function group (bench, coverage, mutants) passed on the same sources at commit 31c3bdc.
+- Releases 1.0 (commits 041d52c and c034d58) and 1.1 (commits c10b6b0 and ed07e1a) are signed off, each by a whole run and a release run with SIGNOFF PASS, and build at their commits.
+- Open in 1.2: the new mutant survivor of the default draw (argued not visible at the ports, no test), the bench's runs taking 42 s against the 40 s asked, the write-back case reaching its fault by cycle timing alone, clk_ring at 135 MHz or faster for the ring's reset rule, and what 1.1 left open (review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, the memories' single typical timing view).
+- CI takes longer than the 30 minutes aimed at: the function group of 1.2 alone took 52 minutes beside a whole run (about 29 minutes of it the simulator build), and the grade's bench follows it. `signoff/pending` lists this as `ci_time`.
+- The 12.5 GBd grade (release 2.0) is not signed off: its whole run and release run, its views, a designed `i_eq_valid` broadcast (review row G2) and the locked bench's `cordic_meet` run at 0.640 ns stay open.
 
-[signoff/pending](signoff/pending) lists what the sign-off runs leave open: three rows of the grade (the bench's `cordic_meet` run at 0.640 ns, and coverage and mutants, which stop at it). Releases 1.0 and 1.1 have none.
+[signoff/pending](signoff/pending) lists what stays open: three rows of the grade (the bench's `cordic_meet` run at 0.640 ns, and coverage and mutants, which stop at it) and `ci_time`. Release 1.2 has no sign-off row there.
 
 ## Build and test
 
 - `make ci` is the test command that CI runs (below).
-- `make signoff` rebuilds 1.0 to GDS and runs the whole sign-off with `--record` (into `runs/signoff.csv`) and the own checks, in about two and a half hours. `make release` does the same with the release bars under which any open item fails, and compares its figures with the committed `runs/signoff.csv` instead of writing it.
-- `make eco-gds` builds 1.1 in `build/eco`, from a patched copy of the sources and the ECO on the 1.0 routed database. `make eco-views`, `make eco-own-checks`, `make eco-signoff` and `make eco-release` give its views, own checks and whole sign-off, and `make eco-bench-1.0` must see exactly the pairing and reset_dsp runs fail on the 1.0 RTL.
-- `make synth`, `make floorplan`, `make scan` and `make place` run the flow stage by stage, and a stage is redone only when the content of its inputs changes.
+- `make signoff` builds release 1.2 to GDS and its hand-off views from a patched copy of the sources in `build/src` (the 1.0 RTL and bench with the patches of `eco/`), runs the whole sign-off with `--record` (into `runs/signoff.csv`) and then the own checks. `make release` does the same with the release bars, under which any open item fails, and compares its figures with `runs/signoff.csv` instead of writing it.
+- `make bench-1.1` runs the bench of 1.2 on the 1.1 RTL and passes when exactly the reset_ring, pairing and largest_delay runs fail.
+- `make synth`, `make floorplan`, `make scan`, `make place`, `make cts`, `make route` and `make eco` run the flow stage by stage, and a stage is redone only when the content of its inputs changes.
 - `make checks` runs the own checks (scan shift through every chain, the four-state reset simulation, utilization and SLVT share), and `make checks-bad` runs them on faulty inputs, each of which must fail.
-- `make views` builds the hand-off views into `build/flow/views` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC and pin order). `make views-check` compares the timing models with flat timing, and `make clock-pairs` reports worst setup and hold for every ordered pair of clocks. Their `-bad` targets must fail.
+- `make views-handoff` builds the hand-off views into `build/flow/views` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC and pin order) and copies those that `views/` holds to `build/flow/handoff`. `make views-check` compares the timing models with flat timing, and `make clock-pairs` reports worst setup and hold for every ordered pair of clocks. Their `-bad` targets must fail.
 - `make unit-sizes` gives the cells per unit, `make pictures` draws the layout, and `make cases` writes the bench's cases again and compares them with `tests/cases`.
 - `make GRADE=fast <target>` builds the 12.5 GBd grade in `build/fast`, with its own constraints `constraints/golmud_cfo_fast_*.sdc` and configuration `signoff/golmud_cfo_fast.toml`.
+- Release 1.0 builds at commit c034d58 and the functional ECO of 1.1 at commit ed07e1a (`make eco-signoff`, `make eco-release`). Their scripts stay in the tree (`flow/eco_functional.mk`, `flow/eco_functional.tcl`, `signoff/golmud_cfo_eco.toml`) outside the build and CI.
 
-CI runs `make ci` on every landing, and proves what a landing can change for the 12.5 GBd grade. It runs the reference model's self-test and `signoff run signoff/golmud_cfo_fast.toml --only lock,design,bench,mutants,coverage` on the grade's sources (those of 1.1, with the bench at 0.640 ns), where the bench's `cordic_meet` run and with it coverage and mutants are pending. Beside them it runs the grade's flow at full size through detailed routing and the repair stage, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the grade's final netlist equals its RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`. It passed in 1,348 s (22 minutes) on a clean clone of commit 6e0b84b. The whole sign-off of the grade, its own checks and views, and the builds of 1.0 and 1.1, which no landing of the grade changes, are left to `make signoff`, `make eco-signoff`, their release runs and the grade's own whole run. Because the block is flat, there is no flat-timing check across a hierarchy.
+CI runs `make ci` on every landing. It runs the reference model's self-test and `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage` on the sources of release 1.2 at its own clock, then the grade's bench (`--only lock,design,bench`, where `cordic_meet` is pending). Beside them it runs the flow of 1.2 at full size through detailed routing and the ECO stage, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the final netlist equals the RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`. The flow stages and checks of this layout passed on a build of commit 214e969; `make ci` as a whole was not run on a clean clone of that commit here. Because the block is flat, there is no flat-timing check across a hierarchy.
 
 Required tools are the sign-off command `signoff` (only SIGNOFF PASS signs the block off), Verilator, OpenROAD, KLayout, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
-The design is described in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst) and the review table in [doc/design_review.rst](doc/design_review.rst). The notes for chip integration and the hand-off views are in [doc/integration.rst](doc/integration.rst), the history of each release in [doc/release_notes.rst](doc/release_notes.rst), and the run table and run records in [runs/](runs/). The RTL is in `rtl/`, the testbench in `tb/`, the 1.1 patches in `eco/`, the committed hand-off views in `views/`, the reference model and case generator in `model/`, the memories' behavioural models in `sim/`, the constraints in `constraints/`, the layout scripts in `flow/`, the sign-off configurations, locked limits and pending list in `signoff/` and the own checks in `scripts/`.
+The design is described in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst) and the review table in [doc/design_review.rst](doc/design_review.rst). The notes for chip integration and the hand-off views are in [doc/integration.rst](doc/integration.rst), the history of each release in [doc/release_notes.rst](doc/release_notes.rst), and the run table and run records in [runs/](runs/). The RTL of 1.0 is in `rtl/` and its testbench in `tb/`, the patches of 1.1 and 1.2 in `eco/`, the committed hand-off views in `views/`, the reference model and case generator in `model/`, the memories' behavioural models in `sim/`, the constraints in `constraints/`, the layout scripts in `flow/`, the sign-off configurations, locked limits and pending list in `signoff/` and the own checks in `scripts/`.
