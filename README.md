@@ -22,11 +22,11 @@ Setup is checked at SS, 0.63 V, 100 C and hold at FF, with 5% OCV and the specif
 | outline | 332.10 x 132.84 um, 2.5:1, ports, pins and pin order of 1.0 and 1.1 | 332.10 x 132.84 um; ports, pins, pin order and outline kept (sign-off `frozen` on run 2) |
 | throughput | 8 symbols per clk_dsp cycle: 8 (bench `workload`) | 8 at 0.640 ns (bench `workload`) |
 | size | about 85,000 cells: 107,052 synthesized, 124,241 after the ECO stage | 108,746 synthesized, 122,936 after repair (run 2) |
-| static IR drop | 3% per rail: not yet measured for 1.2 (its whole run had not reached `ir`) | 1.92% (VSS) and 1.42% (VDD) on the grade's denser mesh (run 2) |
-| power | recorded: not yet measured for 1.2 | 166.7 mW on the workload at TT (run 2) |
+| static IR drop | 3% per rail: 2.78% (VSS, 19.5 mV) and 2.10% (VDD) | 1.92% (VSS) and 1.42% (VDD) on the grade's denser mesh (run 2) |
+| power | recorded: sign-off `power` passed; its figure is recorded at the end of the whole run, which had not ended | 166.7 mW on the workload at TT (run 2) |
 | coverage | 90% of lines and branches: 100% of 1,626 lines, 100% of 615 branches | not measured: stops at the bench's failing `cordic_meet` run (pending) |
 | mutants | 85%, and 70% in control logic: 29 of 30 and 18 of 20 at the default draw | not measured (pending) |
-| DRC, LVS, router | clean: LVS passes (7 of 7 items), no router violation; DRC not yet finished for 1.2 | router clean (run 2); DRC and LVS not run |
+| DRC, LVS, router | clean: LVS passes (7 of 7 items), routing passes, no router violation; DRC not yet finished for 1.2 | router clean (run 2); DRC and LVS not run |
 | hand-off views | equal to the layout: 14 of 14 rebuilt equal (sign-off `rebuilt`); 114 of 120 timing comparisons within 7.0 ps, the 6 reset comparisons listed | not built |
 | equivalence | final netlist equal to the RTL of 1.2: proved (58 s) | run 2's final netlist proved equal to the grade's RTL (57 s) |
 
@@ -35,7 +35,7 @@ The release 1.2 column comes from the whole sign-off run of commit 214e969 (`mak
 ## Closed and open
 
 - Release 1.2 mends four faults of 1.1 at the ports (a search write-back lost to a coarse-word push, an overrun burst's report overtaking the burst in correlation, a ring write clearing the last read's result, a write performed after a short reset of its domain), in a new layout on the floorplan, grid, pins and constraints of 1.1. Its bench cases fail on the 1.1 RTL and pass on 1.2 ([release notes](doc/release_notes.rst)).
-- Release 1.2 is not yet signed off: its whole run (commit 214e969) had passed lock, rebuilt, size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack and corners, with coverage, mutants, gatesim, power, ir, drc, clocks, the constraint checks and record still running, and its own checks not yet run on that build. The function group (bench, coverage, mutants) passed on the same sources at commit 31c3bdc.
+- Release 1.2 is not yet signed off: its whole run (commit 214e969) had passed lock, rebuilt, size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack, corners, macros, bench, power, routing, ir, coverage, clocks, sdc, constrained and exceptions, with mutants, gatesim, drc, rtl, goals and record still running, and its own checks not yet run on that build. The function group (bench, coverage, mutants) passed on the same sources at commit 31c3bdc.
 - Releases 1.0 (commits 041d52c and c034d58) and 1.1 (commits c10b6b0 and ed07e1a) are signed off, each by a whole run and a release run with SIGNOFF PASS, and build at their commits.
 - Open in 1.2: the new mutant survivor of the default draw (argued not visible at the ports, no test), the bench's runs taking 42 s against the 40 s asked, the write-back case reaching its fault by cycle timing alone, clk_ring at 135 MHz or faster for the ring's reset rule, and what 1.1 left open (review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, the memories' single typical timing view).
 - CI takes longer than the 30 minutes aimed at: the function group of 1.2 alone took 52 minutes beside a whole run (about 29 minutes of it the simulator build), and the grade's bench follows it. `signoff/pending` lists this as `ci_time`.
