@@ -20,7 +20,7 @@ What changed, and why
 Sign-off
 ~~~~~~~~
 
-``make signoff`` in a clean clone of commit 214e969, with an empty build folder, rebuilt the layout and the views and ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``. When these notes were written it had passed lock, rebuilt (14 of 14 views equal to the committed ones), size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack (worst setup +16.1 ps at SS, worst hold +6.2 ps in shift mode and +7.1 ps in the functional mode at FF), corners, macros, bench, power, routing, ir (2.78% on VSS, 2.10% on VDD), coverage, clocks, sdc, constrained and exceptions, and mutants, gatesim, drc, rtl, goals and record were still running. Release 1.2 is therefore not signed off yet. The function group on the same sources (commit 31c3bdc) passed: bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic. On a build of the same layout, the clock report, ``make clock-pairs`` (least setup +5.8 ps, least hold +4.3 ps), ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed), the route check, the proof of the final netlist (EQUIVALENT) and the early run passed.
+``make signoff`` in a clean clone of commit 214e969, with an empty build folder, rebuilt the layout and the views and ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``. When these notes were written it had passed lock, rebuilt (14 of 14 views equal to the committed ones), size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack (worst setup +16.1 ps at SS, worst hold +6.2 ps in shift mode and +7.1 ps in the functional mode at FF), corners, macros, bench, power, routing, ir (2.78% on VSS, 2.10% on VDD), coverage, clocks, sdc, constrained, exceptions and gatesim, and mutants, drc, rtl, goals and record were still running. Release 1.2 is therefore not signed off yet. The function group on the same sources (commit 31c3bdc) passed: bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic. On a build of the same layout, the clock report, ``make clock-pairs`` (least setup +5.8 ps, least hold +4.3 ps), ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed), the route check, the proof of the final netlist (EQUIVALENT) and the early run passed.
 
 Open
 ~~~~

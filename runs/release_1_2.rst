@@ -89,4 +89,4 @@ Whole run of commit 214e969
     PASS  slack        42 of 42 items passed, 4644 s
     PASS  corners      11 of 11 items passed, 4644 s
 
-with size, placement, structure, grid, design and parasitics passed too. Its timing tables give, for the functional mode, worst setup +16.1 ps at SS (``u_xcorr/u_fine/imag_product[1][27]``), +127.9 ps at TT and +180.5 ps at FF, and worst hold +26.0 ps at SS, +14.5 ps at TT and +7.1 ps at FF (``u_input/in_beat[95]``); in shift mode the worst hold is +6.2 ps at FF. The port paths that the ECO stage mended are not among the worst. Later, macros, bench, power, routing, ir (VSS 2.78%, 19.5 mV; VDD 2.10%), coverage, clocks, sdc, constrained and exceptions passed too, after about 2 hours 6 minutes. Mutants, gatesim, drc, rtl, goals and record had not ended when the work stopped, and the own checks had not run on this build, so the run is not recorded and 1.2 is not signed off.
+with size, placement, structure, grid, design and parasitics passed too. Its timing tables give, for the functional mode, worst setup +16.1 ps at SS (``u_xcorr/u_fine/imag_product[1][27]``), +127.9 ps at TT and +180.5 ps at FF, and worst hold +26.0 ps at SS, +14.5 ps at TT and +7.1 ps at FF (``u_input/in_beat[95]``); in shift mode the worst hold is +6.2 ps at FF. The port paths that the ECO stage mended are not among the worst. Later, macros, bench, power, routing, ir (VSS 2.78%, 19.5 mV; VDD 2.10%), coverage, clocks, sdc, constrained, exceptions and gatesim (24 of 24 items) passed too, within 2 hours 10 minutes. Mutants, drc, rtl, goals and record had not ended when the work stopped, and the own checks had not run on this build, so the run is not recorded and 1.2 is not signed off.

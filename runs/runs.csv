@@ -31,4 +31,4 @@ r12_layout_first,31c3bdc,eco (make eco),-7.4 (clock report; +12.1 flow),0.0,4.3,
 r12_function,31c3bdc,function group (make function),-,-,-,-,-,-,-,bench 17 of 17 items; coverage 100% of 1626 lines and 615 branches; mutants 29 of 30 and 18 of 20 (survivors 8 94 99); 3091 s beside a whole run
 r12_whole_oom,31c3bdc,signoff (make signoff) stopped,-,-,-,-,-,-,-,stopped by the kernel for memory with a CI rehearsal beside it after lock rebuilt size placement structure grid design crossings lvs passed
 r12_layout_ports,214e969,eco (make eco with the port pass),5.8 (clock report),0.0,4.3,0,0,18810.4,107052 synthesized 124241 routed,25 hold buffers removed from input port paths; clock pairs and views check pass; proof EQUIVALENT 58 s
-r12_whole,214e969,signoff (make signoff) partial,16.1,0.0,6.2,-,-,-,-,whole run unfinished at the stop: 24 checks passed (incl. slack clocks ir 2.78/2.10% coverage bench rebuilt lvs); mutants gatesim drc rtl goals record not ended; not recorded
+r12_whole,214e969,signoff (make signoff) partial,16.1,0.0,6.2,-,-,-,-,whole run unfinished at the stop: 25 checks passed (incl. slack clocks gatesim ir 2.78/2.10% coverage bench rebuilt lvs); mutants drc rtl goals record not ended; not recorded

@@ -35,7 +35,7 @@ The release 1.2 column comes from the whole sign-off run of commit 214e969 (`mak
 ## Closed and open
 
 - Release 1.2 mends four faults of 1.1 at the ports (a search write-back lost to a coarse-word push, an overrun burst's report overtaking the burst in correlation, a ring write clearing the last read's result, a write performed after a short reset of its domain), in a new layout on the floorplan, grid, pins and constraints of 1.1. Its bench cases fail on the 1.1 RTL and pass on 1.2 ([release notes](doc/release_notes.rst)).
-- Release 1.2 is not yet signed off: its whole run (commit 214e969) had passed lock, rebuilt, size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack, corners, macros, bench, power, routing, ir, coverage, clocks, sdc, constrained and exceptions, with mutants, gatesim, drc, rtl, goals and record still running, and its own checks not yet run on that build. The function group (bench, coverage, mutants) passed on the same sources at commit 31c3bdc.
+- Release 1.2 is not yet signed off: its whole run (commit 214e969) had passed lock, rebuilt, size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack, corners, macros, bench, power, routing, ir, coverage, clocks, sdc, constrained, exceptions and gatesim, with mutants, drc, rtl, goals and record still running, and its own checks not yet run on that build. The function group (bench, coverage, mutants) passed on the same sources at commit 31c3bdc.
 - Releases 1.0 (commits 041d52c and c034d58) and 1.1 (commits c10b6b0 and ed07e1a) are signed off, each by a whole run and a release run with SIGNOFF PASS, and build at their commits.
 - Open in 1.2: the new mutant survivor of the default draw (argued not visible at the ports, no test), the bench's runs taking 42 s against the 40 s asked, the write-back case reaching its fault by cycle timing alone, clk_ring at 135 MHz or faster for the ring's reset rule, and what 1.1 left open (review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, the memories' single typical timing view).
 - CI takes longer than the 30 minutes aimed at: the function group of 1.2 alone took 52 minutes beside a whole run (about 29 minutes of it the simulator build), and the grade's bench follows it. `signoff/pending` lists this as `ci_time`.
