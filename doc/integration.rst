@@ -174,7 +174,7 @@ Release 1.2 keeps pins, pin order, outline, grid and constraints, and changes th
 
 The views of 1.2 come from its ECO-stage layout (``make views-handoff``, in ``build/flow/views``), and the LEF, Liberty models, hand-off SDC files and pin order in ``views/`` are those views, which sign-off holds to the layout (``rebuilt``). On the layout of commit 214e969, ``make views-check clock-pairs`` gave 114 of 120 comparisons within 7.0 ps with the 6 reset comparisons listed, and CLOCK PAIRS PASS in both modes at SS, TT and FF. The least setup slack is +5.8 ps (clk_dsp to clk_dsp at SS, ``u_input/in_beat[2]``), clk_dsp to clk_h +73.5 ps, clk_h to clk_dsp +99.7 ps, and the least hold slack +4.3 ps (clk_dsp to clk_dsp at FF, ``u_input/in_beat[95]``). The clock report on the same build gave mean insertion 381.4 ps (clk_dsp), 450.8 ps (clk_h) and 456.1 ps (clk_q), skew at SS of 47.0, 40.0, 5.8 and 1.1 ps (clk_ring) and at FF of 36.9, 29.9, 4.7 and 1.9 ps, and 4,947 crossing pairs within 54.1 ps at SS and 28.7 ps at FF.
 
-The grid is that of 1.0 and 1.1. The whole run of commit 214e969 measured a static drop of 2.78% (19.5 mV) on VSS and 2.10% on VDD, so the chip's grid may take 0.22% and 0.90% at the block's M9 pins. Its power check passed, and its power figure is recorded only when the run ends, which it had not when these notes were written.
+The grid is that of 1.0 and 1.1. The whole sign-off run of commit 57b5bc2, which signed 1.2 off, measured 148.6 mW on the bench's workload at TT at the signed-off period (92.3 mW of it the memories at their stated power), and a static drop of 2.78% (19.5 mV) on VSS and 2.10% (14.7 mV) on VDD, so the chip's grid may take 0.22% and 0.90% at the block's M9 pins.
 
 The 12.5 GBd grade (release 2.0, not signed off)
 ------------------------------------------------

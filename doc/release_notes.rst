@@ -20,7 +20,7 @@ What changed, and why
 Sign-off
 ~~~~~~~~
 
-``make signoff`` in a clean clone of commit 214e969, with an empty build folder, rebuilt the layout and the views and ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``. When these notes were written it had passed lock, rebuilt (14 of 14 views equal to the committed ones), size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack (worst setup +16.1 ps at SS, worst hold +6.2 ps in shift mode and +7.1 ps in the functional mode at FF), corners, macros, bench, power, routing, ir (2.78% on VSS, 2.10% on VDD), coverage, clocks, sdc, constrained, exceptions and gatesim, and mutants, drc, rtl, goals and record were still running. Release 1.2 is therefore not signed off yet. The function group on the same sources (commit 31c3bdc) passed: bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic. On a build of the same layout, the clock report, ``make clock-pairs`` (least setup +5.8 ps, least hold +4.3 ps), ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed), the route check, the proof of the final netlist (EQUIVALENT) and the early run passed.
+Release 1.2 is signed off by the whole run with the record of commit 57b5bc2: ``make signoff`` in a clean clone with an empty build folder rebuilt the layout and the views and ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``, which gave SIGNOFF PASS golmud_cfo, 29 passed (not applicable: frozen, antenna, levels, faults, record), and then the own checks, which passed. Worst setup +16.1 ps at SS, worst hold +6.2 ps in shift mode and +7.1 ps in the functional mode at FF; 107,034 synthesized cells; 148.6 mW on the workload at TT; static IR drop 2.78% on VSS and 2.10% on VDD; no DRC, router or LVS violation; 14 of 14 hand-off views rebuilt equal to ``views/``; bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic. Its 17 recorded figures are the ``golmud_cfo`` rows of ``runs/signoff.csv`` (run record *Release 1.2: four RTL faults of 1.1 mended in a new layout*). On a build of commit 214e969, whose flow built the same ECO-stage DEF, ``make clock-pairs`` (least setup +5.8 ps, least hold +4.3 ps) and ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed) passed. ``make bench-1.1`` was not run; the simulator alone showed exactly the three runs failing on the 1.1 RTL.
 
 Open
 ~~~~

@@ -89,4 +89,60 @@ Whole run of commit 214e969
     PASS  slack        42 of 42 items passed, 4644 s
     PASS  corners      11 of 11 items passed, 4644 s
 
-with size, placement, structure, grid, design and parasitics passed too. Its timing tables give, for the functional mode, worst setup +16.1 ps at SS (``u_xcorr/u_fine/imag_product[1][27]``), +127.9 ps at TT and +180.5 ps at FF, and worst hold +26.0 ps at SS, +14.5 ps at TT and +7.1 ps at FF (``u_input/in_beat[95]``); in shift mode the worst hold is +6.2 ps at FF. The port paths that the ECO stage mended are not among the worst. Later, macros, bench, power, routing, ir (VSS 2.78%, 19.5 mV; VDD 2.10%), coverage, clocks, sdc, constrained, exceptions and gatesim (24 of 24 items) passed too, within 2 hours 10 minutes. Mutants, drc, rtl, goals and record had not ended when the work stopped, and the own checks had not run on this build, so the run is not recorded and 1.2 is not signed off.
+with size, placement, structure, grid, design and parasitics passed too. Its timing tables give, for the functional mode, worst setup +16.1 ps at SS (``u_xcorr/u_fine/imag_product[1][27]``), +127.9 ps at TT and +180.5 ps at FF, and worst hold +26.0 ps at SS, +14.5 ps at TT and +7.1 ps at FF (``u_input/in_beat[95]``); in shift mode the worst hold is +6.2 ps at FF. The port paths that the ECO stage mended are not among the worst. Later, macros, bench, power, routing, ir (VSS 2.78%, 19.5 mV; VDD 2.10%), coverage, clocks, sdc, constrained, exceptions and gatesim (24 of 24 items) passed too, within 2 hours 10 minutes. Mutants, drc, rtl, goals and record had not ended when the work stopped, and the own checks had not run on this build, so that run was not recorded and did not sign 1.2 off.
+
+Whole run of commit 57b5bc2, recorded
+-------------------------------------
+
+``make signoff`` in a clean clone of commit 57b5bc2, placed beside the project's checkout, with ``build`` a link to an empty folder and nothing else running on the machine. Commit 57b5bc2 changes no design, constraint, flow or test file after 214e969, and the flow built the same ECO-stage DEF (sha256 ``b5f51251...``, equal to that of the build of 214e969). The flow and the views took about 12 minutes (06:49 to 07:01 UTC, 2026-12-25). ``signoff run signoff/golmud_cfo.toml -j 6 --record`` (sign-off 1.6d) then took 7,948 s, and the own checks (``make -k clock-report checks equivalence check-floorplan``) about 16 minutes more, all of it ending at 09:29. Excerpt of the run's lines, each check at its first line, with the mutants' notes:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 12 s
+    PASS  rebuilt      14 of 14 items passed, 18 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 90 s
+    PASS  placement    4 of 4 items passed, 119 s
+    PASS  structure    7 of 7 items passed, 134 s
+    PASS  design       14 of 14 items passed, 186 s
+    PASS  crossings    9 of 9 items passed, 495 s
+    PASS  equiv        6 of 6 items passed, 725 s
+    PASS  lvs          7 of 7 items passed, 798 s
+    PASS  grid         7 of 7 items passed, 2453 s
+    PASS  electrical   13 of 13 items passed, 3796 s
+    PASS  parasitics   3 of 3 items passed, 3798 s
+    PASS  slack        42 of 42 items passed, 3806 s
+    PASS  corners      11 of 11 items passed, 3806 s
+    PASS  macros       11 of 11 items passed, 3995 s
+    PASS  rtl          7 of 7 items passed, 4386 s
+            note: not a full proof: 1984 of 66467 compare points rest on 20000 random cycles (u_autocorr.gen_detect[0].u_detect.plateau, ...)
+    PASS  bench        17 of 17 items passed, 6332 s
+    PASS  coverage     3 of 3 items passed, 6426 s
+    PASS  exceptions   3 of 3 items passed, 6490 s
+    PASS  clocks       19 of 19 items passed, 6491 s
+    PASS  constrained  19 of 19 items passed, 6491 s
+    PASS  sdc          22 of 22 items passed, 6493 s
+    PASS  power        4 of 4 items passed, 6870 s
+    PASS  ir           2 of 2 items passed, 7384 s
+    PASS  routing      6 of 6 items passed, 7461 s
+    PASS  gatesim      24 of 24 items passed, 7547 s
+    PASS  drc          3 of 3 items passed, 7658 s
+            note: the deck ran on 96 of the die's 476 windows; --seed draws others
+            note: 62135 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 7948 s
+            note: survivor 8 (all): cfo_xcorr.sv:340: bit 0 of '20'(words) + 20'(winner_delay)' stuck at 1 ...
+            note: survivor 94 (control): cfo_estimator.sv:282: '!dsp_in_reset' stuck at 1, in the logic of u_estimator.pair_go
+            note: survivor 99 (control): cfo_xcorr.sv:115: u_xcorr.step[18] stuck at 0 ...
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF PASS golmud_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures from the run's ``report.json``: worst setup +16.1 ps (functional mode, SS), +127.9 ps at TT and +180.5 ps at FF; worst hold +6.2 ps (shift mode, FF), +7.1 ps in the functional mode at FF, +14.5 ps at TT and +26.0 ps at SS; 107,034 synthesized cells (106,204 logic cells, 21,341 registers), 124,241 placed cells, 18,718.3 um2 of cell area; wire 783,427 um with 1,165,072 vias and no wire above M7; 0 router violations, 0 opens, 0 shorts; DRC 0 violations in the deck's 258 rules on 96 windows at the default draw; power 148.6 mW on the workload at TT (92.3 mW of it the memories at their stated power, 17.5 mW clock, 2.6 mW leakage); static IR drop 2.78% (19.5 mV) on VSS and 2.10% (14.7 mV) on VDD; bench 8 symbols per clk_dsp cycle; coverage 100% of lines and branches; mutants 29 of 30 (96.7%) and 18 of 20 in control logic (90%). The run wrote its 17 recorded figures as the ``golmud_cfo`` rows of ``runs/signoff.csv``, in place of those of release 1.0.
+
+The own checks on the same build passed: clock report at SS (mean insertion 381.4, 450.8 and 456.1 ps; skew 47.0, 40.0, 5.8 and 1.1 ps; 4,947 crossing pairs within 54.1 ps; least setup over every pair of clocks +5.8 ps) and at FF (least hold +4.3 ps, crossing pairs within 28.7 ps); scan shift through 32 chains of 666 to 667 flops (21,333 flops, 3 lockup latches); the four-state reset run; utilization 69.0% and SLVT 8.1% of the logic cells on the placed DEF (limit 35%); the proof of the ECO-stage netlist against the RTL of 1.2 (EQUIVALENT); the floorplan check on the floorplan and the placed database.
+
+Release 1.2 is signed off by this run.

@@ -18,27 +18,27 @@ Setup is checked at SS, 0.63 V, 100 C and hold at FF, with 5% OCV and the specif
 | insertion | 380 ± 20 ps for clk_dsp: 381.4 ps; 450 ± 20 ps for clk_h and clk_q: 450.8 and 456.1 ps | 380.9, 449.5 and 452.4 ps (run 2, clock report) |
 | skew in each domain | 60 ps: 47.0 (clk_dsp), 40.0 (clk_h), 5.8 (clk_q), 1.1 (clk_ring) ps at SS | 42.0 (clk_dsp), 35.1 (clk_h), 2.6 (clk_q), 1.6 (clk_ring) ps at SS (run 2) |
 | skew at crossing flops | 60 ps: 54.1 ps worst of 4,947 pairs | 54.0 ps worst of 4,870 pairs (run 2) |
-| SLVT share | at most 35% of cells: 7.5% | 9.4% of the logic cells (run 2) |
+| SLVT share | at most 35% of cells: 8.1% of the logic cells on the placed DEF | 9.4% of the logic cells (run 2) |
 | outline | 332.10 x 132.84 um, 2.5:1, ports, pins and pin order of 1.0 and 1.1 | 332.10 x 132.84 um; ports, pins, pin order and outline kept (sign-off `frozen` on run 2) |
 | throughput | 8 symbols per clk_dsp cycle: 8 (bench `workload`) | 8 at 0.640 ns (bench `workload`) |
-| size | about 85,000 cells: 107,052 synthesized, 124,241 after the ECO stage | 108,746 synthesized, 122,936 after repair (run 2) |
+| size | about 85,000 cells: 107,034 synthesized, 124,241 placed after the ECO stage | 108,746 synthesized, 122,936 after repair (run 2) |
 | static IR drop | 3% per rail: 2.78% (VSS, 19.5 mV) and 2.10% (VDD) | 1.92% (VSS) and 1.42% (VDD) on the grade's denser mesh (run 2) |
-| power | recorded: sign-off `power` passed; its figure is recorded at the end of the whole run, which had not ended | 166.7 mW on the workload at TT (run 2) |
+| power | recorded: 148.6 mW on the workload at TT, 92.3 mW of it the memories at their stated power | 166.7 mW on the workload at TT (run 2) |
 | coverage | 90% of lines and branches: 100% of 1,626 lines, 100% of 615 branches | not measured: stops at the bench's failing `cordic_meet` run (pending) |
 | mutants | 85%, and 70% in control logic: 29 of 30 and 18 of 20 at the default draw | not measured (pending) |
-| DRC, LVS, router | clean: LVS passes (7 of 7 items), routing passes, no router violation; DRC not yet finished for 1.2 | router clean (run 2); DRC and LVS not run |
+| DRC, LVS, router | clean: DRC 0 violations (96 windows at the default draw), LVS 7 of 7 items, 0 opens, 0 shorts, no router violation | router clean (run 2); DRC and LVS not run |
 | hand-off views | equal to the layout: 14 of 14 rebuilt equal (sign-off `rebuilt`); 114 of 120 timing comparisons within 7.0 ps, the 6 reset comparisons listed | not built |
 | equivalence | final netlist equal to the RTL of 1.2: proved (58 s) | run 2's final netlist proved equal to the grade's RTL (57 s) |
 
-The release 1.2 column comes from the whole sign-off run of commit 214e969 (`make signoff` in a clean clone) as far as it had come when these lines were written, with the clock report, clock pairs, views check, route check, proof and early run on a build of the same layout ([runs/release_1_2.rst](runs/release_1_2.rst)). The grade column comes from the grade's runs 1 (commit b668285) and 2 (commit 80c1702) ([runs/fast_first_run.rst](runs/fast_first_run.rst)).
+The release 1.2 column comes from the recorded whole sign-off run of commit 57b5bc2 (`make signoff` in a clean clone: SIGNOFF PASS, 29 checks passed) and the own checks on its build (clock report, scan shift, reset run, SLVT share, proof, floorplan). The clock pairs and the views check come from a build of commit 214e969, whose flow built the same ECO-stage DEF byte for byte ([runs/release_1_2.rst](runs/release_1_2.rst)). The grade column comes from the grade's runs 1 (commit b668285) and 2 (commit 80c1702) ([runs/fast_first_run.rst](runs/fast_first_run.rst)).
 
 ## Closed and open
 
 - Release 1.2 mends four faults of 1.1 at the ports (a search write-back lost to a coarse-word push, an overrun burst's report overtaking the burst in correlation, a ring write clearing the last read's result, a write performed after a short reset of its domain), in a new layout on the floorplan, grid, pins and constraints of 1.1. Its bench cases fail on the 1.1 RTL and pass on 1.2 ([release notes](doc/release_notes.rst)).
-- Release 1.2 is not yet signed off: its whole run (commit 214e969) had passed lock, rebuilt, size, placement, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack, corners, macros, bench, power, routing, ir, coverage, clocks, sdc, constrained, exceptions and gatesim, with mutants, drc, rtl, goals and record still running, and its own checks not yet run on that build. The function group (bench, coverage, mutants) passed on the same sources at commit 31c3bdc.
+- Release 1.2 is signed off by the whole run with the record of commit 57b5bc2: SIGNOFF PASS golmud_cfo, 29 passed (not applicable: frozen, antenna, levels, faults, record), and the own checks passed on its build. Its figures are the `golmud_cfo` rows of `runs/signoff.csv`. `make bench-1.1` (the bench of 1.2 on the 1.1 RTL through sign-off's bench check) was not run; the simulator alone showed the three runs failing on 1.1.
 - Releases 1.0 (commits 041d52c and c034d58) and 1.1 (commits c10b6b0 and ed07e1a) are signed off, each by a whole run and a release run with SIGNOFF PASS, and build at their commits.
 - Open in 1.2: the new mutant survivor of the default draw (argued not visible at the ports, no test), the bench's runs taking 42 s against the 40 s asked, the write-back case reaching its fault by cycle timing alone, clk_ring at 135 MHz or faster for the ring's reset rule, and what 1.1 left open (review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, the memories' single typical timing view).
-- CI takes longer than the 30 minutes aimed at: the function group of 1.2 alone took 52 minutes beside a whole run (about 29 minutes of it the simulator build), and the grade's bench follows it. `signoff/pending` lists this as `ci_time`.
+- CI takes longer than the 30 minutes aimed at: 56 minutes for commit 57b5bc2, most of it the function group of 1.2 (alone 52 minutes beside a whole run, about 29 of them in the simulator build), followed by the grade's bench. `signoff/pending` lists this as `ci_time`.
 - The 12.5 GBd grade (release 2.0) is not signed off: its whole run and release run, its views, a designed `i_eq_valid` broadcast (review row G2) and the locked bench's `cordic_meet` run at 0.640 ns stay open.
 
 [signoff/pending](signoff/pending) lists what stays open: three rows of the grade (the bench's `cordic_meet` run at 0.640 ns, and coverage and mutants, which stop at it) and `ci_time`. Release 1.2 has no sign-off row there.
@@ -55,7 +55,7 @@ The release 1.2 column comes from the whole sign-off run of commit 214e969 (`mak
 - `make GRADE=fast <target>` builds the 12.5 GBd grade in `build/fast`, with its own constraints `constraints/golmud_cfo_fast_*.sdc` and configuration `signoff/golmud_cfo_fast.toml`.
 - Release 1.0 builds at commit c034d58 and the functional ECO of 1.1 at commit ed07e1a (`make eco-signoff`, `make eco-release`). Their scripts stay in the tree (`flow/eco_functional.mk`, `flow/eco_functional.tcl`, `signoff/golmud_cfo_eco.toml`) outside the build and CI.
 
-CI runs `make ci` on every landing. It runs the reference model's self-test and `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage` on the sources of release 1.2 at its own clock, then the grade's bench (`--only lock,design,bench`, where `cordic_meet` is pending). Beside them it runs the flow of 1.2 at full size through detailed routing and the ECO stage, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the final netlist equals the RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`. The flow stages and checks of this layout passed on a build of commit 214e969; `make ci` as a whole was not run on a clean clone of that commit here. Because the block is flat, there is no flat-timing check across a hierarchy.
+CI runs `make ci` on every landing. It runs the reference model's self-test and `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage` on the sources of release 1.2 at its own clock, then the grade's bench (`--only lock,design,bench`, where `cordic_meet` is pending). Beside them it runs the flow of 1.2 at full size through detailed routing and the ECO stage, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the final netlist equals the RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`. CI's run of commit 57b5bc2 passed in 3,362 s. Because the block is flat, there is no flat-timing check across a hierarchy.
 
 Required tools are the sign-off command `signoff` (only SIGNOFF PASS signs the block off), Verilator, OpenROAD, KLayout, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
