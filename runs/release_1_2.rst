@@ -17,7 +17,18 @@ reset_ring        FAIL         ``ring_result_kept: fetch after a completed write
 other nine        pass
 ================  ===========  ==========================================================================
 
-With the mends all twelve pass. ``make bench-1.1`` repeats the comparison with sign-off's bench check and passes when exactly these three runs fail; it was not run through sign-off in this work, only through the simulator as above.
+With the mends all twelve pass. ``make bench-1.1`` repeats the comparison with sign-off's bench check and passes when exactly these three runs fail. On the build of the release run of commit 6159481 (section *Release run of commit 6159481*) it passed:
+
+::
+
+    FAIL  bench        14 of 17 items passed, 701 s
+            fail run/test=reset_ring: BENCH FAIL, after: [cycle 41558] CHECK FAIL ring_result_kept: fetch after a completed write, after a completed read: status 03 data 00000000, expected 43 data 00000008
+            fail run/test=pairing: BENCH FAIL, after: [cycle 84339] CHECK FAIL report_word: onu 50 word 194244, offset 119.1 MHz gives 169405, error 24839 over 3412 (burst 64, Np 128, pilots at 67679, preamble 50)
+            fail run/test=largest_delay: BENCH FAIL, after: [cycle 36785] CHECK FAIL fine_report_order: report 0dc44b4401a17426 of descriptor 75 (onu 38) came after that of descriptor 76 (onu 55), which paired later
+    ...
+    BENCH OUTCOME PASS
+
+The nine other runs passed. Sign-off's line for pairing is the wrong report word of the same burst (onu 50, burst 64) whose hypothesis the simulator's first failing line names: the bank stood around s_w, so the combined word is wrong.
 
 The write-back case first failed its own plan check when placed in the pairing run (``no preamble puts s_r 2 symbols after s_w``), because a burst's preamble and noise came from its place in the burst list. The case now draws its burst B from its own variant number.
 
@@ -146,3 +157,59 @@ Figures from the run's ``report.json``: worst setup +16.1 ps (functional mode, S
 The own checks on the same build passed: clock report at SS (mean insertion 381.4, 450.8 and 456.1 ps; skew 47.0, 40.0, 5.8 and 1.1 ps; 4,947 crossing pairs within 54.1 ps; least setup over every pair of clocks +5.8 ps) and at FF (least hold +4.3 ps, crossing pairs within 28.7 ps); scan shift through 32 chains of 666 to 667 flops (21,333 flops, 3 lockup latches); the four-state reset run; utilization 69.0% and SLVT 8.1% of the logic cells on the placed DEF (limit 35%); the proof of the ECO-stage netlist against the RTL of 1.2 (EQUIVALENT); the floorplan check on the floorplan and the placed database.
 
 Release 1.2 is signed off by this run.
+
+Release run of commit 6159481
+-----------------------------
+
+``make release WHOLE_SIGNOFF_JOBS=8`` in a clean clone of commit 6159481, placed beside the project's checkout, with ``build`` a link to an empty folder and nothing else running on the machine. Commit 6159481 changes no design, constraint, flow or test file after 57b5bc2: it adds the record in ``runs/signoff.csv`` and documents. The flow built the same ECO-stage DEF again (sha256 ``b5f51251...``). The flow and the views took about 7 minutes (10:35 to 10:42 UTC, 2026-12-25), ``signoff run signoff/golmud_cfo.toml -j 8 --release`` (sign-off 1.6d) 3,777 s, and the own checks ended at 11:47. An earlier release run of commit 6f58f1c was cut off by a restart of the machine after crossings and decided nothing. Excerpt of the run's lines, each check at its first line, with the mutants' notes:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 11 s
+    PASS  rebuilt      14 of 14 items passed, 11 s
+    PASS  size         2 of 2 items passed, 46 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 84 s
+    PASS  placement    4 of 4 items passed, 99 s
+    PASS  grid         7 of 7 items passed, 180 s
+    PASS  crossings    9 of 9 items passed, 247 s
+    PASS  design       14 of 14 items passed, 250 s
+    PASS  lvs          7 of 7 items passed, 592 s
+    PASS  macros       11 of 11 items passed, 1472 s
+    PASS  equiv        6 of 6 items passed, 1521 s
+    PASS  parasitics   3 of 3 items passed, 2131 s
+    PASS  electrical   13 of 13 items passed, 2131 s
+    PASS  corners      11 of 11 items passed, 2135 s
+    PASS  slack        42 of 42 items passed, 2136 s
+    PASS  coverage     3 of 3 items passed, 2136 s
+    PASS  bench        17 of 17 items passed, 2653 s
+    PASS  rtl          7 of 7 items passed, 2858 s
+            note: not a full proof: 1984 of 66467 compare points rest on 20000 random cycles (u_autocorr.gen_detect[0].u_detect.plateau, ...)
+    PASS  routing      6 of 6 items passed, 3032 s
+    PASS  power        4 of 4 items passed, 3088 s
+    PASS  ir           2 of 2 items passed, 3375 s
+    PASS  gatesim      24 of 24 items passed, 3517 s
+    PASS  drc          3 of 3 items passed, 3540 s
+            note: the deck ran on 96 of the die's 476 windows; --seed draws others
+            note: 62135 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  exceptions   3 of 3 items passed, 3731 s
+    PASS  constrained  19 of 19 items passed, 3732 s
+    PASS  clocks       19 of 19 items passed, 3732 s
+    PASS  sdc          22 of 22 items passed, 3733 s
+    PASS  mutants      2 of 2 items passed, 3777 s
+            note: survivor 8 (all): cfo_xcorr.sv:340: bit 0 of '20'(words) + 20'(winner_delay)' stuck at 1 ...
+            note: survivor 94 (control): cfo_estimator.sv:282: '!dsp_in_reset' stuck at 1, in the logic of u_estimator.pair_go
+            note: survivor 99 (control): cfo_xcorr.sv:115: u_xcorr.step[18] stuck at 0 ...
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+
+    SIGNOFF PASS golmud_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ``record`` check found every one of the 17 recorded figures of ``runs/signoff.csv`` measured again and equal to the record, none missing and none unlisted: setup slack 0.016108 ns, hold slack 0.006221 ns, 107,034 synthesized cells, 18,718 um2 of cell area, wire 783,427 um, 148.55 mW, 89,650 timed endpoints, 12 exceptions over 492 endpoints, bench 8 symbols per cycle in 33,734 cycles, latest pairing of a late descriptor 5, the period and the max-delay bound of 0.67797 ns, and the die, core and aspect figures of the outline. The run's report adds, not recorded: static IR drop 2.78% (19.5 mV) on VSS and 2.10% (14.7 mV) on VDD; 0 router violations, 0 opens, 0 shorts; DRC 0 violations in 258 rules on 96 windows; coverage 100% of 1,626 lines and 615 branches; the bench's simulation took 33 s in this run (``rtl_simulation_s``), and the same three mutants survived as in the recorded run.
+
+The own checks on the same build passed with the figures of the recorded run: clock report at SS (mean insertion 381.4, 450.8 and 456.1 ps; skew 47.0, 40.0, 5.8 and 1.1 ps; 4,947 crossing pairs within 54.1 ps; least setup over every pair of clocks +5.8 ps) and at FF (least hold +4.3 ps, crossing pairs within 28.7 ps); scan shift through 32 chains of 666 to 667 flops; the four-state reset run; utilization 69.0% and SLVT 8.1% of the logic cells on the placed DEF; the proof of the ECO-stage netlist against the RTL of 1.2 (EQUIVALENT, 36 s); the floorplan check on the floorplan and the placed database.
+
+After the release run, on its build: ``make views-check`` passed (``VIEWS CHECK PASS: 114 of 120 comparisons within 7.0 ps, 6 listed misses``, the six reset comparisons whose bound lies outside the Liberty model), and ``make clock-pairs`` passed in both modes at SS, TT and FF.

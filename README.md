@@ -30,14 +30,14 @@ Setup is checked at SS, 0.63 V, 100 C and hold at FF, with 5% OCV and the specif
 | hand-off views | equal to the layout: 14 of 14 rebuilt equal (sign-off `rebuilt`); 114 of 120 timing comparisons within 7.0 ps, the 6 reset comparisons listed | not built |
 | equivalence | final netlist equal to the RTL of 1.2: proved (58 s) | run 2's final netlist proved equal to the grade's RTL (57 s) |
 
-The release 1.2 column comes from the recorded whole sign-off run of commit 57b5bc2 (`make signoff` in a clean clone: SIGNOFF PASS, 29 checks passed) and the own checks on its build (clock report, scan shift, reset run, SLVT share, proof, floorplan). The clock pairs and the views check come from a build of commit 214e969, whose flow built the same ECO-stage DEF byte for byte ([runs/release_1_2.rst](runs/release_1_2.rst)). The grade column comes from the grade's runs 1 (commit b668285) and 2 (commit 80c1702) ([runs/fast_first_run.rst](runs/fast_first_run.rst)).
+The release 1.2 column comes from the recorded whole sign-off run of commit 57b5bc2 (`make signoff` in a clean clone: SIGNOFF PASS, 29 checks passed) and the own checks on its build (clock report, scan shift, reset run, SLVT share, proof, floorplan). The release run of commit 6159481 (`make release` in a clean clone: SIGNOFF PASS, 30 checks passed) measured all 17 recorded figures again, equal to the record, and its own checks gave the same figures; the clock pairs and the views check come from its build ([runs/release_1_2.rst](runs/release_1_2.rst)). The grade column comes from the grade's runs 1 (commit b668285) and 2 (commit 80c1702) ([runs/fast_first_run.rst](runs/fast_first_run.rst)).
 
 ## Closed and open
 
 - Release 1.2 mends four faults of 1.1 at the ports (a search write-back lost to a coarse-word push, an overrun burst's report overtaking the burst in correlation, a ring write clearing the last read's result, a write performed after a short reset of its domain), in a new layout on the floorplan, grid, pins and constraints of 1.1. Its bench cases fail on the 1.1 RTL and pass on 1.2 ([release notes](doc/release_notes.rst)).
-- Release 1.2 is signed off by the whole run with the record of commit 57b5bc2: SIGNOFF PASS golmud_cfo, 29 passed (not applicable: frozen, antenna, levels, faults, record), and the own checks passed on its build. Its figures are the `golmud_cfo` rows of `runs/signoff.csv`. `make bench-1.1` (the bench of 1.2 on the 1.1 RTL through sign-off's bench check) was not run; the simulator alone showed the three runs failing on 1.1.
+- Release 1.2 is signed off by the whole run with the record of commit 57b5bc2 (SIGNOFF PASS golmud_cfo, 29 passed; not applicable: frozen, antenna, levels, faults, record) and the release run of commit 6159481 (SIGNOFF PASS golmud_cfo, 30 passed; not applicable: frozen, antenna, levels, faults; its `record` check found all 17 figures unchanged), with the own checks passed on both builds. Commit 6159481 changes no design, constraint, flow or test file after 57b5bc2. The figures are the `golmud_cfo` rows of `runs/signoff.csv`. `make bench-1.1` (the bench of 1.2 on the 1.1 RTL through sign-off's bench check) passed on the release run's build: exactly reset_ring, pairing and largest_delay fail on 1.1.
 - Releases 1.0 (commits 041d52c and c034d58) and 1.1 (commits c10b6b0 and ed07e1a) are signed off, each by a whole run and a release run with SIGNOFF PASS, and build at their commits.
-- Open in 1.2: the new mutant survivor of the default draw (argued not visible at the ports, no test), the bench's runs taking 42 s against the 40 s asked, the write-back case reaching its fault by cycle timing alone, clk_ring at 135 MHz or faster for the ring's reset rule, and what 1.1 left open (review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, the memories' single typical timing view).
+- Open in 1.2: the new mutant survivor of the default draw (argued not visible at the ports, no test), the bench's runs taking 42 s against the 40 s asked in the function group of 31c3bdc beside a whole run (33 s in the release run of 6159481), the write-back case reaching its fault by cycle timing alone, clk_ring at 135 MHz or faster for the ring's reset rule, and what 1.1 left open (review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, the memories' single typical timing view).
 - CI takes longer than the 30 minutes aimed at: 56 minutes for commit 57b5bc2, most of it the function group of 1.2 (alone 52 minutes beside a whole run, about 29 of them in the simulator build), followed by the grade's bench. `signoff/pending` lists this as `ci_time`.
 - The 12.5 GBd grade (release 2.0) is not signed off: its whole run and release run, its views, a designed `i_eq_valid` broadcast (review row G2) and the locked bench's `cordic_meet` run at 0.640 ns stay open.
 
