@@ -38,7 +38,7 @@ The release 1.2 column comes from the recorded whole sign-off run of commit 57b5
 - Release 1.2 is signed off by the whole run with the record of commit 57b5bc2 (SIGNOFF PASS golmud_cfo, 29 passed; not applicable: frozen, antenna, levels, faults, record) and the release run of commit 6159481 (SIGNOFF PASS golmud_cfo, 30 passed; not applicable: frozen, antenna, levels, faults; its `record` check found all 17 figures unchanged), with the own checks passed on both builds. Commit 6159481 changes no design, constraint, flow or test file after 57b5bc2. The figures are the `golmud_cfo` rows of `runs/signoff.csv`. `make bench-1.1` (the bench of 1.2 on the 1.1 RTL through sign-off's bench check) passed on the release run's build: exactly reset_ring, pairing and largest_delay fail on 1.1.
 - Releases 1.0 (commits 041d52c and c034d58) and 1.1 (commits c10b6b0 and ed07e1a) are signed off, each by a whole run and a release run with SIGNOFF PASS, and build at their commits.
 - Open in 1.2: the new mutant survivor of the default draw (argued not visible at the ports, no test), the bench's runs taking 42 s against the 40 s asked in the function group of 31c3bdc beside a whole run (33 s in the release run of 6159481), the write-back case reaching its fault by cycle timing alone, clk_ring at 135 MHz or faster for the ring's reset rule, and what 1.1 left open (review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, the memories' single typical timing view).
-- CI takes longer than the 30 minutes aimed at: 56 minutes for commit 57b5bc2, most of it the function group of 1.2 (alone 52 minutes beside a whole run, about 29 of them in the simulator build), followed by the grade's bench. `signoff/pending` lists this as `ci_time`.
+- CI takes longer than the 30 minutes aimed at: 56 minutes for commit 57b5bc2, and 1,819 s (30.3 minutes) for `.ci/run` on a clean clone of commit 1f4a444 with nothing else on the machine, most of it the function group of 1.2 (alone 52 minutes beside a whole run, about 29 of them in the simulator build), followed by the grade's bench. `signoff/pending` lists this as `ci_time`.
 - The 12.5 GBd grade (release 2.0) is not signed off: its whole run and release run, its views, a designed `i_eq_valid` broadcast (review row G2) and the locked bench's `cordic_meet` run at 0.640 ns stay open.
 
 [signoff/pending](signoff/pending) lists what stays open: three rows of the grade (the bench's `cordic_meet` run at 0.640 ns, and coverage and mutants, which stop at it) and `ci_time`. Release 1.2 has no sign-off row there.
