@@ -36,11 +36,13 @@ gds: $(FLOW_BUILD)/final.gds
 
 # STAMPS
 # A stage is redone only when the content of its inputs or its settings change. Each stamp holds the
-# hash of both and keeps its date while that hash stays the same, whatever the files' dates.
+# hash of both and keeps its date while that hash stays the same, whatever the files' dates. Two makes
+# can weigh one stamp at once (CI's function group beside its layout), so each writes the hash to a file
+# of its own shell and replaces the stamp by a rename.
 define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)) && echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ sha256sum $(sort $(1)) && echo '$(2)'; } | sha256sum > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # $(call run_stage,NAME,COMMAND): run one stage with its log; show the log's end on failure.
