@@ -20,13 +20,13 @@ What changed, and why
 Sign-off
 ~~~~~~~~
 
-Release 1.2 is signed off by the whole run with the record of commit 57b5bc2: ``make signoff`` in a clean clone with an empty build folder rebuilt the layout and the views and ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``, which gave SIGNOFF PASS golmud_cfo, 29 passed (not applicable: frozen, antenna, levels, faults, record), and then the own checks, which passed. Worst setup +16.1 ps at SS, worst hold +6.2 ps in shift mode and +7.1 ps in the functional mode at FF; 107,034 synthesized cells; 148.6 mW on the workload at TT; static IR drop 2.78% on VSS and 2.10% on VDD; no DRC, router or LVS violation; 14 of 14 hand-off views rebuilt equal to ``views/``; bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic. Its 17 recorded figures are the ``golmud_cfo`` rows of ``runs/signoff.csv`` (run record *Release 1.2: four RTL faults of 1.1 mended in a new layout*). Release run: ``make release`` in a clean clone of commit 6159481, which changes no design, constraint, flow or test file after 57b5bc2, rebuilt the same ECO-stage DEF (equal SHA-256), ran ``signoff run signoff/golmud_cfo.toml -j 8 --release`` and gave SIGNOFF PASS golmud_cfo, 30 passed (not applicable: frozen, antenna, levels, faults). Its ``record`` check measured all 17 recorded figures again and found them equal, and the own checks passed with the same figures. On that build ``make clock-pairs`` (least setup +5.8 ps, least hold +4.3 ps, every pair positive in both modes at SS, TT and FF), ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and ``make bench-1.1`` (exactly pairing, largest_delay and reset_ring fail on the 1.1 RTL) passed (run record *Release 1.2: four RTL faults of 1.1 mended in a new layout*, section *Release run of commit 6159481*). The release is commit 6159481 with the documents and run records that follow it.
+Release 1.2 is signed off by the whole run with the record of commit 57b5bc2: ``make signoff`` in a clean clone with an empty build folder rebuilt the layout and the views and ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``, which gave SIGNOFF PASS golmud_cfo, 29 passed (not applicable: frozen, antenna, levels, faults, record), and then the own checks, which passed. Worst setup +16.1 ps at SS, worst hold +6.2 ps in shift mode and +7.1 ps in the functional mode at FF; 107,034 synthesized cells; 148.6 mW on the workload at TT; static IR drop 2.78% on VSS and 2.10% on VDD; no DRC, router or LVS violation; 14 of 14 hand-off views rebuilt equal to ``views/``; bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic. Its 17 recorded figures are the ``golmud_cfo`` rows of ``runs/signoff.csv`` (run record *Release 1.2: four RTL faults of 1.1 mended in a new layout*). Release run: ``make release`` in a clean clone of commit 6159481, which changes no design, constraint, flow or test file after 57b5bc2, rebuilt the same ECO-stage DEF (equal SHA-256), ran ``signoff run signoff/golmud_cfo.toml -j 8 --release`` and gave SIGNOFF PASS golmud_cfo, 30 passed (not applicable: frozen, antenna, levels, faults). Its ``record`` check measured all 17 recorded figures again and found them equal, and the own checks passed with the same figures. On that build ``make clock-pairs`` (least setup +5.8 ps, least hold +4.3 ps, every pair positive in both modes at SS, TT and FF), ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and ``make bench-1.1`` (exactly pairing, largest_delay and reset_ring fail on the 1.1 RTL) passed (run record *Release 1.2: four RTL faults of 1.1 mended in a new layout*, section *Release run of commit 6159481*). Commit 3dbb48c changes only the stamp macro of ``flow/flow.mk``, so that CI's function group and layout, which run side by side, can weigh one stamp at once. ``make release WHOLE_SIGNOFF_JOBS=6`` in a clean clone of it rebuilt the same ECO-stage DEF and gave SIGNOFF PASS golmud_cfo, 30 passed (not applicable: frozen, antenna, levels, faults), its ``record`` check found all 17 recorded figures equal, and the own checks passed with the same figures; on its build ``make views-check``, ``make clock-pairs`` and ``make bench-1.1`` passed again (section *Release run of commit 3dbb48c*). The release is commit 3dbb48c with the documents and run records that follow it.
 
 Open
 ~~~~
 
 - Mutant survivor 8 of the default draw, the decision's last step one later at hypothesis 0, is argued not visible at the ports and has no test. Survivors 94 and 99 are those of 1.1 (review rows E7, F11).
-- The bench's twelve runs took 42 s together in the function group of commit 31c3bdc, run beside a whole sign-off run, over the 40 s that sign-off asks for; in the release run of commit 6159481 they took 33 s.
+- The bench's twelve runs took 42 s together in the function group of commit 31c3bdc, run beside a whole sign-off run, over the 40 s that sign-off asks for; in the release runs of commits 6159481 and 3dbb48c they took 33 s and 21 s.
 - The write-back case reaches the fault by cycle timing alone. A later change of the search or queue latency by more than about four clk_dsp cycles could make it pass without meeting the fault.
 - The ring targets' ready hold is counted in cycles of the domain's clock, so it covers clk_ring down to about 135 MHz.
 - What 1.1 left open stays open: review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, and the memories' single typical timing view.

@@ -213,3 +213,66 @@ The ``record`` check found every one of the 17 recorded figures of ``runs/signof
 The own checks on the same build passed with the figures of the recorded run: clock report at SS (mean insertion 381.4, 450.8 and 456.1 ps; skew 47.0, 40.0, 5.8 and 1.1 ps; 4,947 crossing pairs within 54.1 ps; least setup over every pair of clocks +5.8 ps) and at FF (least hold +4.3 ps, crossing pairs within 28.7 ps); scan shift through 32 chains of 666 to 667 flops; the four-state reset run; utilization 69.0% and SLVT 8.1% of the logic cells on the placed DEF; the proof of the ECO-stage netlist against the RTL of 1.2 (EQUIVALENT, 36 s); the floorplan check on the floorplan and the placed database.
 
 After the release run, on its build: ``make views-check`` passed (``VIEWS CHECK PASS: 114 of 120 comparisons within 7.0 ps, 6 listed misses``, the six reset comparisons whose bound lies outside the Liberty model), and ``make clock-pairs`` passed in both modes at SS, TT and FF.
+
+CI of commit 994bca1 and the stamps
+-----------------------------------
+
+CI on the landing of commit 994bca1 ended with exit 2 after 1,735 s. Its function group passed as before (bench 756 s, mutants 1,217 s, coverage 1,283 s) and the grade's bench stayed open only at the pending ``cordic_meet`` run, but the layout's make stopped at its first target: ``rm: cannot remove 'build/stamps/sources.new': No such file or directory`` (``flow/release.mk``, the sources stamp). CI starts the function group's make in the background beside the layout's make, and both weigh ``build/stamps/sources``. The stamp macro wrote the new hash to one shared file, ``sources.new``, then compared it with the stamp and removed or renamed it, so one make could remove the file that the other was about to remove or compare. The rehearsal of commit 1f4a444 had passed by the order in which the two makes happened to run.
+
+Commit 3dbb48c writes each new hash to a file named after the process of the recipe's shell and renames it onto the stamp. Thirty pairs of ``make sources`` started together on the built checkout failed 17 times with the old macro and none with the new one. The hash covers the same inputs as before, so no stamp changed and no stage was redone. ``.ci/run`` on a clean clone of commit 3dbb48c, with nothing else on the machine, then passed in 1,636 s (27 minutes 16 seconds, 15.7 GB peak resident memory): the function group's bench 708 s, mutants 1,166 s and coverage 1,207 s, with the same three survivors; the route check, the early run (5 passed), the proof and the floorplan checks passed; the grade's bench open only at ``cordic_meet``.
+
+Release run of commit 3dbb48c
+-----------------------------
+
+``make release`` in a clean clone of commit 3dbb48c, placed beside the project's checkout, with ``build`` a link to an empty folder and nothing else running on the machine. Commit 3dbb48c changes only the stamp macro of ``flow/flow.mk`` after 6159481, and the flow built the same ECO-stage DEF again (sha256 ``b5f51251...``) in about 5 minutes. The first call, with ``WHOLE_SIGNOFF_JOBS=8``, lost its sign-off run to the kernel's out-of-memory killer after crossings (sign-off's own process at 9.9 GB beside four simulator builds of 6 to 8 GB each); it decided nothing, and the own checks that make ran after it passed. The second call, ``make release WHOLE_SIGNOFF_JOBS=6`` on the same build (14:40 to 15:50 UTC, 2026-12-25; ``signoff run signoff/golmud_cfo.toml -j 6 --release``, sign-off 1.6d, 4,125 s), gave:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 8 s
+    PASS  rebuilt      14 of 14 items passed, 8 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 49 s
+    PASS  placement    4 of 4 items passed, 66 s
+    PASS  structure    7 of 7 items passed, 79 s
+    PASS  grid         7 of 7 items passed, 100 s
+    PASS  design       14 of 14 items passed, 122 s
+    PASS  crossings    9 of 9 items passed, 339 s
+    PASS  lvs          7 of 7 items passed, 509 s
+    PASS  equiv        6 of 6 items passed, 838 s
+    PASS  macros       11 of 11 items passed, 2094 s
+    PASS  coverage     3 of 3 items passed, 2139 s
+    PASS  parasitics   3 of 3 items passed, 2269 s
+    PASS  electrical   13 of 13 items passed, 2270 s
+    PASS  bench        17 of 17 items passed, 2270 s
+    PASS  slack        42 of 42 items passed, 2272 s
+    PASS  corners      11 of 11 items passed, 2272 s
+    PASS  power        4 of 4 items passed, 2502 s
+    PASS  rtl          7 of 7 items passed, 2943 s
+            note: not a full proof: 1984 of 66467 compare points rest on 20000 random cycles (u_autocorr.gen_detect[0].u_detect.plateau, ...)
+    PASS  routing      6 of 6 items passed, 3453 s
+    PASS  exceptions   3 of 3 items passed, 3508 s
+    PASS  clocks       19 of 19 items passed, 3508 s
+    PASS  constrained  19 of 19 items passed, 3508 s
+    PASS  sdc          22 of 22 items passed, 3509 s
+    PASS  ir           2 of 2 items passed, 3565 s
+    PASS  gatesim      24 of 24 items passed, 3700 s
+    PASS  drc          3 of 3 items passed, 3945 s
+            note: the deck ran on 96 of the die's 476 windows; --seed draws others
+            note: 62135 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 4125 s
+            note: survivor 8 (all): cfo_xcorr.sv:340: bit 0 of '20'(words) + 20'(winner_delay)' stuck at 1 ...
+            note: survivor 94 (control): cfo_estimator.sv:282: '!dsp_in_reset' stuck at 1, in the logic of u_estimator.pair_go
+            note: survivor 99 (control): cfo_xcorr.sv:115: u_xcorr.step[18] stuck at 0 ...
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+
+    SIGNOFF PASS golmud_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ``record`` check found all 17 recorded figures of ``runs/signoff.csv`` measured again and equal to the record. The run's report gives the figures of the recorded run: worst setup +16.1 ps (functional mode, SS), worst hold +6.2 ps (shift mode, FF) and +7.1 ps in the functional mode at FF; wire 783,427 um; 148.6 mW (92.3 mW of it the memories); static IR drop 2.78% (19.5 mV) on VSS. The bench's simulation took 21 s in this run (``rtl_simulation_s``).
+
+The own checks on the same build passed with the figures of the recorded run: clock report at SS (mean insertion 381.4, 450.8 and 456.1 ps; skew 47.0, 40.0, 5.8 and 1.1 ps; 4,947 crossing pairs within 54.1 ps; least setup over every pair of clocks +5.8 ps) and at FF (least hold +4.3 ps, crossing pairs within 28.7 ps); scan shift through 32 chains; the four-state reset run; utilization 69.0% and SLVT 8.1% of the logic cells on the placed DEF; the proof of the ECO-stage netlist against the RTL of 1.2 (EQUIVALENT); the floorplan check on the floorplan and the placed database.
+
+After the release run, on its build (15:50 to 16:03 UTC): ``make views-check`` passed (``VIEWS CHECK PASS: 114 of 120 comparisons within 7.0 ps, 6 listed misses``, the six reset comparisons), ``make clock-pairs`` passed in both modes at SS, TT and FF, and ``make bench-1.1`` gave ``BENCH OUTCOME PASS``: exactly pairing, largest_delay and reset_ring fail on the 1.1 RTL, at ``report_word``, ``fine_report_order`` and ``ring_result_kept``, and the other nine runs pass.

@@ -30,15 +30,15 @@ Setup is checked at SS, 0.63 V, 100 C and hold at FF, with 5% OCV and the specif
 | hand-off views | equal to the layout: 14 of 14 rebuilt equal (sign-off `rebuilt`); 114 of 120 timing comparisons within 7.0 ps, the 6 reset comparisons listed | not built |
 | equivalence | final netlist equal to the RTL of 1.2: proved (58 s) | run 2's final netlist proved equal to the grade's RTL (57 s) |
 
-The release 1.2 column comes from the recorded whole sign-off run of commit 57b5bc2 (`make signoff` in a clean clone: SIGNOFF PASS, 29 checks passed) and the own checks on its build (clock report, scan shift, reset run, SLVT share, proof, floorplan). The release run of commit 6159481 (`make release` in a clean clone: SIGNOFF PASS, 30 checks passed) measured all 17 recorded figures again, equal to the record, and its own checks gave the same figures; the clock pairs and the views check come from its build ([runs/release_1_2.rst](runs/release_1_2.rst)). The grade column comes from the grade's runs 1 (commit b668285) and 2 (commit 80c1702) ([runs/fast_first_run.rst](runs/fast_first_run.rst)).
+The release 1.2 column comes from the recorded whole sign-off run of commit 57b5bc2 (`make signoff` in a clean clone: SIGNOFF PASS, 29 checks passed) and the own checks on its build (clock report, scan shift, reset run, SLVT share, proof, floorplan). The release run of commit 6159481 (`make release` in a clean clone: SIGNOFF PASS, 30 checks passed) measured all 17 recorded figures again, equal to the record, and its own checks gave the same figures. Commit 3dbb48c changes only how make writes its stamps, and the release run of it (`make release` in a clean clone) rebuilt the same ECO-stage DEF and gave SIGNOFF PASS, 30 checks passed, with all 17 recorded figures equal and the own checks passed; the clock pairs and the views check come from its build ([runs/release_1_2.rst](runs/release_1_2.rst)). The grade column comes from the grade's runs 1 (commit b668285) and 2 (commit 80c1702) ([runs/fast_first_run.rst](runs/fast_first_run.rst)).
 
 ## Closed and open
 
 - Release 1.2 mends four faults of 1.1 at the ports (a search write-back lost to a coarse-word push, an overrun burst's report overtaking the burst in correlation, a ring write clearing the last read's result, a write performed after a short reset of its domain), in a new layout on the floorplan, grid, pins and constraints of 1.1. Its bench cases fail on the 1.1 RTL and pass on 1.2 ([release notes](doc/release_notes.rst)).
-- Release 1.2 is signed off by the whole run with the record of commit 57b5bc2 (SIGNOFF PASS golmud_cfo, 29 passed; not applicable: frozen, antenna, levels, faults, record) and the release run of commit 6159481 (SIGNOFF PASS golmud_cfo, 30 passed; not applicable: frozen, antenna, levels, faults; its `record` check found all 17 figures unchanged), with the own checks passed on both builds. Commit 6159481 changes no design, constraint, flow or test file after 57b5bc2. The figures are the `golmud_cfo` rows of `runs/signoff.csv`. `make bench-1.1` (the bench of 1.2 on the 1.1 RTL through sign-off's bench check) passed on the release run's build: exactly reset_ring, pairing and largest_delay fail on 1.1.
+- Release 1.2 is signed off by the whole run with the record of commit 57b5bc2 (SIGNOFF PASS golmud_cfo, 29 passed; not applicable: frozen, antenna, levels, faults, record) and the release run of commit 6159481 (SIGNOFF PASS golmud_cfo, 30 passed; not applicable: frozen, antenna, levels, faults; its `record` check found all 17 figures unchanged), with the own checks passed on both builds. Commit 6159481 changes no design, constraint, flow or test file after 57b5bc2, and commit 3dbb48c only the stamp macro of `flow/flow.mk`; the release run of 3dbb48c gave SIGNOFF PASS golmud_cfo, 30 passed, on the same ECO-stage DEF, with all 17 recorded figures equal. The figures are the `golmud_cfo` rows of `runs/signoff.csv`. `make bench-1.1` (the bench of 1.2 on the 1.1 RTL through sign-off's bench check) passed on the builds of both release runs: exactly reset_ring, pairing and largest_delay fail on 1.1.
 - Releases 1.0 (commits 041d52c and c034d58) and 1.1 (commits c10b6b0 and ed07e1a) are signed off, each by a whole run and a release run with SIGNOFF PASS, and build at their commits.
-- Open in 1.2: the new mutant survivor of the default draw (argued not visible at the ports, no test), the bench's runs taking 42 s against the 40 s asked in the function group of 31c3bdc beside a whole run (33 s in the release run of 6159481), the write-back case reaching its fault by cycle timing alone, clk_ring at 135 MHz or faster for the ring's reset rule, and what 1.1 left open (review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, the memories' single typical timing view).
-- CI takes longer than the 30 minutes aimed at: 56 minutes for commit 57b5bc2, and 1,819 s (30.3 minutes) for `.ci/run` on a clean clone of commit 1f4a444 with nothing else on the machine, most of it the function group of 1.2 (alone 52 minutes beside a whole run, about 29 of them in the simulator build), followed by the grade's bench. `signoff/pending` lists this as `ci_time`.
+- Open in 1.2: the new mutant survivor of the default draw (argued not visible at the ports, no test), the bench's runs taking 42 s against the 40 s asked in the function group of 31c3bdc beside a whole run (33 s and 21 s in the release runs of 6159481 and 3dbb48c), the write-back case reaching its fault by cycle timing alone, clk_ring at 135 MHz or faster for the ring's reset rule, and what 1.1 left open (review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, the memories' single typical timing view).
+- CI takes about the 30 minutes aimed at, and has taken longer: `.ci/run` on a clean clone of commit 3dbb48c with nothing else on the machine passed in 1,636 s (27.3 minutes), and CI of commit 57b5bc2 took 56 minutes. Most of it is the function group of 1.2 (alone 52 minutes beside a whole run, about 29 of them in the simulator build), followed by the grade's bench. `signoff/pending` lists this as `ci_time`.
 - The 12.5 GBd grade (release 2.0) is not signed off: its whole run and release run, its views, a designed `i_eq_valid` broadcast (review row G2) and the locked bench's `cordic_meet` run at 0.640 ns stay open.
 
 [signoff/pending](signoff/pending) lists what stays open: three rows of the grade (the bench's `cordic_meet` run at 0.640 ns, and coverage and mutants, which stop at it) and `ci_time`. Release 1.2 has no sign-off row there.
@@ -55,7 +55,7 @@ The release 1.2 column comes from the recorded whole sign-off run of commit 57b5
 - `make GRADE=fast <target>` builds the 12.5 GBd grade in `build/fast`, with its own constraints `constraints/golmud_cfo_fast_*.sdc` and configuration `signoff/golmud_cfo_fast.toml`.
 - Release 1.0 builds at commit c034d58 and the functional ECO of 1.1 at commit ed07e1a (`make eco-signoff`, `make eco-release`). Their scripts stay in the tree (`flow/eco_functional.mk`, `flow/eco_functional.tcl`, `signoff/golmud_cfo_eco.toml`) outside the build and CI.
 
-CI runs `make ci` on every landing. It runs the reference model's self-test and `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage` on the sources of release 1.2 at its own clock, then the grade's bench (`--only lock,design,bench`, where `cordic_meet` is pending). Beside them it runs the flow of 1.2 at full size through detailed routing and the ECO stage, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the final netlist equals the RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`. CI's run of commit 57b5bc2 passed in 3,362 s. Because the block is flat, there is no flat-timing check across a hierarchy.
+CI runs `make ci` on every landing. It runs the reference model's self-test and `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage` on the sources of release 1.2 at its own clock, then the grade's bench (`--only lock,design,bench`, where `cordic_meet` is pending). Beside them it runs the flow of 1.2 at full size through detailed routing and the ECO stage, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the final netlist equals the RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`. CI's run of commit 57b5bc2 passed in 3,362 s, and `.ci/run` on a clean clone of commit 3dbb48c in 1,636 s. The function group's make runs beside the layout's and both weigh the sources stamp, so each make writes a stamp's new hash to a file of its own and renames it onto the stamp. Because the block is flat, there is no flat-timing check across a hierarchy.
 
 Required tools are the sign-off command `signoff` (only SIGNOFF PASS signs the block off), Verilator, OpenROAD, KLayout, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
