@@ -109,7 +109,7 @@ Every accepted descriptor returns exactly one report, and so does every error de
 3. a no-burst report, two cycles after its descriptor is taken for retirement;
 4. an aborted report of the clk_dsp reset sweep.
 
-A MAC can match them by status and ONU, because errors keep their transfer order, no-burst reports the order of the descriptor queue, and reports from the fine exit the order of their pairing. Status 3 is given to bursts in flight when clk_dsp is reset alone, to a burst that came while the cross-correlator was still busy, and to a burst whose pilot search found no capture (``search_missed``). ``o_mac_desc_ready`` is high only while the descriptor queue has room (the queue's entries in the cycle before and the descriptors transferred in the two cycles before, error descriptors included, are fewer than 8) and a report entry can be reserved, it drops for one clk_h cycle ahead of each report from the fine exit (done or aborted) so that an error report and such a report never meet at the report queue, and it is low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report enters the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing. Outside its resets and before the strobe (table below), the ready is high in every cycle in which none of these applies.
+A MAC can match them by status and ONU, because errors keep their transfer order, no-burst reports the order of the descriptor queue, and reports from the fine exit the order of their pairing. Status 3 is given to bursts in flight when clk_dsp is reset alone, to a burst that came while the cross-correlator was still busy, and to a burst whose pilot search found no capture (``search_missed``). ``o_mac_desc_ready`` is high only while the descriptor queue has room (the queue's entries in the cycle before and the descriptors transferred in the two cycles before, error descriptors included, are fewer than 8) and a report entry can be reserved, it drops for one clk_h cycle ahead of each report from the fine exit (done or aborted), and ahead of a fine request that a clk_dsp reset then cancels, so that an error report and a report from the fine exit never meet at the report queue, and it is low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report enters the report queue, so a MAC that holds ``i_mac_rpt_ready`` low stops the descriptor link after at most 16 outstanding descriptors and loses nothing. Outside its resets and before the strobe (table below), the ready is high in every cycle in which none of these applies.
 
 Register ring
 -------------
@@ -135,7 +135,7 @@ In a frame for this node the node replaces byte 3 with a status, and bits 3:0 ke
 
 A no-operation command returns bits 3:0 of the command with bits 7:4 at 0.
 
-A write or read takes its domain's handshake in the background. Its result is in the node within 16 clk_ring cycles, and the node accepts the next write or read within 17, counted from the edge that samples the frame's byte 7 to the command byte of the fetch, or of the next write or read. A new write or read while one is in progress is refused. A write or read that a reset of its domain cuts is not performed after the reset, so a written register then holds its reset value. The node sees a domain's reset through the domain's ready, which passes a two-flop synchronizer on clk_ring. The ready falls at the third edge of the domain's clock after the reset pin falls, and the node sees it 2 to 3 clk_ring cycles later. A write or read whose command byte comes in that window may be accepted, and is then cut, or refused. After the pin rises the ready stays low up to the fifth edge of the domain's clock, and for at least 25 clk_dsp or 13 clk_h cycles from the start of the reset, so accesses are refused up to 2 clk_ring cycles after that and may be accepted or refused in the next. A cut write returns bit 4 and leaves nothing else. A cut read returns bit 4 and makes the next fetch return bit 7 with data 0. A write, cut or not, does not change the last read's result. A fetch is answered at once with the last read's result, and bytes 4 to 7 are 0 when no result is valid. Frames for other nodes pass unchanged apart from the hop count. While ``rst_ring_n`` is asserted ``o_ring_frame`` and ``o_ring_data`` are 0.
+A write or read takes its domain's handshake in the background. Its result is in the node within 16 clk_ring cycles, and the node accepts the next write or read within 17, counted from the edge that samples the frame's byte 7 to the command byte of the fetch, or of the next write or read. A new write or read while one is in progress is refused. A write or read that a reset of its domain cuts is not performed after the reset, so a written register then holds its reset value. The node sees a domain's reset through the domain's ready, which passes a two-flop synchronizer on clk_ring. The ready falls at the third edge of the domain's clock after the reset pin falls, and the node sees it 2 to 3 clk_ring cycles later. A write or read whose command byte comes in that window may be accepted, and is then cut, or refused. After the pin rises the ready stays low up to the fifth edge of the domain's clock, and for at least 25 clk_dsp or 13 clk_h cycles from the start of the reset, so accesses are refused up to 2 clk_ring cycles after that and may be accepted or refused in the next. A cut write returns bit 4 and leaves nothing else. A cut read returns bit 4 and makes the next fetch return bit 7 with data 0. A write, cut or not, does not change the last read's result. A fetch is answered at once with the last read's result, and bytes 4 to 7 are 0 when no result is valid. Frames for other nodes pass unchanged apart from the hop count. From the third clk_ring edge after rst_ring_n falls until forwarding resumes, ``o_ring_frame`` and ``o_ring_data`` are 0.
 
 Register map
 ------------
@@ -182,20 +182,20 @@ event queue             new event and pairing pop                   both in one 
 Ready and valid around resets
 -----------------------------
 
-No port accepts a transfer while the logic behind it is in reset. Every ready and valid output is forced low while its domain's reset leaf is asserted, and that leaf is released no earlier than the logic behind it, so the first cycle after release already accepts and offers transfers normally. A leaf asserts at the second edge of its domain's clock after the pin falls and releases at the fourth edge after it rises. The clk_h and clk_q leaves also wait for the strobe.
+No port accepts a transfer while the logic behind it is in reset. The ready and valid outputs of the MAC and FEC links are forced low while their domain's reset leaf is asserted, and that leaf is released no earlier than the logic behind it, so the first cycle after release already accepts and offers transfers normally. The ring node's output registers are cleared by its leaf. A leaf asserts at the second edge of its domain's clock after the pin falls and releases at the fourth edge after it rises. The clk_h and clk_q leaves also wait for the strobe.
 
-========================  =====================================  ====================================================
-output                    low while                              after release
-========================  =====================================  ====================================================
-``o_mac_desc_ready``      rst_h_n leaf asserted, or no strobe    high in the first clk_h cycle if there is room
-``o_mac_rpt_valid``       rst_h_n leaf asserted, or no strobe    reports queued before the reset are gone
-``o_fec_valid``           rst_q_n leaf asserted, or no strobe    words in the staging register are gone
-``o_ring_frame``          rst_ring_n leaf asserted               forwarding resumes with a frame whose byte 0 comes from the fifth clk_ring edge after rst_ring_n rises; an earlier one is lost
-========================  =====================================  ====================================================
+====================  =====================================================  ==============================================================================================================================
+output                low or 0                                               after release
+====================  =====================================================  ==============================================================================================================================
+``o_mac_desc_ready``  rst_h_n leaf asserted, or no strobe                    high in the first clk_h cycle if there is room
+``o_mac_rpt_valid``   rst_h_n leaf asserted, or no strobe                    reports queued before the reset are gone
+``o_fec_valid``       rst_q_n leaf asserted, or no strobe                    words in the staging register are gone
+``o_ring_frame``      0 from the third clk_ring edge after rst_ring_n falls  forwarding resumes with a frame whose byte 0 comes from the fifth clk_ring edge after rst_ring_n rises; an earlier one is lost
+====================  =====================================================  ==============================================================================================================================
 
 What each reset alone does to a burst in flight:
 
-- ``rst_dsp_n``: input, buffer pointers, autocorrelator, derotator, cross-correlator and the clk_dsp half of the gearbox are cleared, with the clk_dsp configuration registers. Buffer and pilot memory contents stay. Bursts in flight are lost: the estimator answers each with status 3. Descriptors not yet paired stay queued.
+- ``rst_dsp_n``: input, buffer pointers, autocorrelator, derotator, cross-correlator and the clk_dsp half of the gearbox are cleared, with the clk_dsp configuration registers. Buffer and pilot memory contents stay. Bursts in flight are lost: the estimator answers each with status 3. Descriptors not yet paired stay queued. Plateau events not yet paired are lost and not counted, so their descriptors stay queued and are retired with a no-burst report. A burst whose event pairs at once, with n_e its plateau end, loses its event if the clk_dsp leaf asserts 0 to 4 clk_h cycles after the cycle of timestamp floor(n_e / 16), and is answered with status 3 from 6 cycles on. At 5 either can happen, depending on n_e's place in its clk_h cycle. A pairing held back moves these bounds later.
 - ``rst_h_n``: the estimator's queues, its table of bursts in flight, its configuration, the ONU valid bits and the last accepted window (for the order check) are cleared, and their reports are lost. Every ONU table entry then reads 0 (word 0, previous_ok 0) until it is written again, though the macro keeps its words. The timestamp keeps counting. Coarse words already queued on the read side still load, marked orphan, so those payloads leave with the coarse word alone.
 - ``rst_q_n``: the FEC output registers are cleared and the words in the staging register are lost. Later words of a payload in progress leave normally, so that payload is cut.
 - ``rst_ring_n``: only the node. A handshake in progress completes on the domain side and its result is dropped.

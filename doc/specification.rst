@@ -192,7 +192,7 @@ A report entry is reserved at the transfer of every descriptor, error descriptor
 
 The report queue takes one report a clk_h cycle. When several are ready in one cycle, a report from the CORDIC's fine exit (done or aborted) goes first, then an error report from the descriptor check, then a no-burst report from its holder, then an aborted report of the sweep after a clk_dsp reset. The others wait for the next free cycle. The descriptor ready keeps error reports from holding a no-burst report:
 
-- it drops for one cycle ahead of each fine exit, so an error report never meets a report from the fine exit;
+- it drops for one cycle ahead of each fine exit, and ahead of a fine request that a clk_dsp reset then cancels, so an error report never meets a report from the fine exit;
 - it is low from the second cycle after a descriptor is taken for retirement up to and including the cycle after its no-burst report has entered the queue.
 
 Let R be the cycle of the take. The no-burst report is ready at R + 2, and only the error report of a descriptor transferred at R + 1 can enter ahead of it, so it enters at R + 2 or R + 3, one cycle later for each report of the fine exit in those cycles. The next retirement can be taken in the cycle after that entry, and a pairing from R + 1. A chain of k retirements ahead of a pairing therefore holds it for at most 4k - 3 cycles after the first take, plus the fine exits in between, whatever the MAC sends (3k - 2 without error descriptors). Aborted reports of the sweep wait for cycles that no other report takes, so error descriptors on every cycle hold them back for as long as they come. Those bursts hold no tag that a new burst needs, because their reserved report entries keep the descriptors in the queue few enough.
