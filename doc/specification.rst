@@ -70,7 +70,7 @@ The cells column is measured at ``HYPOTHESES`` = 4 by ``make unit-sizes``, a sec
 - The pilot search was added after the plan. 2,110 of its cells are flip-flops (sign history, the four captures of 51 symbols, pilot words and sums), and the rest is mostly the correlation over 20 lags and the compare.
 - The buffer is smaller than planned, because its estimate held the memories' input hold cells, which the layout adds and synthesis does not.
 
-The layout adds clock tree, hold and repair buffers, taps and the scan lockup latches (121,870 cells, fillers aside, in the ECO stage's report of the layout that ships, built again in the run record *Release run with the release bars*).
+The layout adds clock tree, hold and repair buffers, taps and the scan lockup latches (126,292 cells, fillers aside, in the ECO stage's report of the layout of release 1.3, run record *Release 1.3: two faults of a short clk_dsp reset mended in a new layout*).
 
 Kit cells and macros stand only in the wrappers ``cfo_sram_256x64``, ``cfo_sram_256x32``, ``cfo_clock_gate``, ``cfo_clock_mux``, ``cfo_sync`` (two-flop synchronizer) and ``cfo_reset_sync``.
 
@@ -304,7 +304,7 @@ Resets and scan
 
 Each domain has its own asynchronous active-low reset, a ``cfo_reset_sync`` on that domain's clock, and a registered tree with one leaf per unit. The clk_h and clk_q leaves also stay asserted until a strobe has set the phase. What each reset alone does to a burst in flight is in the interface specification. Datapath registers have no reset and control registers a synchronous one, so every flop but the reset synchronizers' can be a scan flop.
 
-In shift mode ``test_mode`` is 1, every clock mux selects clk_scan, the divider clock gates are held open and ``scan_en`` is 1. The layout swaps every flop for a scan flop and stitches 32 chains by location after global placement. The chains are balanced to within one flop. In the layout that ships (run record *Whole sign-off run of the closed design*) they hold 663 or 664 of the 21,220 scan flops, so a shift takes 664 clk_scan cycles. For that the clock domains are laid end to end, in the order that keeps the shared chains short, and three chains cross from one clock tree to the next (clk_ring to clk_h, clk_h to clk_dsp and clk_dsp to clk_q in that layout). clk_scan reaches the four trees with different insertion delays, so each crossing has a lockup latch (``DLLx1``, transparent while its clock is low) clocked from the tree that launches. The latch passes the bit half a clk_scan period after the launching edge, which leaves a hold margin of about 5 ns at the capturing flop whatever the skew between the trees. clk_q and clk_ring never meet in a chain, because no constraint bounds paths between them in the functional mode. No chain, and no part of a chain ahead of a latch, ends on a synchronizer's first stage. The chains invert, since the kit's scan flop has only an inverted output.
+In shift mode ``test_mode`` is 1, every clock mux selects clk_scan, the divider clock gates are held open and ``scan_en`` is 1. The layout swaps every flop for a scan flop and stitches 32 chains by location after global placement. The chains are balanced to within one flop. In the layout of release 1.3 (run record *Release 1.3: two faults of a short clk_dsp reset mended in a new layout*) they hold 666 or 667 of the 21,333 scan flops, so a shift takes 667 clk_scan cycles. For that the clock domains are laid end to end, in the order that keeps the shared chains short, and three chains cross from one clock tree to the next (clk_ring to clk_h, clk_h to clk_dsp and clk_dsp to clk_q in that layout). clk_scan reaches the four trees with different insertion delays, so each crossing has a lockup latch (``DLLx1``, transparent while its clock is low) clocked from the tree that launches. The latch passes the bit half a clk_scan period after the launching edge, which leaves a hold margin of about 5 ns at the capturing flop whatever the skew between the trees. clk_q and clk_ring never meet in a chain, because no constraint bounds paths between them in the functional mode. No chain, and no part of a chain ahead of a latch, ends on a synchronizer's first stage. The chains invert, since the kit's scan flop has only an inverted output.
 
 RTL freeze
 ----------
