@@ -1,6 +1,34 @@
 golmud_cfo release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 mends two faults of 1.2, both also in 1.1, that a rst_dsp_n pulse of one or two clk_dsp cycles in mid-traffic shows. It is a new run of the flow at full size on the 1.0 RTL with the patches of 1.1, 1.2 and ``eco/rtl_1_3.patch``. Ports, pins, pin order, outline, floorplan, grid and constraints are those of 1.2. ``make`` now builds 1.3. The layout of 1.2 is built at commit 3dbb48c (``make signoff``, ``make release``).
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- A coarse word that left the estimator in the first clk_h cycle in which it saw a short clk_dsp reset was taken by the read side once its own leaf had released, after the estimator had answered the burst with status 3 and freed its tag. A later burst with that tag was then aborted, or could have loaded a word made from another burst's vector. The estimator now cuts its coarse and fine word valids in that cycle, so both sides count every word on the same side of the reset. Plateau events and fine vectors, which go the other way, already agreed.
+- The assertion ``vector_follows_last_window`` fired when a clk_dsp reset cleared a pending fine vector. It now excludes a clk_dsp reset in its five cycles, as it did a clk_h reset.
+- The bench gains three cases in the reset_dsp run (``eco/bench_1_3.patch``): a pulse where a coarse word leaves the CORDIC, one after a burst's last correlation window, and one where a combined word leaves, each at both clk_h phases and widths of one and two cycles. On the 1.2 RTL exactly reset_dsp fails (``make bench-1.2``). On 1.3 all twelve pass.
+- The interface specification now says that the ring outputs are 0 from the third clk_ring edge after rst_ring_n falls, that the descriptor ready also drops ahead of a fine request that a clk_dsp reset cancels, and what becomes of plateau events not yet paired at a clk_dsp reset.
+
+Sign-off
+~~~~~~~~
+
+Release 1.3 is signed off by the whole run with the record of commit f259dca: ``make signoff WHOLE_SIGNOFF_JOBS=6`` in a clean clone with an empty build folder rebuilt the layout and the views and ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``, which gave SIGNOFF PASS golmud_cfo, 29 passed (not applicable: frozen, antenna, levels, faults, record), and then the own checks, which passed. Worst setup +20.0 ps at SS and worst hold +7.1 ps at FF, in both modes; 108,661 synthesized cells and 126,292 placed; 153.3 mW on the workload at TT; static IR drop 2.78% on VSS and 2.10% on VDD; no DRC, router or LVS violation; 14 of 14 hand-off views rebuilt equal to ``views/``; bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic. Its 17 recorded figures are the ``golmud_cfo`` rows of ``runs/signoff.csv`` (run record *Release 1.3: two faults of a short clk_dsp reset mended in a new layout*). ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and ``make clock-pairs`` (every pair positive in both modes at SS, TT and FF) passed on the working build of the same commit, whose ECO-stage DEF is the one of the whole run. No release run of 1.3 has been made.
+
+Open
+~~~~
+
+- The coarse-word and combined-word cases meet their fault at one pulse place each (24 beats after the plateau end with a one-cycle pulse, and 22 cycles after the read side's beat of the last pilot with a one-cycle pulse). Their other rounds guard the neighbouring places, and a change of latency in the estimator or the read side could move the fault away from the case.
+- The last-window case shows its fault only through the assertion, since the burst gets status 3 on 1.2 and 1.3 alike.
+- A burst whose combined word leaves the estimator just before it sees a clk_dsp reset is reported done, and its word is written to the ONU table, though the reset takes its payload. The interface does not say when a burst stops being in flight, so this is not judged a fault here and is not changed.
+- Mutant survivor 8 of the default draw, the decision's last step one later at hypothesis 0, is argued not visible at the ports and has no test. Survivors 94 and 99 are those of 1.1 (review rows E7, F11).
+- The write-back case of 1.2 reaches its fault by cycle timing alone, and the ring targets' ready hold covers clk_ring down to about 135 MHz.
+- What 1.1 left open stays open: review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, and the memories' single typical timing view.
+
 Release 1.2
 -----------
 
@@ -21,15 +49,6 @@ Sign-off
 ~~~~~~~~
 
 Release 1.2 is signed off by the whole run with the record of commit 57b5bc2: ``make signoff`` in a clean clone with an empty build folder rebuilt the layout and the views and ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``, which gave SIGNOFF PASS golmud_cfo, 29 passed (not applicable: frozen, antenna, levels, faults, record), and then the own checks, which passed. Worst setup +16.1 ps at SS, worst hold +6.2 ps in shift mode and +7.1 ps in the functional mode at FF; 107,034 synthesized cells; 148.6 mW on the workload at TT; static IR drop 2.78% on VSS and 2.10% on VDD; no DRC, router or LVS violation; 14 of 14 hand-off views rebuilt equal to ``views/``; bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic. Its 17 recorded figures are the ``golmud_cfo`` rows of ``runs/signoff.csv`` (run record *Release 1.2: four RTL faults of 1.1 mended in a new layout*). Release run: ``make release`` in a clean clone of commit 6159481, which changes no design, constraint, flow or test file after 57b5bc2, rebuilt the same ECO-stage DEF (equal SHA-256), ran ``signoff run signoff/golmud_cfo.toml -j 8 --release`` and gave SIGNOFF PASS golmud_cfo, 30 passed (not applicable: frozen, antenna, levels, faults). Its ``record`` check measured all 17 recorded figures again and found them equal, and the own checks passed with the same figures. On that build ``make clock-pairs`` (least setup +5.8 ps, least hold +4.3 ps, every pair positive in both modes at SS, TT and FF), ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and ``make bench-1.1`` (exactly pairing, largest_delay and reset_ring fail on the 1.1 RTL) passed (run record *Release 1.2: four RTL faults of 1.1 mended in a new layout*, section *Release run of commit 6159481*). Commit 3dbb48c changes only the stamp macro of ``flow/flow.mk``, so that CI's function group and layout, which run side by side, can weigh one stamp at once. ``make release WHOLE_SIGNOFF_JOBS=6`` in a clean clone of it rebuilt the same ECO-stage DEF and gave SIGNOFF PASS golmud_cfo, 30 passed (not applicable: frozen, antenna, levels, faults), its ``record`` check found all 17 recorded figures equal, and the own checks passed with the same figures; on its build ``make views-check``, ``make clock-pairs`` and ``make bench-1.1`` passed again (section *Release run of commit 3dbb48c*). The release is commit 3dbb48c with the documents and run records that follow it.
-
-Open
-~~~~
-
-- Mutant survivor 8 of the default draw, the decision's last step one later at hypothesis 0, is argued not visible at the ports and has no test. Survivors 94 and 99 are those of 1.1 (review rows E7, F11).
-- The bench's twelve runs took 42 s together in the function group of commit 31c3bdc, run beside a whole sign-off run, over the 40 s that sign-off asks for; in the release runs of commits 6159481 and 3dbb48c they took 33 s and 21 s.
-- The write-back case reaches the fault by cycle timing alone. A later change of the search or queue latency by more than about four clk_dsp cycles could make it pass without meeting the fault.
-- The ring targets' ready hold is counted in cycles of the domain's clock, so it covers clk_ring down to about 135 MHz.
-- What 1.1 left open stays open: review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, and the memories' single typical timing view.
 
 Release 2.0, the 12.5 GBd grade (not signed off)
 ------------------------------------------------

@@ -35,3 +35,5 @@ r12_whole,214e969,signoff (make signoff) partial,16.1,0.0,6.2,-,-,-,-,whole run 
 r12_signoff,57b5bc2,signoff (make signoff --record),16.1,0.0,6.2,-,0,18718.3,107034 synthesized 124241 placed,SIGNOFF PASS golmud_cfo: 29 checks pass; own checks pass; 148.6 mW; IR 2.78/2.10%; mutants 29/30 and 18/20; recorded in runs/signoff.csv
 r12_release,6159481,release (make release),16.1,0.0,6.2,-,0,18718.3,107034 synthesized 124241 placed,SIGNOFF PASS golmud_cfo: 30 checks pass; record: 17 of 17 figures equal to runs/signoff.csv; own checks pass; views check 114/120 (6 listed); clock pairs pass; bench-1.1 outcome pass
 r12_release_3dbb48c,3dbb48c,release (make release -j 6),16.1,0.0,6.2,-,0,18718.3,107034 synthesized 124241 placed,SIGNOFF PASS golmud_cfo: 30 checks pass; record: 17 of 17 figures equal to runs/signoff.csv; own checks pass; same ECO-stage DEF as 6159481; a first call at -j 8 was killed for memory after crossings
+r13_flow,f259dca,eco (make eco; working build),14.8,0.0,6.0,-,-,-,108679 synthesized 126292 layout,clock report one corner a session; sign-off slack check alone +20.0/+7.1 ps; views check 114/120; clock pairs pass; route check and proof pass
+r13_signoff,f259dca,signoff (make signoff --record),20.0,0.0,7.1,-,0,19061.6,108661 synthesized 126292 placed,SIGNOFF PASS golmud_cfo: 29 checks pass; own checks pass; 153.3 mW; IR 2.78/2.10%; mutants 29/30 and 18/20; recorded in runs/signoff.csv
