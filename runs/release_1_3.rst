@@ -99,3 +99,8 @@ The own checks on the same build passed: clock report at SS (mean insertion 380.
 Release 1.3 is signed off by this run. No release run of 1.3 has been made.
 
 After the run, on its build, ``make bench-1.2`` (sign-off's bench check on the 1.2 RTL with the bench of 1.3, 662 s) gave ``BENCH OUTCOME PASS``: exactly reset_dsp fails on 1.2, at ``report_match: report 07fa909000000342 (onu 66 status 3) matches no outstanding descriptor`` (the coarse-word case), and the other eleven runs pass.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit aae0ca0, with an empty home and nothing else on the machine, passed in 1,818 s (22:28 to 22:59 UTC). The function group of 1.3 (lock, design, bench 17 of 17, coverage, mutants) took 1,446 s, beside the flow at full size, the route check (``ROUTE CHECK PASS``), the proof of the ECO-stage netlist (EQUIVALENT), the early run and the floorplan check. The grade's bench then passed lock and design and left its pending ``cordic_meet`` run open, as before. The ``ci_time`` row of ``signoff/pending`` gives this figure.

@@ -37,3 +37,4 @@ r12_release,6159481,release (make release),16.1,0.0,6.2,-,0,18718.3,107034 synth
 r12_release_3dbb48c,3dbb48c,release (make release -j 6),16.1,0.0,6.2,-,0,18718.3,107034 synthesized 124241 placed,SIGNOFF PASS golmud_cfo: 30 checks pass; record: 17 of 17 figures equal to runs/signoff.csv; own checks pass; same ECO-stage DEF as 6159481; a first call at -j 8 was killed for memory after crossings
 r13_flow,f259dca,eco (make eco; working build),14.8,0.0,6.0,-,-,-,108679 synthesized 126292 layout,clock report one corner a session; sign-off slack check alone +20.0/+7.1 ps; views check 114/120; clock pairs pass; route check and proof pass
 r13_signoff,f259dca,signoff (make signoff --record),20.0,0.0,7.1,-,0,19061.6,108661 synthesized 126292 placed,SIGNOFF PASS golmud_cfo: 29 checks pass; own checks pass; 153.3 mW; IR 2.78/2.10%; mutants 29/30 and 18/20; recorded in runs/signoff.csv
+r13_ci,aae0ca0,ci (.ci/run clean clone),14.8,0.0,6.0,-,-,-,-,CI passed in 1818 s: function group 1446 s (bench 17/17 coverage mutants); route check and proof pass; grade bench leaves pending cordic_meet open

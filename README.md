@@ -38,7 +38,7 @@ The release 1.3 column comes from the recorded whole sign-off run of commit f259
 - Release 1.3 is signed off by the whole run with the record of commit f259dca (SIGNOFF PASS golmud_cfo, 29 passed; not applicable: frozen, antenna, levels, faults, record), with the own checks passed on its build. The figures are the `golmud_cfo` rows of `runs/signoff.csv`. No release run of 1.3 has been made. `make bench-1.2` (the bench of 1.3 on the 1.2 RTL through sign-off's bench check) passed on its build: exactly reset_dsp fails on 1.2.
 - Releases 1.0 (commits 041d52c and c034d58), 1.1 (commits c10b6b0 and ed07e1a) and 1.2 (commits 57b5bc2, 6159481 and 3dbb48c) are signed off, each by a whole run and a release run with SIGNOFF PASS, and build at their commits.
 - Open in 1.3: the coarse-word and combined-word cases meet their fault at one pulse place each, and the last-window case only through the assertion; a burst whose combined word leaves the estimator just before it sees a clk_dsp reset is reported done though the reset takes its payload, which the interface leaves undefined; the mutant survivors 8, 94 and 99 of the default draw (8 argued not visible at the ports, no test); the write-back case of 1.2 reaching its fault by cycle timing alone; clk_ring at 135 MHz or faster for the ring's reset rule; and what 1.1 left open (review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, the memories' single typical timing view).
-- CI takes about the 30 minutes aimed at, and has taken longer: `.ci/run` on a clean clone of commit 3dbb48c with nothing else on the machine passed in 1,636 s (27.3 minutes), and CI of commit 57b5bc2 took 56 minutes. Most of it is the function group (bench, coverage and mutants; about 29 minutes of it in the simulator build), followed by the grade's bench. `signoff/pending` lists this as `ci_time`.
+- CI takes about the 30 minutes aimed at, and has taken longer: `.ci/run` on a clean clone of commit aae0ca0 with nothing else on the machine passed in 1,818 s (30.3 minutes), and CI of commit 57b5bc2 took 56 minutes. Most of it is the function group of 1.3 (bench, coverage and mutants, 1,446 s), followed by the grade's bench. `signoff/pending` lists this as `ci_time`.
 - The 12.5 GBd grade (release 2.0) is not signed off: its whole run and release run, its views, a designed `i_eq_valid` broadcast (review row G2) and the locked bench's `cordic_meet` run at 0.640 ns stay open. It is built from the sources of 1.1 and has neither the mends of 1.2 nor those of 1.3.
 
 [signoff/pending](signoff/pending) lists what stays open: three rows of the grade (the bench's `cordic_meet` run at 0.640 ns, and coverage and mutants, which stop at it) and `ci_time`. Release 1.3 has no sign-off row there.
@@ -55,7 +55,7 @@ The release 1.3 column comes from the recorded whole sign-off run of commit f259
 - `make GRADE=fast <target>` builds the 12.5 GBd grade in `build/fast`, with its own constraints `constraints/golmud_cfo_fast_*.sdc` and configuration `signoff/golmud_cfo_fast.toml`.
 - Release 1.0 builds at commit c034d58, the functional ECO of 1.1 at commit ed07e1a (`make eco-signoff`, `make eco-release`) and release 1.2 at commit 3dbb48c (`make signoff`, `make release`). The scripts of the 1.1 ECO stay in the tree (`flow/eco_functional.mk`, `flow/eco_functional.tcl`, `signoff/golmud_cfo_eco.toml`) outside the build and CI.
 
-CI runs `make ci` on every landing. It runs the reference model's self-test and `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage` on the sources of release 1.3 at its own clock, then the grade's bench (`--only lock,design,bench`, where `cordic_meet` is pending). Beside them it runs the flow of 1.3 at full size through detailed routing and the ECO stage, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the final netlist equals the RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`. CI's run of commit 57b5bc2 passed in 3,362 s, and `.ci/run` on a clean clone of commit 3dbb48c in 1,636 s. The function group's make runs beside the layout's and both weigh the sources stamp, so each make writes a stamp's new hash to a file of its own and renames it onto the stamp. Because the block is flat, there is no flat-timing check across a hierarchy.
+CI runs `make ci` on every landing. It runs the reference model's self-test and `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage` on the sources of release 1.3 at its own clock, then the grade's bench (`--only lock,design,bench`, where `cordic_meet` is pending). Beside them it runs the flow of 1.3 at full size through detailed routing and the ECO stage, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the final netlist equals the RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`. `.ci/run` on a clean clone of commit aae0ca0 passed in 1,818 s. The function group's make runs beside the layout's and both weigh the sources stamp, so each make writes a stamp's new hash to a file of its own and renames it onto the stamp. Because the block is flat, there is no flat-timing check across a hierarchy.
 
 Required tools are the sign-off command `signoff` (only SIGNOFF PASS signs the block off), Verilator, OpenROAD, KLayout, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
