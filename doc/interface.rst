@@ -195,7 +195,7 @@ output                low or 0                                               aft
 
 What each reset alone does to a burst in flight:
 
-- ``rst_dsp_n``: input, buffer pointers, autocorrelator, derotator, cross-correlator and the clk_dsp half of the gearbox are cleared, with the clk_dsp configuration registers. Buffer and pilot memory contents stay. Bursts in flight are lost: the estimator answers each with status 3. Descriptors not yet paired stay queued. Plateau events not yet paired are lost and not counted, so their descriptors stay queued and are retired with a no-burst report. A burst whose event pairs at once, with n_e its plateau end, loses its event if the clk_dsp leaf asserts 0 to 4 clk_h cycles after the cycle of timestamp floor(n_e / 16), and is answered with status 3 from 6 cycles on. At 5 either can happen, depending on n_e's place in its clk_h cycle. A pairing held back moves these bounds later.
+- ``rst_dsp_n``: input, buffer pointers, autocorrelator, derotator, cross-correlator and the clk_dsp half of the gearbox are cleared, with the clk_dsp configuration registers. Buffer and pilot memory contents stay. Bursts in flight are lost: the estimator answers each with status 3. Descriptors not yet paired stay queued. Plateau events not yet paired are lost and not counted, so their descriptors stay queued and are retired with a no-burst report. A burst whose event pairs at once, with n_e its plateau end, loses its event if the clk_dsp leaf, which asserts at the second clk_dsp edge after rst_dsp_n falls, asserts 0 to 4 clk_h cycles after the cycle of timestamp floor(n_e / 16), and is answered with status 3 from 6 cycles on. At 5 it is answered with status 3 when n_e mod 16 is below 8, and loses its event otherwise. Either clk_dsp edge of a clk_h cycle gives the same outcome. A pairing held back moves these bounds later.
 - ``rst_h_n``: the estimator's queues, its table of bursts in flight, its configuration, the ONU valid bits and the last accepted window (for the order check) are cleared, and their reports are lost. Every ONU table entry then reads 0 (word 0, previous_ok 0) until it is written again, though the macro keeps its words. The timestamp keeps counting. Coarse words already queued on the read side still load, marked orphan, so those payloads leave with the coarse word alone.
 - ``rst_q_n``: the FEC output registers are cleared and the words in the staging register are lost. Later words of a payload in progress leave normally, so that payload is cut.
 - ``rst_ring_n``: only the node. A handshake in progress completes on the domain side and its result is dropped.
