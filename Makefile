@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 8
 WHOLE_SIGNOFF_JOBS ?= 6
 
 # DESIGN
-# Without GRADE, make builds release 1.3 (flow/release.mk). GRADE=fast selects the 12.5 GBd grade
+# Without GRADE, make builds release 1.4 (flow/release.mk). GRADE=fast selects the 12.5 GBd grade
 # (flow/grade_fast.mk): its sources, constraints, layout settings, configuration and build folder.
 GRADE ?=
 ifneq ($(GRADE),)
@@ -27,7 +27,7 @@ include tools/equivalence.mk
 .PHONY: ci ci-layout check-tools model-test cases function early check-route signoff release
 
 # CI
-# CI proves what a landing can change. For release 1.3: its function group (bench, coverage and mutants on
+# CI proves what a landing can change. For release 1.4: its function group (bench, coverage and mutants on
 # its sources at its own clock), its flow at full size through detailed routing and the repair stage, the
 # route check, the proof of its final netlist against its RTL, the early sign-off run on its placed design
 # and the floorplan check. For the 12.5 GBd grade: its bench on its sources at 0.640 ns, whose coverage and
@@ -45,7 +45,7 @@ ci: model-test
 	      > build/ci_function_grade.log 2>&1 && exit $$first; } & function=$$!; \
 	$(MAKE) --no-print-directory -k ci-layout || status=1; \
 	wait $$function || status=1; \
-	echo "function group of release 1.3 (build/ci_function.log):"; cat build/ci_function.log; \
+	echo "function group of release 1.4 (build/ci_function.log):"; cat build/ci_function.log; \
 	echo "bench of the grade (build/ci_function_grade.log):"; cat build/ci_function_grade.log; \
 	exit $$status
 

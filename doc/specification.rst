@@ -70,7 +70,7 @@ The cells column is measured at ``HYPOTHESES`` = 4 by ``make unit-sizes``, a sec
 - The pilot search was added after the plan. 2,110 of its cells are flip-flops (sign history, the four captures of 51 symbols, pilot words and sums), and the rest is mostly the correlation over 20 lags and the compare.
 - The buffer is smaller than planned, because its estimate held the memories' input hold cells, which the layout adds and synthesis does not.
 
-The layout adds clock tree, hold and repair buffers, taps and the scan lockup latches (126,292 cells, fillers aside, in the ECO stage's report of the layout of release 1.3, run record *Release 1.3: two faults of a short clk_dsp reset mended in a new layout*).
+The layout adds clock tree, hold and repair buffers, taps and the scan lockup latches (125,960 cells, fillers aside, in the ECO stage's report of the layout of release 1.4, run record *Release 1.4: a coarse word behind a decided burst waits for its bound*).
 
 Kit cells and macros stand only in the wrappers ``cfo_sram_256x64``, ``cfo_sram_256x32``, ``cfo_clock_gate``, ``cfo_clock_mux``, ``cfo_sync`` (two-flop synchronizer) and ``cfo_reset_sync``.
 
@@ -156,7 +156,7 @@ with x the 8-bit input sample. Two outputs leave the multipliers:
 
 The derotator pipeline is: NCO phase (runs one beat ahead), table, multiply, multiply and add. The loader holds two sources of words:
 
-- The coarse-word queue, 16 entries in burst order. Each entry carries the coarse word, s_w, Np, the pilot slot, the payload length, the ONU and the burst tag from the estimator. The pilot search replaces s_w by s_r in the entry. A push and a search write-back in one clk_dsp cycle go to different entries and are both taken, so an entry always loads with its s_r. Its effect beat is e_c = max(floor((s_r - HYPOTHESES - 8) / 8), b_end + 1), where b_end is the beat of the previous burst's last payload symbol (no bound after a reset, after a strobe that restarts the beat time, or while the previous burst is not yet decided). This is HYPOTHESES/2 + 8 symbols before the earliest hypothesis, and never inside the previous payload.
+- The coarse-word queue, 16 entries in burst order. Each entry carries the coarse word, s_w, Np, the pilot slot, the payload length, the ONU and the burst tag from the estimator. The pilot search replaces s_w by s_r in the entry. A push and a search write-back in one clk_dsp cycle go to different entries and are both taken, so an entry always loads with its s_r. Its effect beat is e_c = max(floor((s_r - HYPOTHESES - 8) / 8), b_end + 1), where b_end is the beat of the previous burst's last payload symbol. There is no bound after a reset, after a strobe that restarts the beat time, or when the first term comes before the beat of n_d of the burst in the cross-correlator, which is then not yet decided. A word whose first term comes at or after that beat waits until the decision reaches the queue and then takes its bound, since the decision follows n_d by a few beats. This is HYPOTHESES/2 + 8 symbols before the earliest hypothesis, and never inside the previous payload.
 - The combined-word register, one entry. Its effect beat e_f = floor(u / 8) is the beat of the burst's first payload symbol u, known from the cross-correlator's decision. The word itself comes from the estimator. A combined word that arrives after its effect beat has passed is dropped and sets ``combined_late``. The burst's payload then leaves with the coarse word alone.
 
 When both are due, the one with the earlier effect beat loads, and by the bounds above they are never due in the same beat. The coarse-word queue is as deep as the estimator's table of bursts in flight, so it cannot overflow. Note that after a reset of clk_h alone the entries still queued, the burst in the cross-correlator and a coarse word that loads while the clk_h leaf is asserted are marked orphan, and their fine vectors are not sent, since the estimator has forgotten their tags and may reuse them.
@@ -304,7 +304,7 @@ Resets and scan
 
 Each domain has its own asynchronous active-low reset, a ``cfo_reset_sync`` on that domain's clock, and a registered tree with one leaf per unit. The clk_h and clk_q leaves also stay asserted until a strobe has set the phase. What each reset alone does to a burst in flight is in the interface specification. Datapath registers have no reset and control registers a synchronous one, so every flop but the reset synchronizers' can be a scan flop.
 
-In shift mode ``test_mode`` is 1, every clock mux selects clk_scan, the divider clock gates are held open and ``scan_en`` is 1. The layout swaps every flop for a scan flop and stitches 32 chains by location after global placement. The chains are balanced to within one flop. In the layout of release 1.3 (run record *Release 1.3: two faults of a short clk_dsp reset mended in a new layout*) they hold 666 or 667 of the 21,333 scan flops, so a shift takes 667 clk_scan cycles. For that the clock domains are laid end to end, in the order that keeps the shared chains short, and three chains cross from one clock tree to the next (clk_ring to clk_h, clk_h to clk_dsp and clk_dsp to clk_q in that layout). clk_scan reaches the four trees with different insertion delays, so each crossing has a lockup latch (``DLLx1``, transparent while its clock is low) clocked from the tree that launches. The latch passes the bit half a clk_scan period after the launching edge, which leaves a hold margin of about 5 ns at the capturing flop whatever the skew between the trees. clk_q and clk_ring never meet in a chain, because no constraint bounds paths between them in the functional mode. No chain, and no part of a chain ahead of a latch, ends on a synchronizer's first stage. The chains invert, since the kit's scan flop has only an inverted output.
+In shift mode ``test_mode`` is 1, every clock mux selects clk_scan, the divider clock gates are held open and ``scan_en`` is 1. The layout swaps every flop for a scan flop and stitches 32 chains by location after global placement. The chains are balanced to within one flop. In the layout of release 1.4 (run record *Release 1.4: a coarse word behind a decided burst waits for its bound*) they hold 667 or 668 of the 21,353 scan flops, so a shift takes 668 clk_scan cycles. For that the clock domains are laid end to end, in the order that keeps the shared chains short, and three chains cross from one clock tree to the next (clk_q to clk_dsp, clk_dsp to clk_h and clk_h to clk_ring in that layout). clk_scan reaches the four trees with different insertion delays, so each crossing has a lockup latch (``DLLx1``, transparent while its clock is low) clocked from the tree that launches. The latch passes the bit half a clk_scan period after the launching edge, which leaves a hold margin of about 5 ns at the capturing flop whatever the skew between the trees. clk_q and clk_ring never meet in a chain, because no constraint bounds paths between them in the functional mode. No chain, and no part of a chain ahead of a latch, ends on a synchronizer's first stage. The chains invert, since the kit's scan flop has only an inverted output.
 
 RTL freeze
 ----------
@@ -367,7 +367,7 @@ signal                            from, to                      content
 ``bs_*``                          derotator to xcorr            burst start at a coarse load: ``bs_valid``, ``bs_beat``, ``bs_pos``, ``bs_pilots``, ``bs_slot``, ``bs_length``, ``bs_onu``, ``bs_tag``, ``bs_orphan``, ``bs_missed``
 ``xc_sample[223:0]``              derotator to xcorr            y >>> 10 for lane k, fields X I, X Q, Y I, Y Q of 7 bits from bit 28k
 ``xc_beat[19:0]``                 derotator to xcorr            beat time of ``xc_sample``
-``dec_*``                         xcorr to derotator, gearbox   ``dec_valid``, ``dec_start`` (u), ``dec_length``, ``dec_onu``, ``dec_hypothesis``
+``dec_*``                         xcorr to derotator, gearbox   ``dec_valid``, ``dec_start`` (u), ``dec_length``, ``dec_onu``, ``dec_hypothesis``; to the derotator also ``dec_wait`` (a burst is correlated and not yet decided) and ``dec_point`` (the beat of its n_d)
 ``fv_*``                          xcorr to estimator            fine vector: ``fv_valid``, ``fv_re``, ``fv_im`` (18 bits), ``fv_tag``, ``fv_overrun``, ``fv_hypothesis``
 ``soft_sample[191:0]``            derotator to gearbox          rounded symbol for lane k, 6-bit X I, X Q, Y I, Y Q from bit 24k
 ``soft_beat[19:0]``               derotator to gearbox          beat time of ``soft_sample``

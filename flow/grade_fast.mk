@@ -47,7 +47,7 @@ $(DESIGN_FILES): $(DESIGN_JSON) ;
 sources grade-sources: $(DESIGN_JSON)
 
 # WHOLE RUN
-# The [frozen] table compares the grade with the layout of release 1.3, so a make of its own builds that
+# The [frozen] table compares the grade with the layout of release 1.4, so a make of its own builds that
 # layout in build/flow, without the grade's settings, which this make exports.
 SIGNOFF_NEEDS := frozen-start
 OWN_CHECKS    := clock-report checks equivalence check-floorplan

@@ -1,11 +1,11 @@
-# RELEASE 1.3
+# RELEASE 1.4
 # Settings of the design that make builds without GRADE, read by the Makefile before flow/flow.mk. Release
-# 1.3 is the 1.0 RTL and bench in rtl/ and tb/ with the patches of eco/ applied to a copy in build/src: those
-# of release 1.1, the mends of 1.2 and of 1.3, each with its tests. Its layout is a run of the flow at full
+# 1.4 is the 1.0 RTL and bench in rtl/ and tb/ with the patches of eco/ applied to a copy in build/src: those
+# of release 1.1, the mends of 1.2, 1.3 and 1.4, each with its tests. Its layout is a run of the flow at full
 # size in build/flow. The 1.0 sources in rtl/ and tb/ are not edited, so the earlier patches keep applying.
 RELEASE_SOURCES := build/src
 RELEASE_PATCHES := eco/bench.patch eco/rtl.patch eco/bench_1_2.patch eco/rtl_1_2.patch eco/bench_1_3.patch \
-	eco/rtl_1_3.patch
+	eco/rtl_1_3.patch eco/bench_1_4.patch eco/rtl_1_4.patch
 
 DESIGN_JSON  := $(RELEASE_SOURCES)/design.json
 DESIGN_FILES := $(addprefix $(RELEASE_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -36,19 +36,19 @@ $(DESIGN_FILES): $(DESIGN_JSON) ;
 ECO_PORTS_SETUP_MARGIN := 10
 
 
-.PHONY: sources bench-1.2
+.PHONY: sources bench-1.3
 sources: $(DESIGN_JSON)
 
-# BENCH OF 1.3 ON THE RTL OF 1.2
-# The bench's new cases sit in existing runs. It passes when exactly the runs named in FAILS_ON_1_2 fail
-# on the 1.2 RTL and every other run passes.
-FAILS_ON_1_2 ?= reset_dsp
-BENCH_1_2 := build/bench_1_2
+# BENCH OF 1.4 ON THE RTL OF 1.3
+# The bench's new cases sit in existing runs. It passes when exactly the runs named in FAILS_ON_1_3 fail
+# on the 1.3 RTL and every other run passes.
+FAILS_ON_1_3 ?= largest_delay
+BENCH_1_3 := build/bench_1_3
 
-$(BENCH_1_2)/design.json: build/stamps/sources
-	$(call run_stage,bench_1_2,python3 scripts/eco_sources.py --out $(BENCH_1_2) \
-	    $(addprefix --patch ,$(filter-out eco/rtl_1_3.patch,$(RELEASE_PATCHES))))
+$(BENCH_1_3)/design.json: build/stamps/sources
+	$(call run_stage,bench_1_3,python3 scripts/eco_sources.py --out $(BENCH_1_3) \
+	    $(addprefix --patch ,$(filter-out eco/rtl_1_4.patch,$(RELEASE_PATCHES))))
 
-bench-1.2: $(BENCH_1_2)/design.json
-	-signoff run $(SIGNOFF_CONFIG) -D sources=bench_1_2 --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_1_2
-	python3 scripts/bench_outcome.py --report build/signoff/bench_1_2/report.json --fail $(FAILS_ON_1_2)
+bench-1.3: $(BENCH_1_3)/design.json
+	-signoff run $(SIGNOFF_CONFIG) -D sources=bench_1_3 --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_1_3
+	python3 scripts/bench_outcome.py --report build/signoff/bench_1_3/report.json --fail $(FAILS_ON_1_3)

@@ -2,8 +2,8 @@ include = "signoff/golmud_cfo.limits.toml"
 design = "build/$sources/design.json"
 patience = 4
 
-# Release 1.3: the copy in build/src that make sources writes, the 1.0 RTL and bench with the patches of eco/.
-# sources = bench_1_2 runs the bench of 1.3 on the RTL of 1.2.
+# Release 1.4: the copy in build/src that make sources writes, the 1.0 RTL and bench with the patches of eco/.
+# sources = bench_1_3 runs the bench of 1.4 on the RTL of 1.3.
 [vars]
 sources = "src"
 

@@ -93,9 +93,9 @@ stage = "layout"
 reason = "scan flip-flops and the 32 chains are added in the layout; functional mode holds scan_en and test_mode at 0"
 
 # FOOTPRINT
-# The grade drops into the slot of releases 1.0 to 1.3, which share ports, pins, pin order and outline. The
-# layout of 1.3 that make builds in build/flow stands for them. Everything inside the outline is the grade's.
+# The grade drops into the slot of releases 1.0 to 1.4, which share ports, pins, pin order and outline. The
+# layout of 1.4 that make builds in build/flow stands for them. Everything inside the outline is the grade's.
 [frozen]
 start = "build/flow/eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade drops into the spine slot of releases 1.0 to 1.3: same ports, pin positions, pin order and outline as their layouts; cells, tree and routing are the grade's own"
+reason = "the grade drops into the spine slot of releases 1.0 to 1.4: same ports, pin positions, pin order and outline as their layouts; cells, tree and routing are the grade's own"

@@ -39,24 +39,24 @@ set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at our registers, as the neighbours' trees match ours.
 # EQUALIZER
-set_input_delay -clock clk_dsp -max 675.05 -source_latency_included -network_latency_included [get_ports {i_eq_data[*] i_eq_sync i_eq_valid}]
-set_input_delay -clock clk_dsp -min 352.11 -source_latency_included -network_latency_included [get_ports {i_eq_data[*] i_eq_sync i_eq_valid}]
+set_input_delay -clock clk_dsp -max 670.55 -source_latency_included -network_latency_included [get_ports {i_eq_data[*] i_eq_sync i_eq_valid}]
+set_input_delay -clock clk_dsp -min 348.69 -source_latency_included -network_latency_included [get_ports {i_eq_data[*] i_eq_sync i_eq_valid}]
 
 # FEC DECODER
-set_output_delay -clock clk_q -max 804.27 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid}]
-set_output_delay -clock clk_q -min -476.44 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid}]
+set_output_delay -clock clk_q -max 806.77 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid}]
+set_output_delay -clock clk_q -min -471.98 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid}]
 
 # MAC LINK
-set_input_delay -clock clk_h -max 1169.22 -source_latency_included -network_latency_included [get_ports {i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready}]
-set_input_delay -clock clk_h -min 426.11 -source_latency_included -network_latency_included [get_ports {i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready}]
-set_output_delay -clock clk_h -max 253.89 -source_latency_included -network_latency_included [get_ports {o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid}]
-set_output_delay -clock clk_h -min -489.22 -source_latency_included -network_latency_included [get_ports {o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid}]
+set_input_delay -clock clk_h -max 1165.40 -source_latency_included -network_latency_included [get_ports {i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready}]
+set_input_delay -clock clk_h -min 422.42 -source_latency_included -network_latency_included [get_ports {i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready}]
+set_output_delay -clock clk_h -max 257.58 -source_latency_included -network_latency_included [get_ports {o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid}]
+set_output_delay -clock clk_h -min -485.40 -source_latency_included -network_latency_included [get_ports {o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid}]
 
 # REGISTER RING
-set_input_delay -clock clk_ring -max 2949.90 -source_latency_included -network_latency_included [get_ports {i_ring_data[*] i_ring_frame}]
-set_input_delay -clock clk_ring -min 396.68 -source_latency_included -network_latency_included [get_ports {i_ring_data[*] i_ring_frame}]
-set_output_delay -clock clk_ring -max 2103.32 -source_latency_included -network_latency_included [get_ports {o_ring_data[*] o_ring_frame}]
-set_output_delay -clock clk_ring -min -449.90 -source_latency_included -network_latency_included [get_ports {o_ring_data[*] o_ring_frame}]
+set_input_delay -clock clk_ring -max 2942.85 -source_latency_included -network_latency_included [get_ports {i_ring_data[*] i_ring_frame}]
+set_input_delay -clock clk_ring -min 390.40 -source_latency_included -network_latency_included [get_ports {i_ring_data[*] i_ring_frame}]
+set_output_delay -clock clk_ring -max 2109.60 -source_latency_included -network_latency_included [get_ports {o_ring_data[*] o_ring_frame}]
+set_output_delay -clock clk_ring -min -442.85 -source_latency_included -network_latency_included [get_ports {o_ring_data[*] o_ring_frame}]
 
 # SCAN PORTS
 # They carry no function in this mode. clk_scan, test_mode and scan_en get half the clk_dsp period. Each
@@ -64,22 +64,22 @@ set_output_delay -clock clk_ring -min -449.90 -source_latency_included -network_
 # that it meets, so that a chain of a divided clock or of clk_ring is not timed against clk_dsp. Before the
 # chains are stitched a port meets no register, and clk_dsp stands in, as it does in a tool that cannot
 # trace the netlist.
-set_input_delay -clock clk_dsp -max 744.05 -source_latency_included -network_latency_included [get_ports {clk_scan scan_en test_mode}]
-set_input_delay -clock clk_dsp -min 352.11 -source_latency_included -network_latency_included [get_ports {clk_scan scan_en test_mode}]
-set_input_delay -clock clk_dsp -max 744.03 -source_latency_included -network_latency_included [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[13] scan_in[15] scan_in[17] scan_in[18] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]}]
-set_input_delay -clock clk_dsp -min 352.11 -source_latency_included -network_latency_included [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[13] scan_in[15] scan_in[17] scan_in[18] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]}]
-set_output_delay -clock clk_dsp -max -13.13 -source_latency_included -network_latency_included [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[13] scan_out[15] scan_out[17] scan_out[18] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[31]}]
-set_output_delay -clock clk_dsp -min -405.05 -source_latency_included -network_latency_included [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[13] scan_out[15] scan_out[17] scan_out[18] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[31]}]
-set_input_delay -clock clk_h -max 1167.19 -source_latency_included -network_latency_included [get_ports {scan_in[0] scan_in[4] scan_in[8] scan_in[12] scan_in[14] scan_in[19]}]
-set_input_delay -clock clk_h -min 426.11 -source_latency_included -network_latency_included [get_ports {scan_in[0] scan_in[4] scan_in[8] scan_in[12] scan_in[14] scan_in[19]}]
-set_output_delay -clock clk_h -max 251.86 -source_latency_included -network_latency_included [get_ports {scan_out[4] scan_out[8] scan_out[12] scan_out[14] scan_out[19] scan_out[20]}]
-set_output_delay -clock clk_h -min -489.22 -source_latency_included -network_latency_included [get_ports {scan_out[4] scan_out[8] scan_out[12] scan_out[14] scan_out[19] scan_out[20]}]
-set_input_delay -clock clk_q -max 1832.37 -source_latency_included -network_latency_included [get_ports {scan_in[16]}]
-set_input_delay -clock clk_q -min 415.73 -source_latency_included -network_latency_included [get_ports {scan_in[16]}]
-set_output_delay -clock clk_q -max 940.20 -source_latency_included -network_latency_included [get_ports {scan_out[16] scan_out[30]}]
-set_output_delay -clock clk_q -min -476.44 -source_latency_included -network_latency_included [get_ports {scan_out[16] scan_out[30]}]
-set_input_delay -clock clk_ring -max 2949.90 -source_latency_included -network_latency_included [get_ports {scan_in[20]}]
-set_input_delay -clock clk_ring -min 396.68 -source_latency_included -network_latency_included [get_ports {scan_in[20]}]
+set_input_delay -clock clk_dsp -max 739.55 -source_latency_included -network_latency_included [get_ports {clk_scan scan_en test_mode}]
+set_input_delay -clock clk_dsp -min 348.69 -source_latency_included -network_latency_included [get_ports {clk_scan scan_en test_mode}]
+set_input_delay -clock clk_dsp -max 739.53 -source_latency_included -network_latency_included [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[6] scan_in[9] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
+set_input_delay -clock clk_dsp -min 348.69 -source_latency_included -network_latency_included [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[6] scan_in[9] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
+set_output_delay -clock clk_dsp -max -9.71 -source_latency_included -network_latency_included [get_ports {scan_out[1] scan_out[2] scan_out[4] scan_out[6] scan_out[9] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31]}]
+set_output_delay -clock clk_dsp -min -400.55 -source_latency_included -network_latency_included [get_ports {scan_out[1] scan_out[2] scan_out[4] scan_out[6] scan_out[9] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31]}]
+set_input_delay -clock clk_h -max 1163.36 -source_latency_included -network_latency_included [get_ports {scan_in[3] scan_in[5] scan_in[7] scan_in[8] scan_in[10] scan_in[15]}]
+set_input_delay -clock clk_h -min 422.42 -source_latency_included -network_latency_included [get_ports {scan_in[3] scan_in[5] scan_in[7] scan_in[8] scan_in[10] scan_in[15]}]
+set_output_delay -clock clk_h -max 255.54 -source_latency_included -network_latency_included [get_ports {scan_out[0] scan_out[3] scan_out[5] scan_out[7] scan_out[8] scan_out[10]}]
+set_output_delay -clock clk_h -min -485.40 -source_latency_included -network_latency_included [get_ports {scan_out[0] scan_out[3] scan_out[5] scan_out[7] scan_out[8] scan_out[10]}]
+set_input_delay -clock clk_q -max 1827.92 -source_latency_included -network_latency_included [get_ports {scan_in[16] scan_in[31]}]
+set_input_delay -clock clk_q -min 413.23 -source_latency_included -network_latency_included [get_ports {scan_in[16] scan_in[31]}]
+set_output_delay -clock clk_q -max 942.70 -source_latency_included -network_latency_included [get_ports {scan_out[16]}]
+set_output_delay -clock clk_q -min -471.98 -source_latency_included -network_latency_included [get_ports {scan_out[16]}]
+set_output_delay -clock clk_ring -max 2109.60 -source_latency_included -network_latency_included [get_ports {scan_out[15]}]
+set_output_delay -clock clk_ring -min -442.85 -source_latency_included -network_latency_included [get_ports {scan_out[15]}]
 # RESETS
 # Each reset is asserted asynchronously and released through its domain's reset synchronizer.
 # The bound gets it to the first synchronizer stage within one clk_dsp period; hold is left to the synchronizer.
@@ -99,12 +99,12 @@ set_false_path -hold -from [get_clocks {clk_dsp clk_h}] -to [get_clocks clk_ring
 # Mean arrival of each clock at its registers at the SS corner, and the early and late arrival
 # of the register that each port budget counts from. Every port delay above already holds its clock's
 # latency, so it is the same whether the clocks are ideal or propagated.
-#   clk_dsp   mean   380.3 ps over 16453 registers
-#   clk_h     mean   454.0 ps over 3980 registers
-#   clk_q     mean   446.4 ps over 783 registers
-#   clk_ring  mean   423.4 ps over 125 registers
-#   clk_dsp     352.1 ps early and   405.0 ps late at u_derotator/g_lane[0].u_lane/cosine[6]$_DFF_P_/CLK
-#   clk_h       426.1 ps early and   489.2 ps late at u_estimator/coarse_fields[28]$_DFFE_PP_/CLK
-#   clk_q       415.7 ps early and   476.4 ps late at u_gearbox/fec_data[209]$_DFF_P_/CLK
-#   clk_ring    396.7 ps early and   449.9 ps late at u_ring/u_node/o_ring_data[2]$_DFF_P_/CLK
+#   clk_dsp   mean   378.7 ps over 16473 registers
+#   clk_h     mean   450.5 ps over 3980 registers
+#   clk_q     mean   441.2 ps over 783 registers
+#   clk_ring  mean   416.7 ps over 125 registers
+#   clk_dsp     348.7 ps early and   400.6 ps late at u_derotator/u_loader/bound_valid$_DFFE_PP_/CLK
+#   clk_h       422.4 ps early and   485.4 ps late at u_estimator/u_report_queue/slots[10][43]$_DFFE_PP_/CLK
+#   clk_q       413.2 ps early and   472.0 ps late at u_gearbox/fec_data[117]$_DFF_P_/CLK
+#   clk_ring    390.4 ps early and   442.8 ps late at u_ring/u_node/access_wdata[1]$_DFFE_PP_/CLK
 set_propagated_clock [all_clocks]

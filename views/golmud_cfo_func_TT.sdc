@@ -39,24 +39,24 @@ set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at our registers, as the neighbours' trees match ours.
 # EQUALIZER
-set_input_delay -clock clk_dsp -max 572.63 -source_latency_included -network_latency_included [get_ports {i_eq_data[*] i_eq_sync i_eq_valid}]
-set_input_delay -clock clk_dsp -min 263.30 -source_latency_included -network_latency_included [get_ports {i_eq_data[*] i_eq_sync i_eq_valid}]
+set_input_delay -clock clk_dsp -max 568.36 -source_latency_included -network_latency_included [get_ports {i_eq_data[*] i_eq_sync i_eq_valid}]
+set_input_delay -clock clk_dsp -min 260.11 -source_latency_included -network_latency_included [get_ports {i_eq_data[*] i_eq_sync i_eq_valid}]
 
 # FEC DECODER
-set_output_delay -clock clk_q -max 907.41 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid}]
-set_output_delay -clock clk_q -min -358.22 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid}]
+set_output_delay -clock clk_q -max 914.71 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid}]
+set_output_delay -clock clk_q -min -348.32 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid}]
 
 # MAC LINK
-set_input_delay -clock clk_h -max 1037.64 -source_latency_included -network_latency_included [get_ports {i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready}]
-set_input_delay -clock clk_h -min 312.42 -source_latency_included -network_latency_included [get_ports {i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready}]
-set_output_delay -clock clk_h -max 367.58 -source_latency_included -network_latency_included [get_ports {o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid}]
-set_output_delay -clock clk_h -min -357.64 -source_latency_included -network_latency_included [get_ports {o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid}]
+set_input_delay -clock clk_h -max 1035.11 -source_latency_included -network_latency_included [get_ports {i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready}]
+set_input_delay -clock clk_h -min 308.90 -source_latency_included -network_latency_included [get_ports {i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready}]
+set_output_delay -clock clk_h -max 371.10 -source_latency_included -network_latency_included [get_ports {o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid}]
+set_output_delay -clock clk_h -min -355.11 -source_latency_included -network_latency_included [get_ports {o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid}]
 
 # REGISTER RING
-set_input_delay -clock clk_ring -max 2832.35 -source_latency_included -network_latency_included [get_ports {i_ring_data[*] i_ring_frame}]
-set_input_delay -clock clk_ring -min 293.03 -source_latency_included -network_latency_included [get_ports {i_ring_data[*] i_ring_frame}]
-set_output_delay -clock clk_ring -max 2206.97 -source_latency_included -network_latency_included [get_ports {o_ring_data[*] o_ring_frame}]
-set_output_delay -clock clk_ring -min -332.35 -source_latency_included -network_latency_included [get_ports {o_ring_data[*] o_ring_frame}]
+set_input_delay -clock clk_ring -max 2826.62 -source_latency_included -network_latency_included [get_ports {i_ring_data[*] i_ring_frame}]
+set_input_delay -clock clk_ring -min 288.18 -source_latency_included -network_latency_included [get_ports {i_ring_data[*] i_ring_frame}]
+set_output_delay -clock clk_ring -max 2211.82 -source_latency_included -network_latency_included [get_ports {o_ring_data[*] o_ring_frame}]
+set_output_delay -clock clk_ring -min -326.62 -source_latency_included -network_latency_included [get_ports {o_ring_data[*] o_ring_frame}]
 
 # SCAN PORTS
 # They carry no function in this mode. clk_scan, test_mode and scan_en get half the clk_dsp period. Each
@@ -64,22 +64,22 @@ set_output_delay -clock clk_ring -min -332.35 -source_latency_included -network_
 # that it meets, so that a chain of a divided clock or of clk_ring is not timed against clk_dsp. Before the
 # chains are stitched a port meets no register, and clk_dsp stands in, as it does in a tool that cannot
 # trace the netlist.
-set_input_delay -clock clk_dsp -max 641.63 -source_latency_included -network_latency_included [get_ports {clk_scan scan_en test_mode}]
-set_input_delay -clock clk_dsp -min 263.30 -source_latency_included -network_latency_included [get_ports {clk_scan scan_en test_mode}]
-set_input_delay -clock clk_dsp -max 641.61 -source_latency_included -network_latency_included [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[13] scan_in[15] scan_in[17] scan_in[18] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]}]
-set_input_delay -clock clk_dsp -min 263.30 -source_latency_included -network_latency_included [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[13] scan_in[15] scan_in[17] scan_in[18] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]}]
-set_output_delay -clock clk_dsp -max 75.68 -source_latency_included -network_latency_included [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[13] scan_out[15] scan_out[17] scan_out[18] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[31]}]
-set_output_delay -clock clk_dsp -min -302.63 -source_latency_included -network_latency_included [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[13] scan_out[15] scan_out[17] scan_out[18] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[31]}]
-set_input_delay -clock clk_h -max 1035.61 -source_latency_included -network_latency_included [get_ports {scan_in[0] scan_in[4] scan_in[8] scan_in[12] scan_in[14] scan_in[19]}]
-set_input_delay -clock clk_h -min 312.42 -source_latency_included -network_latency_included [get_ports {scan_in[0] scan_in[4] scan_in[8] scan_in[12] scan_in[14] scan_in[19]}]
-set_output_delay -clock clk_h -max 365.55 -source_latency_included -network_latency_included [get_ports {scan_out[4] scan_out[8] scan_out[12] scan_out[14] scan_out[19] scan_out[20]}]
-set_output_delay -clock clk_h -min -357.64 -source_latency_included -network_latency_included [get_ports {scan_out[4] scan_out[8] scan_out[12] scan_out[14] scan_out[19] scan_out[20]}]
-set_input_delay -clock clk_q -max 1714.15 -source_latency_included -network_latency_included [get_ports {scan_in[16]}]
-set_input_delay -clock clk_q -min 312.59 -source_latency_included -network_latency_included [get_ports {scan_in[16]}]
-set_output_delay -clock clk_q -max 1043.34 -source_latency_included -network_latency_included [get_ports {scan_out[16] scan_out[30]}]
-set_output_delay -clock clk_q -min -358.22 -source_latency_included -network_latency_included [get_ports {scan_out[16] scan_out[30]}]
-set_input_delay -clock clk_ring -max 2832.35 -source_latency_included -network_latency_included [get_ports {scan_in[20]}]
-set_input_delay -clock clk_ring -min 293.03 -source_latency_included -network_latency_included [get_ports {scan_in[20]}]
+set_input_delay -clock clk_dsp -max 637.36 -source_latency_included -network_latency_included [get_ports {clk_scan scan_en test_mode}]
+set_input_delay -clock clk_dsp -min 260.11 -source_latency_included -network_latency_included [get_ports {clk_scan scan_en test_mode}]
+set_input_delay -clock clk_dsp -max 637.34 -source_latency_included -network_latency_included [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[6] scan_in[9] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
+set_input_delay -clock clk_dsp -min 260.11 -source_latency_included -network_latency_included [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[6] scan_in[9] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}]
+set_output_delay -clock clk_dsp -max 78.87 -source_latency_included -network_latency_included [get_ports {scan_out[1] scan_out[2] scan_out[4] scan_out[6] scan_out[9] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31]}]
+set_output_delay -clock clk_dsp -min -298.36 -source_latency_included -network_latency_included [get_ports {scan_out[1] scan_out[2] scan_out[4] scan_out[6] scan_out[9] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31]}]
+set_input_delay -clock clk_h -max 1033.07 -source_latency_included -network_latency_included [get_ports {scan_in[3] scan_in[5] scan_in[7] scan_in[8] scan_in[10] scan_in[15]}]
+set_input_delay -clock clk_h -min 308.90 -source_latency_included -network_latency_included [get_ports {scan_in[3] scan_in[5] scan_in[7] scan_in[8] scan_in[10] scan_in[15]}]
+set_output_delay -clock clk_h -max 369.07 -source_latency_included -network_latency_included [get_ports {scan_out[0] scan_out[3] scan_out[5] scan_out[7] scan_out[8] scan_out[10]}]
+set_output_delay -clock clk_h -min -355.11 -source_latency_included -network_latency_included [get_ports {scan_out[0] scan_out[3] scan_out[5] scan_out[7] scan_out[8] scan_out[10]}]
+set_input_delay -clock clk_q -max 1704.25 -source_latency_included -network_latency_included [get_ports {scan_in[16] scan_in[31]}]
+set_input_delay -clock clk_q -min 305.29 -source_latency_included -network_latency_included [get_ports {scan_in[16] scan_in[31]}]
+set_output_delay -clock clk_q -max 1050.64 -source_latency_included -network_latency_included [get_ports {scan_out[16]}]
+set_output_delay -clock clk_q -min -348.32 -source_latency_included -network_latency_included [get_ports {scan_out[16]}]
+set_output_delay -clock clk_ring -max 2211.82 -source_latency_included -network_latency_included [get_ports {scan_out[15]}]
+set_output_delay -clock clk_ring -min -326.62 -source_latency_included -network_latency_included [get_ports {scan_out[15]}]
 # RESETS
 # Each reset is asserted asynchronously and released through its domain's reset synchronizer.
 # The bound gets it to the first synchronizer stage within one clk_dsp period; hold is left to the synchronizer.
@@ -99,12 +99,12 @@ set_false_path -hold -from [get_clocks {clk_dsp clk_h}] -to [get_clocks clk_ring
 # Mean arrival of each clock at its registers at the TT corner, and the early and late arrival
 # of the register that each port budget counts from. Every port delay above already holds its clock's
 # latency, so it is the same whether the clocks are ideal or propagated.
-#   clk_dsp   mean   282.3 ps over 16453 registers
-#   clk_h     mean   331.4 ps over 3980 registers
-#   clk_q     mean   332.8 ps over 783 registers
-#   clk_ring  mean   312.2 ps over 125 registers
-#   clk_dsp     263.3 ps early and   302.6 ps late at u_autocorr/prefix_re_delay[0][6]$_DFF_P_/CLK
-#   clk_h       312.4 ps early and   357.6 ps late at u_estimator/onu_valid[121]$_DFFE_PP_/CLK
-#   clk_q       312.6 ps early and   358.2 ps late at u_gearbox/fec_data[166]$_DFF_P_/CLK
-#   clk_ring    293.0 ps early and   332.3 ps late at u_ring/u_node/access_address[2]$_DFFE_PP_/CLK
+#   clk_dsp   mean   279.1 ps over 16473 registers
+#   clk_h     mean   330.5 ps over 3980 registers
+#   clk_q     mean   324.4 ps over 783 registers
+#   clk_ring  mean   307.3 ps over 125 registers
+#   clk_dsp     260.1 ps early and   298.4 ps late at u_autocorr/history[2][97]$_DFF_P_/CLK
+#   clk_h       308.9 ps early and   355.1 ps late at u_estimator/u_report_queue/slots[1][12]$_DFFE_PP_/CLK
+#   clk_q       305.3 ps early and   348.3 ps late at u_gearbox/fec_data[149]$_DFF_P_/CLK
+#   clk_ring    288.2 ps early and   326.6 ps late at u_ring/u_node/access_wdata[1]$_DFFE_PP_/CLK
 set_propagated_clock [all_clocks]

@@ -30,10 +30,10 @@ set_load 10 [all_outputs]
 # PORTS
 # Every port gets half the shift period, from the mean clk_scan arrival at the registers.
 set resets [get_ports {rst_dsp_n rst_h_n rst_q_n rst_ring_n}]
-set_input_delay -clock clk_scan -max 5282.64 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
-set_input_delay -clock clk_scan -min 248.11 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
-set_output_delay -clock clk_scan -max 4751.89 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
-set_output_delay -clock clk_scan -min -282.64 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
+set_input_delay -clock clk_scan -max 5291.77 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
+set_input_delay -clock clk_scan -min 256.64 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
+set_output_delay -clock clk_scan -max 4743.36 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
+set_output_delay -clock clk_scan -min -291.77 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
 
 # RESETS
 # The resets stay asynchronous in shift mode and keep the functional mode's bound, one clk_dsp period to the first synchronizer stage.
@@ -44,6 +44,6 @@ set_false_path -hold -from $resets
 # Mean arrival of each clock at its registers at the FF corner, and the early and late arrival
 # of the register that each port budget counts from. Every port delay above already holds its clock's
 # latency, so it is the same whether the clocks are ideal or propagated.
-#   clk_scan  mean   275.0 ps over 21341 registers
-#   clk_scan    248.1 ps early and   282.6 ps late at u_autocorr/gen_detect[6].u_detect/larger[0]$_DFF_P_/CLK
+#   clk_scan  mean   288.9 ps over 21361 registers
+#   clk_scan    256.6 ps early and   291.8 ps late at u_autocorr/history[0][17]$_DFF_P_/CLK
 set_propagated_clock [all_clocks]

@@ -30,10 +30,10 @@ set_load 10 [all_outputs]
 # PORTS
 # Every port gets half the shift period, from the mean clk_scan arrival at the registers.
 set resets [get_ports {rst_dsp_n rst_h_n rst_q_n rst_ring_n}]
-set_input_delay -clock clk_scan -max 5490.54 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
-set_input_delay -clock clk_scan -min 427.89 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
-set_output_delay -clock clk_scan -max 4572.11 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
-set_output_delay -clock clk_scan -min -490.54 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
+set_input_delay -clock clk_scan -max 5525.08 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
+set_input_delay -clock clk_scan -min 460.01 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
+set_output_delay -clock clk_scan -max 4539.99 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
+set_output_delay -clock clk_scan -min -525.08 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
 
 # RESETS
 # The resets stay asynchronous in shift mode and keep the functional mode's bound, one clk_dsp period to the first synchronizer stage.
@@ -44,6 +44,6 @@ set_false_path -hold -from $resets
 # Mean arrival of each clock at its registers at the SS corner, and the early and late arrival
 # of the register that each port budget counts from. Every port delay above already holds its clock's
 # latency, so it is the same whether the clocks are ideal or propagated.
-#   clk_scan  mean   477.6 ps over 21341 registers
-#   clk_scan    427.9 ps early and   490.5 ps late at u_autocorr/history[1][70]$_DFF_P_/CLK
+#   clk_scan  mean   510.9 ps over 21361 registers
+#   clk_scan    460.0 ps early and   525.1 ps late at u_autocorr/product_re_q[50]$_DFF_P_/CLK
 set_propagated_clock [all_clocks]

@@ -30,10 +30,10 @@ set_load 10 [all_outputs]
 # PORTS
 # Every port gets half the shift period, from the mean clk_scan arrival at the registers.
 set resets [get_ports {rst_dsp_n rst_h_n rst_q_n rst_ring_n}]
-set_input_delay -clock clk_scan -max 5359.16 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
-set_input_delay -clock clk_scan -min 313.79 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
-set_output_delay -clock clk_scan -max 4686.21 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
-set_output_delay -clock clk_scan -min -359.16 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
+set_input_delay -clock clk_scan -max 5378.47 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
+set_input_delay -clock clk_scan -min 331.91 -source_latency_included -network_latency_included [get_ports {clk_dsp clk_ring i_eq_data[*] i_eq_sync i_eq_valid i_mac_desc_data[*] i_mac_desc_valid i_mac_rpt_ready i_ring_data[*] i_ring_frame scan_en scan_in[*] test_mode}]
+set_output_delay -clock clk_scan -max 4668.09 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
+set_output_delay -clock clk_scan -min -378.47 -source_latency_included -network_latency_included [get_ports {o_fec_data[*] o_fec_eob o_fec_onu[*] o_fec_sob o_fec_valid o_mac_desc_ready o_mac_rpt_data[*] o_mac_rpt_valid o_ring_data[*] o_ring_frame scan_out[*]}]
 
 # RESETS
 # The resets stay asynchronous in shift mode and keep the functional mode's bound, one clk_dsp period to the first synchronizer stage.
@@ -44,6 +44,6 @@ set_false_path -hold -from $resets
 # Mean arrival of each clock at its registers at the TT corner, and the early and late arrival
 # of the register that each port budget counts from. Every port delay above already holds its clock's
 # latency, so it is the same whether the clocks are ideal or propagated.
-#   clk_scan  mean   349.0 ps over 21341 registers
-#   clk_scan    313.8 ps early and   359.2 ps late at u_autocorr/history[0][32]$_DFF_P_/CLK
+#   clk_scan  mean   370.2 ps over 21361 registers
+#   clk_scan    331.9 ps early and   378.5 ps late at u_autocorr/product_re_q[50]$_DFF_P_/CLK
 set_propagated_clock [all_clocks]

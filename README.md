@@ -46,17 +46,17 @@ The release 1.3 column comes from the recorded whole sign-off run of commit f259
 ## Build and test
 
 - `make ci` is the test command that CI runs (below).
-- `make signoff` builds release 1.3 to GDS and its hand-off views from a patched copy of the sources in `build/src` (the 1.0 RTL and bench with the patches of `eco/`), runs the whole sign-off with `--record` (into `runs/signoff.csv`) and then the own checks. `make release` does the same with the release bars, under which any open item fails, and compares its figures with `runs/signoff.csv` instead of writing it.
-- `make bench-1.2` runs the bench of 1.3 on the 1.2 RTL and passes when exactly the reset_dsp run fails.
+- `make signoff` builds release 1.4 to GDS and its hand-off views from a patched copy of the sources in `build/src` (the 1.0 RTL and bench with the patches of `eco/`), runs the whole sign-off with `--record` (into `runs/signoff.csv`) and then the own checks. `make release` does the same with the release bars, under which any open item fails, and compares its figures with `runs/signoff.csv` instead of writing it.
+- `make bench-1.3` runs the bench of 1.4 on the 1.3 RTL and passes when exactly the largest_delay run fails.
 - `make synth`, `make floorplan`, `make scan`, `make place`, `make cts`, `make route` and `make eco` run the flow stage by stage, and a stage is redone only when the content of its inputs changes.
 - `make checks` runs the own checks (scan shift through every chain, the four-state reset simulation, utilization and SLVT share), and `make checks-bad` runs them on faulty inputs, each of which must fail.
 - `make views-handoff` builds the hand-off views into `build/flow/views` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC and pin order) and copies those that `views/` holds to `build/flow/handoff`. `make views-check` compares the timing models with flat timing, and `make clock-pairs` reports worst setup and hold for every ordered pair of clocks. Their `-bad` targets must fail.
 - `make unit-sizes` gives the cells per unit, `make pictures` draws the layout, and `make cases` writes the bench's cases again and compares them with `tests/cases`.
 - `make GRADE=fast <target>` builds the 12.5 GBd grade in `build/fast`, with its own constraints `constraints/golmud_cfo_fast_*.sdc` and configuration `signoff/golmud_cfo_fast.toml`.
-- Release 1.0 builds at commit c034d58, the functional ECO of 1.1 at commit ed07e1a (`make eco-signoff`, `make eco-release`) and release 1.2 at commit 3dbb48c (`make signoff`, `make release`). The scripts of the 1.1 ECO stay in the tree (`flow/eco_functional.mk`, `flow/eco_functional.tcl`, `signoff/golmud_cfo_eco.toml`) outside the build and CI.
+- Release 1.0 builds at commit c034d58, the functional ECO of 1.1 at commit ed07e1a (`make eco-signoff`, `make eco-release`) release 1.2 at commit 3dbb48c and release 1.3 at commit f259dca (`make signoff`, `make release`). The scripts of the 1.1 ECO stay in the tree (`flow/eco_functional.mk`, `flow/eco_functional.tcl`, `signoff/golmud_cfo_eco.toml`) outside the build and CI.
 
 CI runs `make ci` on every landing. It runs the reference model's self-test and `signoff run signoff/golmud_cfo.toml --only lock,design,bench,mutants,coverage` on the sources of release 1.3 at its own clock, then the grade's bench (`--only lock,design,bench`, where `cordic_meet` is pending). Beside them it runs the flow of 1.3 at full size through detailed routing and the ECO stage, `scripts/check_route.py` (router violations and negative slack that `signoff/pending` does not list), the proof that the final netlist equals the RTL, `signoff run --early` on the placed DEF and `scripts/check_floorplan.tcl`. `.ci/run` on a clean clone of commit aae0ca0 passed in 1,818 s. The function group's make runs beside the layout's and both weigh the sources stamp, so each make writes a stamp's new hash to a file of its own and renames it onto the stamp. Because the block is flat, there is no flat-timing check across a hierarchy.
 
 Required tools are the sign-off command `signoff` (only SIGNOFF PASS signs the block off), Verilator, OpenROAD, KLayout, Python 3 with NumPy, and the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
-The design is described in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst) and the review table in [doc/design_review.rst](doc/design_review.rst). The notes for chip integration and the hand-off views are in [doc/integration.rst](doc/integration.rst), the history of each release in [doc/release_notes.rst](doc/release_notes.rst), and the run table and run records in [runs/](runs/). The RTL of 1.0 is in `rtl/` and its testbench in `tb/`, the patches of 1.1, 1.2 and 1.3 in `eco/`, the committed hand-off views in `views/`, the reference model and case generator in `model/`, the memories' behavioural models in `sim/`, the constraints in `constraints/`, the layout scripts in `flow/`, the sign-off configurations, locked limits and pending list in `signoff/` and the own checks in `scripts/`.
+The design is described in [doc/specification.rst](doc/specification.rst), the ports and registers in [doc/interface.rst](doc/interface.rst) and the review table in [doc/design_review.rst](doc/design_review.rst). The notes for chip integration and the hand-off views are in [doc/integration.rst](doc/integration.rst), the history of each release in [doc/release_notes.rst](doc/release_notes.rst), and the run table and run records in [runs/](runs/). The RTL of 1.0 is in `rtl/` and its testbench in `tb/`, the patches of 1.1 to 1.4 in `eco/`, the committed hand-off views in `views/`, the reference model and case generator in `model/`, the memories' behavioural models in `sim/`, the constraints in `constraints/`, the layout scripts in `flow/`, the sign-off configurations, locked limits and pending list in `signoff/` and the own checks in `scripts/`.
