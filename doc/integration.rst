@@ -3,7 +3,7 @@ golmud_cfo integration notes
 
 golmud_cfo is a flat hard block of 332.10 x 132.84 um on ASAP7, one per upstream port on the DSP spine, between the adaptive equalizer and the FEC decoder. It runs on clk_dsp (1.475 GHz) from the spine, makes clk_h and clk_q (clk_dsp divided by 2 and 4) inside itself, and has clk_ring (200 MHz) for the register ring and clk_scan for scan shift. It holds 16 ``fakeram_256x64`` and two ``fakeram7_256x32`` memories. Signals are routed up to M7, and M8 and M9 carry the supply mesh.
 
-Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of commit 041d52c signed this layout off (SIGNOFF PASS, run record *Whole sign-off run of the closed design*): its flow built the same DEF byte for byte, and the same targets run again on that run's build gave the same views check result (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the same clock-pair figures. The release run of commit c034d58 (``make release`` in a clean clone, SIGNOFF PASS with the release bars, run record *Release run with the release bars*) built the same layout again, its figures equal to the record, and ``make views clock-pairs views-check`` on its build gave the same views check result and clock-pair figures once more. Release 1.1 is a functional ECO on that layout, with its views, figures and one change on the MAC link in the section *Release 1.1*. Releases 1.2 and 1.3 are new layouts on the same floorplan, grid, pins and constraints, with their views, figures and changes at the ports in the sections *Release 1.2* and *Release 1.3*. Release 1.3 is the current release, and its views are the ones committed in ``views/``.
+Every view is made from the layout of the flow's ECO stage, the stage that sign-off judges and that the GDS streams. The figures below come from ``make views clock-pairs views-check clock-report`` on the ECO-stage layout that ``make signoff`` built in a clean clone of commit 6f9e894 (the RTL with the pilot search, ``HYPOTHESES`` = 4). ``layout.txt`` confirmed that this DEF equals the one in that clone's sign-off run folder. The whole sign-off run of commit 041d52c signed this layout off (SIGNOFF PASS, run record *Whole sign-off run of the closed design*): its flow built the same DEF byte for byte, and the same targets run again on that run's build gave the same views check result (114 of 120 comparisons within 7.0 ps, the 6 reset comparisons listed) and the same clock-pair figures. The release run of commit c034d58 (``make release`` in a clean clone, SIGNOFF PASS with the release bars, run record *Release run with the release bars*) built the same layout again, its figures equal to the record, and ``make views clock-pairs views-check`` on its build gave the same views check result and clock-pair figures once more. Release 1.1 is a functional ECO on that layout, with its views, figures and one change on the MAC link in the section *Release 1.1*. Releases 1.2, 1.3 and 1.4 are new layouts on the same floorplan, grid, pins and constraints, with their views, figures and changes at the ports in the sections *Release 1.2*, *Release 1.3* and *Release 1.4*. Release 1.4 is the current release, and its views are the ones committed in ``views/``.
 
 Views
 -----
@@ -181,9 +181,18 @@ Release 1.3
 
 Release 1.3 keeps pins, pin order, outline, grid and constraints. At the ports it changes what follows a short clk_dsp reset: a burst that the estimator answers with status 3 no longer leaves a coarse or combined word on the read side, so a later burst is not aborted or loaded with the word of another, and ``combined_late`` is not set by a word from before the reset. Nothing changes in normal traffic.
 
-The views of 1.3 come from its ECO-stage layout (``make views-handoff``, in ``build/flow/views``), and the LEF, Liberty models, hand-off SDC files and pin order in ``views/`` are those views, which sign-off holds to the layout (``rebuilt``). The LEF and pin order are those of 1.2. On the layout of commit f259dca, ``make views-check clock-pairs`` gave 114 of 120 comparisons within 7.0 ps with the 6 reset comparisons listed, and CLOCK PAIRS PASS in both modes at SS, TT and FF. The least setup slack is +14.8 ps (clk_dsp to clk_dsp at SS, ``u_derotator/g_lane[0].u_lane/im_sin[0][15]``), clk_dsp to clk_h +153.1 ps and clk_h to clk_dsp +79.0 ps. The least hold slack in the functional mode is +6.0 ps (clk_dsp to clk_dsp at FF, a scan input of ``u_buffer/read_data``), and in shift mode +2.4 ps (FF, ``u_estimator/desc_in[2]``). The clock report on the same build gave mean insertion 380.3 ps (clk_dsp), 454.0 ps (clk_h) and 446.4 ps (clk_q), skew at SS of 47.3, 37.9, 8.0 and 2.1 ps (clk_ring) and at FF of 26.0, 23.6, 5.7 and 3.8 ps, and 6,269 crossing pairs within 50.3 ps at SS and 34.1 ps at FF.
+The views of 1.3 came from its ECO-stage layout (``make views-handoff``) and were committed in ``views/`` until release 1.4. The LEF and pin order are those of 1.2. On the layout of commit f259dca, ``make views-check clock-pairs`` gave 114 of 120 comparisons within 7.0 ps with the 6 reset comparisons listed, and CLOCK PAIRS PASS in both modes at SS, TT and FF. The least setup slack is +14.8 ps (clk_dsp to clk_dsp at SS, ``u_derotator/g_lane[0].u_lane/im_sin[0][15]``), clk_dsp to clk_h +153.1 ps and clk_h to clk_dsp +79.0 ps. The least hold slack in the functional mode is +6.0 ps (clk_dsp to clk_dsp at FF, a scan input of ``u_buffer/read_data``), and in shift mode +2.4 ps (FF, ``u_estimator/desc_in[2]``). The clock report on the same build gave mean insertion 380.3 ps (clk_dsp), 454.0 ps (clk_h) and 446.4 ps (clk_q), skew at SS of 47.3, 37.9, 8.0 and 2.1 ps (clk_ring) and at FF of 26.0, 23.6, 5.7 and 3.8 ps, and 6,269 crossing pairs within 50.3 ps at SS and 34.1 ps at FF.
 
 The grid is that of 1.0 to 1.2. The whole sign-off run of commit f259dca, which signed 1.3 off, measured 153.3 mW on the bench's workload at TT at the signed-off period (92.3 mW of it the memories at their stated power), and a static drop of 2.78% (19.5 mV) on VSS and 2.10% (14.7 mV) on VDD, so the chip's grid may take 0.22% and 0.90% at the block's M9 pins.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps pins, pin order, outline, grid and constraints. At the ports it changes only what follows a plateau event inside another burst, such as a false plateau that a wide descriptor window catches: a coarse word whose effect beat falls at or after the n_d beat of the burst being correlated now waits for that burst's decision and loads after its payload, so the decided burst's payload leaves with its own words. The late word's burst is refused by the cross-correlator and reported with status 3, and ``xcorr_overrun`` is set, as before. Nothing changes in normal traffic.
+
+The views of 1.4 come from its ECO-stage layout (``make views-handoff``), and the Liberty models and hand-off SDC files in ``views/`` are those views, which sign-off holds to the layout (``rebuilt``). The LEF and pin order are those of 1.3. On the working build of 1.4, whose ECO-stage DEF is the one of the whole run of commit 5516a99, ``make views-check clock-pairs`` gave 114 of 120 comparisons within 7.0 ps with the 6 reset comparisons listed, and CLOCK PAIRS PASS in both modes at SS, TT and FF. The least setup slack is +18.0 ps (clk_dsp to clk_dsp at SS, ``u_input/in_beat[200]``), clk_dsp to clk_h +149.3 ps and clk_h to clk_dsp +110.2 ps. The least hold slack is +7.6 ps in both modes (clk_dsp to clk_dsp at FF, a scan input of ``u_search/ring``). The clock report on the same build gave mean insertion 378.7 ps (clk_dsp), 450.5 ps (clk_h) and 441.2 ps (clk_q), skew at SS of 45.0, 34.1, 7.5 and 1.9 ps (clk_ring) and at FF of 26.9, 21.2, 6.2 and 2.4 ps, and 6,270 crossing pairs within 45.1 ps at SS and 29.6 ps at FF.
+
+The grid is that of 1.0 to 1.3. The whole sign-off run of commit 5516a99, which signed 1.4 off, measured 153.7 mW on the bench's workload at TT at the signed-off period (92.3 mW of it the memories at their stated power), and a static drop of 2.78% (19.4 mV) on VSS and 2.11% (14.8 mV) on VDD, so the chip's grid may take 0.22% and 0.89% at the block's M9 pins.
 
 The 12.5 GBd grade (release 2.0, not signed off)
 ------------------------------------------------

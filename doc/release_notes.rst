@@ -1,6 +1,33 @@
 golmud_cfo release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 mends a fault of 1.3, also in 1.2: a coarse word whose effect beat came a few beats after the decision of the burst ahead of it loaded without that burst's b_end bound, and the decided burst's payload left with the wrong phase. It is a new run of the flow at full size on the 1.0 RTL with the patches of 1.1 to 1.3 and ``eco/rtl_1_4.patch``. Ports, pins, pin order, outline, floorplan, grid and constraints are those of 1.3. ``make`` now builds 1.4. The layout of 1.3 is built at commit f259dca (``make signoff``, ``make release``).
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- The loader registers a coarse load three beats ahead of its effect beat, and the decision of the burst in the cross-correlator reaches it several beats after that burst's n_d. A word whose effect beat fell in between loaded unbounded over the decided burst. The cross-correlator now tells the derotator that a burst is being correlated and gives the beat of its n_d (``dec_wait``, ``dec_point``), and a word whose effect beat comes at or after that beat waits for the decision and loads with its bound. A word due earlier still loads over the undecided burst and is overrun.
+- The bench gains three cases at the end of the largest_delay run (``eco/bench_1_4.patch``): a burst on the last pilots of another with its effect beat 2 beats after them, a sweep of that beat over 16 beats, and plateaus in a burst's guard at lag 32 and threshold 1. Each compares the decided burst's report and payload with the same burst alone. On the 1.3 RTL exactly largest_delay fails in sign-off's bench check, which ``make bench-1.3`` repeats. On 1.4 all twelve pass.
+- The interface specification now says at which clk_dsp edge the leaf asserts in the window for plateau events at a clk_dsp reset, and what happens at 5 clk_h cycles.
+
+Sign-off
+~~~~~~~~
+
+Release 1.4 is signed off by the whole run with the record of commit 5516a99: ``make signoff WHOLE_SIGNOFF_JOBS=6`` in a clone of the commit beside the checkout ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``, which gave SIGNOFF PASS golmud_cfo, 29 passed (not applicable: frozen, antenna, levels, faults, record), and then the own checks, which passed. The clone's flow stages came from an earlier run there on the same layout inputs and were reused by content, and its ECO-stage DEF is the working build's (sha256 ``d8c487d4...``). Worst setup +9.6 ps at SS (from ``i_eq_valid`` to an input register) and worst hold +7.1 ps at FF, in both modes; 108,113 synthesized cells and 125,960 placed; 153.7 mW on the workload at TT; static IR drop 2.78% on VSS and 2.11% on VDD; no DRC, router or LVS violation; 14 of 14 hand-off views rebuilt equal to ``views/``; bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic, with the survivors of 1.3. Its 17 recorded figures are the ``golmud_cfo`` rows of ``runs/signoff.csv`` (run record *Release 1.4: a coarse word behind a decided burst waits for its bound*). ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and ``make clock-pairs`` (every pair positive in both modes at SS, TT and FF) passed on the working build, whose ECO-stage DEF is the one of the whole run. Two whole runs of an earlier version of the change lost a simulator build to the out-of-memory killer and decided nothing. ``make bench-1.3`` as a target and a release run of 1.4 have not been run, and CI was not rehearsed on this release before it landed.
+
+Open
+~~~~
+
+- The sweep's draws were chosen at the bench's seed 1: B's preamble over A's last pilots moves A's word by up to about 0.7 MHz at some draws, beyond the report check's 0.4 MHz at Np = 512, so another seed can fail ``report_word`` on the stimulus. Effect beats at or before A's last pilot (the overrun side) are not swept, and the status register's ``xcorr_overrun`` bit is not required.
+- The cases of 1.3 meet their fault at one pulse place each, and the last-window case only through the assertion.
+- A burst whose combined word leaves the estimator just before it sees a clk_dsp reset is reported done though the reset takes its payload, which the interface leaves undefined.
+- Mutant survivor 8 of the default draw is argued not visible at the ports and has no test. Survivors 94 and 99 are those of 1.1 (review rows E7, F11).
+- The write-back case of 1.2 reaches its fault by cycle timing alone, and the ring targets' ready hold covers clk_ring down to about 135 MHz.
+- What 1.1 left open stays open: review rows E6, V3, F9 to F11, the resets' bound outside the Liberty model, and the memories' single typical timing view.
+
 Release 1.3
 -----------
 

@@ -38,3 +38,7 @@ r12_release_3dbb48c,3dbb48c,release (make release -j 6),16.1,0.0,6.2,-,0,18718.3
 r13_flow,f259dca,eco (make eco; working build),14.8,0.0,6.0,-,-,-,108679 synthesized 126292 layout,clock report one corner a session; sign-off slack check alone +20.0/+7.1 ps; views check 114/120; clock pairs pass; route check and proof pass
 r13_signoff,f259dca,signoff (make signoff --record),20.0,0.0,7.1,-,0,19061.6,108661 synthesized 126292 placed,SIGNOFF PASS golmud_cfo: 29 checks pass; own checks pass; 153.3 mW; IR 2.78/2.10%; mutants 29/30 and 18/20; recorded in runs/signoff.csv
 r13_ci,aae0ca0,ci (.ci/run clean clone),14.8,0.0,6.0,-,-,-,-,CI passed in 1818 s: function group 1446 s (bench 17/17 coverage mutants); route check and proof pass; grade bench leaves pending cordic_meet open
+r14_flow,5516a99,eco (make eco; working build),18.0,0.0,7.6,-,-,-,108131 synthesized 125960 layout,ECO stage found nothing to mend; clock report one corner a session; views check 114/120; clock pairs pass; proof EQUIVALENT 30 s
+r14_signoff_first,ef6f0d4 (not kept),signoff (make signoff --record),9.6,0.0,7.1,-,0,18988.7,108113 synthesized 125960 placed,SIGNOFF FAIL: gatesim build killed for memory while a layout picture was drawn beside the run; decided nothing
+r14_signoff_second,ef6f0d4 (not kept),signoff (make signoff --record),-,-,-,-,-,-,-,stopped after the mutants build was killed for memory (bench with its own test names: 706 MB of generated C++); decided nothing
+r14_signoff,5516a99,signoff (make signoff --record),9.6,0.0,7.1,-,0,18988.7,108113 synthesized 125960 placed,SIGNOFF PASS golmud_cfo: 29 checks pass; own checks pass; 153.7 mW; IR 2.78/2.11%; mutants 29/30 and 18/20; recorded in runs/signoff.csv
