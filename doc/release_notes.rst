@@ -16,7 +16,7 @@ What changed, and why
 Sign-off
 ~~~~~~~~
 
-Release 1.4 is signed off by the whole run with the record of commit 5516a99: ``make signoff WHOLE_SIGNOFF_JOBS=6`` in a clone of the commit beside the checkout ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``, which gave SIGNOFF PASS golmud_cfo, 29 passed (not applicable: frozen, antenna, levels, faults, record), and then the own checks, which passed. The clone's flow stages came from an earlier run there on the same layout inputs and were reused by content, and its ECO-stage DEF is the working build's (sha256 ``d8c487d4...``). Worst setup +9.6 ps at SS (from ``i_eq_valid`` to an input register) and worst hold +7.1 ps at FF, in both modes; 108,113 synthesized cells and 125,960 placed; 153.7 mW on the workload at TT; static IR drop 2.78% on VSS and 2.11% on VDD; no DRC, router or LVS violation; 14 of 14 hand-off views rebuilt equal to ``views/``; bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic, with the survivors of 1.3. Its 17 recorded figures are the ``golmud_cfo`` rows of ``runs/signoff.csv`` (run record *Release 1.4: a coarse word behind a decided burst waits for its bound*). ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and ``make clock-pairs`` (every pair positive in both modes at SS, TT and FF) passed on the working build, whose ECO-stage DEF is the one of the whole run. Two whole runs of an earlier version of the change lost a simulator build to the out-of-memory killer and decided nothing. ``make bench-1.3`` as a target and a release run of 1.4 have not been run, and CI was not rehearsed on this release before it landed.
+Release 1.4 is signed off by the whole run with the record of commit 5516a99: ``make signoff WHOLE_SIGNOFF_JOBS=6`` in a clone of the commit beside the checkout ran ``signoff run signoff/golmud_cfo.toml -j 6 --record``, which gave SIGNOFF PASS golmud_cfo, 29 passed (not applicable: frozen, antenna, levels, faults, record), and then the own checks, which passed. The clone's flow stages came from an earlier run there on the same layout inputs and were reused by content, and its ECO-stage DEF is the working build's (sha256 ``d8c487d4...``). Worst setup +9.6 ps at SS (from ``i_eq_valid`` to an input register) and worst hold +7.1 ps at FF, in both modes; 108,113 synthesized cells and 125,960 placed; 153.7 mW on the workload at TT; static IR drop 2.78% on VSS and 2.11% on VDD; no DRC, router or LVS violation; 14 of 14 hand-off views rebuilt equal to ``views/``; bench 12 of 12 runs, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic, with the survivors of 1.3. Its 17 recorded figures are the ``golmud_cfo`` rows of ``runs/signoff.csv`` (run record *Release 1.4: a coarse word behind a decided burst waits for its bound*). ``make views-check`` (114 of 120 within 7.0 ps, the 6 reset comparisons listed) and ``make clock-pairs`` (every pair positive in both modes at SS, TT and FF) passed on the working build, whose ECO-stage DEF is the one of the whole run. Two whole runs of an earlier version of the change lost a simulator build to the out-of-memory killer and decided nothing. ``make bench-1.3`` as a target and a release run of 1.4 have not been run, and a rehearsal of ``.ci/run`` on a clean clone of commit 010b8fc was ended by the stop while the mutants of the function group ran, after the flow, route check, proof, early run, floorplan check, bench (17 of 17) and coverage had passed.
 
 Open
 ~~~~

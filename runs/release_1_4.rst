@@ -115,4 +115,4 @@ Figures from the run's ``report.json``: worst setup +9.6 ps (functional mode, SS
 
 The own checks on the same build passed: clock report at SS (mean insertion 378.7, 450.5 and 441.2 ps; skew 45.0, 34.1, 7.5 and 1.9 ps; 6,270 crossing pairs within 45.1 ps; least setup over every pair of clocks +18.0 ps) and at FF (least hold +7.6 ps, crossing pairs within 29.6 ps); scan shift through 32 chains of 667 to 668 flops (21,353 flops, 3 lockup latches); the four-state reset run; utilization 69.1% and SLVT 7.3% of the logic cells on the placed DEF (limit 35%); the proof of the ECO-stage netlist against the RTL of 1.4 (EQUIVALENT, 29 s); the floorplan check on the floorplan and the placed database.
 
-Release 1.4 is signed off by this run. No release run of 1.4 has been made. ``make bench-1.3`` was not run as a target; the same check on the same patches (sign-off's bench check on the 1.3 RTL with this bench, before the cases lost their own test names) failed exactly largest_delay, as above. CI was not rehearsed on this release before it landed.
+Release 1.4 is signed off by this run. No release run of 1.4 has been made. ``make bench-1.3`` was not run as a target; the same check on the same patches (sign-off's bench check on the 1.3 RTL with this bench, before the cases lost their own test names) failed exactly largest_delay, as above. A rehearsal of ``.ci/run`` on a clean clone of commit 010b8fc, with an empty home and nothing else on the machine, passed the flow through the ECO stage, the route check, the proof, the early run and the floorplan check, and in the function group the bench (17 of 17, 982 s) and coverage; it was ended by the stop while the mutants ran, so it decided nothing on the mutants, the grade's bench or the total time.
